@@ -41,11 +41,11 @@ Port                 Width Dir Clock        Meaning
 ``mac_data``         1056  out core_clk     sixteen 66-bit blocks, block j at ``[66j+65:66j]``; 375 ps
 ``mac_valid``        16    out core_clk     block j is valid
 ``scan_en``          1     in  scan_clk     shift enable (held at 0 in the functional mode)
-``scan_in``          80    in  scan_clk     scan chain inputs; 3 ns in the shift mode
-``scan_out``         80    out scan_clk     scan chain outputs; 3 ns in the shift mode
+``scan_in``          90    in  scan_clk     scan chain inputs; 3 ns in the shift mode
+``scan_out``         90    out scan_clk     scan chain outputs; 3 ns in the shift mode
 ==================== ===== === ============ ========================================================
 
-Scan chains 0 to 15 are the top's own. Chain ``16 + 8i + c`` is chain c of
+Scan chains 0 to 25 are the top's own. Chain ``26 + 8i + c`` is chain c of
 partition ``u_lane_<i>``. Scan ports are declared in the RTL, and ``scan_out``
 is driven low there until scan is stitched after placement.
 

@@ -525,14 +525,14 @@ are the kit's ICG behind ``clock_gate``, with the test enable tied to
 ===================== ====== ================= ==================================================
 Level                 Chains Chain length      Top-level ports
 ===================== ====== ================= ==================================================
-``pcs_rx``, top logic 16     600 flops at most ``scan_in`` and ``scan_out`` 0 to 15
-``pcs_lane`` i        8      600 flops at most ``scan_in`` and ``scan_out`` 16 + 8i + c (chain c)
-Total                 80                       80 in, 80 out
+``pcs_rx``, top logic 26     600 flops at most ``scan_in`` and ``scan_out`` 0 to 25
+``pcs_lane`` i        8      600 flops at most ``scan_in`` and ``scan_out`` 26 + 8i + c (chain c)
+Total                 90                       90 in, 90 out
 ===================== ====== ================= ==================================================
 
 Each partition chain is brought out to a separate pair of top-level ports. At
 600 flops a chain, a partition holds up to 4,800 scan flops and the top logic
-up to 9,600. How the eight partition chains are shared between its three clock
+up to 15,600. How the eight partition chains are shared between its three clock
 roots follows from the flop counts of the first synthesis.
 
 Verification

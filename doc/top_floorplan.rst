@@ -167,25 +167,25 @@ points them at other views.
 Scan chains
 -----------
 
-The top stitches its own flops into chains 0 to 15 with the partition's
-scripts (``SCAN_CHAIN_FIRST = 0``, ``SCAN_CHAIN_COUNT = 16``). Chains
-16 + 8i + c are chain c of ``u_lane_<i>``, joined to their ports in the RTL, and
-the stitching script gives each of those ports a buffer at the pin. The
-clock-gated banks are on ``core_clk``'s root, behind their gates.
+The top stitches its own flops into chains 0 to 25 with the partition's
+scripts (``SCAN_CHAIN_FIRST = 0``, ``SCAN_CHAIN_COUNT = 26``,
+``SCAN_CHAIN_LIMIT = 600``). Chains 26 + 8i + c are chain c of ``u_lane_<i>``,
+joined to their ports in the RTL, and the stitching script gives each of those
+ports a buffer at the pin. The clock-gated banks are on ``core_clk``'s root,
+behind their gates.
 
-The top has 15,059 flops, so 16 chains cannot hold the partition's limit of
-600. The top's limit is 1,000, and each chain then takes about 980 flops:
+The top has about 14,670 flops on ``core_clk`` and 399 on ``ring_clk``, so
+the core root needs 25 chains at 600 flops and the ring root one:
 
 ========= ====== ==============
 Root      Chains Flops a chain
 ========= ====== ==============
-core_clk  15     977 or 978
+core_clk  25     about 587
 ring_clk  1      399
 ========= ====== ==============
 
-Shifting a pattern then takes 978 cycles of ``scan_clk`` rather than 600.
-Holding 600 would need 26 chains of the top's own, 10 port pairs more than
-the interface has.
+An earlier interface had 16 chains of the top's own at about 980 flops each.
+Ten more port pairs bring the top to the partition's limit.
 
 Checks
 ------
@@ -202,7 +202,7 @@ targets, and stops with an error when any of them is missed:
 - every signal port on its edge and layer as in the pin table, and each SerDes
   lane's ports under their own partition
 - routing and supply layers up to M7, with the supply pins on M7
-- every flop a scan flop, chains 0 to 15 each on one clock root, at most 1,000
+- every flop a scan flop, chains 0 to 25 each on one clock root, at most 600
   flops, not ending on a synchroniser's first stage and holding every scan flop
   of the top, and each partition chain joined to its own port pair
 

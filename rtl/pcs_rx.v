@@ -42,9 +42,9 @@ module pcs_rx (
     input  wire          scan_en,
     // Chains 0 to 15 are stitched after placement, so their inputs have no load in RTL
     /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [79:0]   scan_in,
+    input  wire [89:0]   scan_in,
     /* verilator lint_on UNUSEDSIGNAL */
-    output wire [79:0]   scan_out
+    output wire [89:0]   scan_out
 );
 
     wire          core_rst;
@@ -101,8 +101,8 @@ module pcs_rx (
         .lane_valid(lane_valid[3:0]),
         .lane_up(lane_up[3:0]),
         .scan_en(scan_en),
-        .scan_in(scan_in[23:16]),
-        .scan_out(scan_out[23:16])
+        .scan_in(scan_in[33:26]),
+        .scan_out(scan_out[33:26])
     );
 
     pcs_lane u_lane_1 (
@@ -120,8 +120,8 @@ module pcs_rx (
         .lane_valid(lane_valid[7:4]),
         .lane_up(lane_up[7:4]),
         .scan_en(scan_en),
-        .scan_in(scan_in[31:24]),
-        .scan_out(scan_out[31:24])
+        .scan_in(scan_in[41:34]),
+        .scan_out(scan_out[41:34])
     );
 
     pcs_lane u_lane_2 (
@@ -139,8 +139,8 @@ module pcs_rx (
         .lane_valid(lane_valid[11:8]),
         .lane_up(lane_up[11:8]),
         .scan_en(scan_en),
-        .scan_in(scan_in[39:32]),
-        .scan_out(scan_out[39:32])
+        .scan_in(scan_in[49:42]),
+        .scan_out(scan_out[49:42])
     );
 
     pcs_lane u_lane_3 (
@@ -158,8 +158,8 @@ module pcs_rx (
         .lane_valid(lane_valid[15:12]),
         .lane_up(lane_up[15:12]),
         .scan_en(scan_en),
-        .scan_in(scan_in[47:40]),
-        .scan_out(scan_out[47:40])
+        .scan_in(scan_in[57:50]),
+        .scan_out(scan_out[57:50])
     );
 
     pcs_lane u_lane_4 (
@@ -177,8 +177,8 @@ module pcs_rx (
         .lane_valid(lane_valid[19:16]),
         .lane_up(lane_up[19:16]),
         .scan_en(scan_en),
-        .scan_in(scan_in[55:48]),
-        .scan_out(scan_out[55:48])
+        .scan_in(scan_in[65:58]),
+        .scan_out(scan_out[65:58])
     );
 
     pcs_lane u_lane_5 (
@@ -196,8 +196,8 @@ module pcs_rx (
         .lane_valid(lane_valid[23:20]),
         .lane_up(lane_up[23:20]),
         .scan_en(scan_en),
-        .scan_in(scan_in[63:56]),
-        .scan_out(scan_out[63:56])
+        .scan_in(scan_in[73:66]),
+        .scan_out(scan_out[73:66])
     );
 
     pcs_lane u_lane_6 (
@@ -215,8 +215,8 @@ module pcs_rx (
         .lane_valid(lane_valid[27:24]),
         .lane_up(lane_up[27:24]),
         .scan_en(scan_en),
-        .scan_in(scan_in[71:64]),
-        .scan_out(scan_out[71:64])
+        .scan_in(scan_in[81:74]),
+        .scan_out(scan_out[81:74])
     );
 
     pcs_lane u_lane_7 (
@@ -234,11 +234,11 @@ module pcs_rx (
         .lane_valid(lane_valid[31:28]),
         .lane_up(lane_up[31:28]),
         .scan_en(scan_en),
-        .scan_in(scan_in[79:72]),
-        .scan_out(scan_out[79:72])
+        .scan_in(scan_in[89:82]),
+        .scan_out(scan_out[89:82])
     );
 
-    assign scan_out[15:0] = 16'd0;
+    assign scan_out[25:0] = 26'd0;
 
     // Ring node 0 and the core copy of its settings
     wire        commit_toggle;

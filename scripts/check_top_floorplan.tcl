@@ -316,10 +316,10 @@ if { $plain_count > 0 } {
   fail "$plain_count flops or latches are not scan flops"
 }
 
-# The top's 15,059 flops on 16 chains give about 980 a chain.
-set limit 1000
+set limit 600
+set top_chains 26
 set chained 0
-for { set c 0 } { $c < 16 } { incr c } {
+for { set c 0 } { $c < $top_chains } { incr c } {
   set input [$block findBTerm "scan_in\[$c\]"]
   set output [$block findBTerm "scan_out\[$c\]"]
   if { $input == "NULL" || $output == "NULL" || [$input getNet] == "NULL" } {
@@ -369,7 +369,7 @@ for { set i 0 } { $i < 8 } { incr i } {
     continue
   }
   for { set c 0 } { $c < 8 } { incr c } {
-    set bit [expr { 16 + 8 * $i + $c }]
+    set bit [expr { $top_chains + 8 * $i + $c }]
     set input [$block findBTerm "scan_in\[$bit\]"]
     set inner_input [$partition($i) findITerm "scan_in\[$c\]"]
     if { $input == "NULL" || [$input getNet] == "NULL"

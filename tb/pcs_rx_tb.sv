@@ -46,8 +46,8 @@ module pcs_rx_tb;
   logic [1055:0] mac_data;
   logic [15:0] mac_valid;
   logic scan_en = 1'b0;
-  logic [79:0] scan_in = '0;
-  logic [79:0] scan_out;
+  logic [89:0] scan_in = '0;
+  logic [89:0] scan_out;
 
   pcs_rx dut (
     .core_clk(core_clk),

@@ -52,3 +52,22 @@ export SCAN_CHAIN_FIRST      = 0
 export SCAN_CHAIN_COUNT      = 8
 export SCAN_CHAIN_LIMIT      = 600
 export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
+
+# Clock tree
+# Repair waits for the tree and the constraints read again on it (cts_repair.tcl).
+export CLOCK_WIRE_LAYER       = M5
+export LEVEL_SDC              = $(PROJECT_ROOT)/constraints/pcs_lane/func.sdc
+export PRE_CTS_TCL            = $(COMMON_FLOW_DIR)/cts_setup.tcl
+export POST_CTS_TCL           = $(LANE_FLOW_DIR)/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+
+# The lane clock's 350 ps from the SerDes pin lie almost all in here, since
+# the top's part is its port and a short wire to this pin.
+export CLOCK_INSERTION  = lane_clk 345
+export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_R
+
+# Repair margins
+# Flat timing read hold inside a block 4 to 6 ps worse than the block alone.
+export HOLD_SLACK_MARGIN  = 15
+export SETUP_SLACK_MARGIN = 10

@@ -77,10 +77,35 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Scan chains, stitched once the cells have a place
-# Chains 0 to 15 are the top's own and the rest run through the partitions.
-# The top's 15,059 flops need about 980 a chain on 16 chains, so the
-# partition's limit of 600 cannot hold here.
+# Chains 0 to 25 are the top's own and the rest run through the partitions.
+# The top's 14,670 core_clk flops take 25 chains of under 600, and its 399
+# ring_clk flops one more.
 export SCAN_CHAIN_FIRST      = 0
-export SCAN_CHAIN_COUNT      = 16
-export SCAN_CHAIN_LIMIT      = 1000
+export SCAN_CHAIN_COUNT      = 26
+export SCAN_CHAIN_LIMIT      = 600
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
+
+# Clock tree
+# The schedule of SRAM offsets is applied on the built tree, then the SDC is
+# read again and timing repaired (cts_repair.tcl).
+export CLOCK_WIRE_LAYER       = M6
+export LEVEL_SDC              = $(PROJECT_ROOT)/constraints/pcs_rx/func.sdc
+export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/common/cts_setup.tcl
+export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+
+# Repair margins
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 0
+
+# Global route
+# More than two extra iterations stop in GRT-0229 on this die, so the route
+# goes on with the overflow it has and detailed routing takes the rest.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 2 -allow_congestion -verbose
+
+# Detailed route
+export DETAILED_ROUTE_END_ITERATION ?= 20
+
+# Final
+export ADDITIONAL_GDS = $(PARTITION_VIEWS)/6_final.gds

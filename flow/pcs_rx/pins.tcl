@@ -203,7 +203,7 @@ for { set bit 0 } { $bit < 8 } { incr bit } {
   lappend names "ring_out\[$bit\]"
 }
 lappend names scan_en
-for { set chain 0 } { $chain < 80 } { incr chain } {
+for { set chain 0 } { [$block findBTerm "scan_in\[$chain\]"] != "NULL" } { incr chain } {
   lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 spread_pins $names {M4 M6} west [expr { $die_y1 - 2 }] $strip_y0

@@ -38,7 +38,8 @@ ci-lane-function:
 ci-lane-early: ci-lane-place
 	signoff run signoff/pcs_lane.toml --early $(LANE_PLACED) -j 2
 
-ci-rx-early: top-synth
+ci-rx-early:
+	$(MAKE) --no-print-directory top-synth TOP_VIEWS=placed
 	signoff run signoff/pcs_rx.toml --early $(TOP_SYNTH) -j 2
 
 ci: model-test

@@ -1,35 +1,66 @@
-# pcs_lane partition: flow through global placement and its checks
+# pcs_lane partition: flow to GDS, its views for the top, and its checks
 
 LANE_WORK    = $(CURDIR)/build/pcs_lane
 LANE_RESULTS = $(LANE_WORK)/results/asap7/pcs_lane/base
 LANE_LOGS    = $(LANE_WORK)/logs/asap7/pcs_lane/base
 # The flow's own make runs one job at a time. Under CI's -j 4 it stopped
 # with no rule for 2_1_floorplan.sdc.
+# Thread counts are pinned, since placement and routing follow them.
 LANE_FLOW    = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(CURDIR)/flow/pcs_lane/config.mk WORK_HOME=$(LANE_WORK) NUM_CORES=6
+LANE_ROUTE_FLOW = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
+               DESIGN_CONFIG=$(CURDIR)/flow/pcs_lane/config.mk WORK_HOME=$(LANE_WORK) NUM_CORES=8
+
+# Inputs by content
+# The flow's make goes by file dates. The stamp changes only when the
+# content of an input does, and a changed stamp starts the level again.
+FLOW_COMMON = $(addprefix flow/common/,scan_replace.tcl scan_stitch.tcl cts_setup.tcl cts_repair.tcl clock_insertion.tcl)
+LANE_INPUTS = $(wildcard rtl/pcs_lane.v rtl/lane_*.v rtl/am_*.v rtl/symbol_align.v rtl/reset_sync.v rtl/sync_cell.v) $(FLOW_COMMON) constraints/environment.sdc $(wildcard constraints/pcs_lane/*) \
+              $(addprefix flow/pcs_lane/,config.mk outline.tcl pins.tcl pdn.tcl cts.tcl)
+.PHONY: content-stamps
+$(LANE_WORK)/inputs.sha256: content-stamps
+	mkdir -p $(@D)
+	sha256sum $(LANE_INPUTS) > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; rm -rf $(LANE_WORK)/results $(LANE_WORK)/logs $(LANE_WORK)/reports $(LANE_WORK)/objects; fi
 
 .PHONY: lane-synth lane-floorplan lane-place lane-constraints lane-check ci-lane-place lane-check-bad lane-picture
 
-lane-synth:
+lane-synth: $(LANE_WORK)/inputs.sha256
 	$(LANE_FLOW) synth
 
 lane-floorplan:
 	$(LANE_FLOW) floorplan
 
-lane-place:
+lane-place: $(LANE_WORK)/inputs.sha256
 	$(LANE_FLOW) 3_3_place_gp
+
+# Clock tree, repair, routing and GDS
+.PHONY: lane-final
+lane-final: lane-place
+	$(LANE_FLOW) place
+	$(LANE_ROUTE_FLOW) finish
 
 # Views for the top, one corner a session
 # With several corners loaded, write_timing_model gives every view the slow
-# corner's clock-to-output, which hides hold misses at the top.
-LANE_VIEWS = lane-view-slow lane-view-fast lane-view-typical
-.PHONY: lane-views $(LANE_VIEWS)
+# corner's clock-to-output, which hides hold misses at the top. The placed
+# views serve CI's synthesis of the top, which needs only the pins.
+LANE_VIEWS        = lane-view-slow lane-view-fast lane-view-typical
+LANE_PLACED_VIEWS = lane-placed-view-slow lane-placed-view-fast lane-placed-view-typical
+.PHONY: lane-views lane-placed-views $(LANE_VIEWS) $(LANE_PLACED_VIEWS)
 
 lane-views: $(LANE_VIEWS)
 
-$(LANE_VIEWS): lane-view-%: lane-place
-	VIEW_SDC=$(CURDIR)/constraints/pcs_lane/func.sdc $(LANE_FLOW) run CORNERS=$* \
+lane-placed-views: $(LANE_PLACED_VIEWS)
+
+$(LANE_VIEWS): lane-view-%: lane-final
+	VIEW_SDC=$(CURDIR)/constraints/pcs_lane/func.sdc VIEW_STAGE=6_final VIEW_DIR=$(LANE_RESULTS) \
+	  $(LANE_FLOW) run CORNERS=$* \
 	  RUN_SCRIPT=$(CURDIR)/flow/pcs_lane/views.tcl RUN_LOG_NAME_STEM=views_$*
+
+$(LANE_PLACED_VIEWS): lane-placed-view-%: lane-place
+	VIEW_SDC=$(CURDIR)/constraints/pcs_lane/func.sdc VIEW_STAGE=3_3_place_gp VIEW_DIR=$(LANE_WORK)/placed_views \
+	  $(LANE_FLOW) run CORNERS=$* \
+	  RUN_SCRIPT=$(CURDIR)/flow/pcs_lane/views.tcl RUN_LOG_NAME_STEM=placed_views_$*
 
 # Constraints against the placed netlist, in each mode
 lane-constraints: lane-place

@@ -1,26 +1,55 @@
-# Partition views from the placed database, one corner a session
+# Partition views, one corner a session
+# From the routed database with its extracted SPEF for the top's own flow,
+# from the database with its clock tree for an early start of the top, or from
+# the placed one for CI's synthesis of the top, which needs only the pins.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_3_place_gp.odb
+set routed [expr { $::env(VIEW_STAGE) == "6_final" }]
+set tree [expr { $::env(VIEW_STAGE) != "3_3_place_gp" }]
+read_db $::env(RESULTS_DIR)/$::env(VIEW_STAGE).odb
 
 # Functional constraints without the input driver
 # write_timing_model counts the driving cell into every arc from an input
 # (25 ps), while the top times its own driver into the pin. The SDC's
 # set_driving_cell is therefore skipped in this session.
 proc set_driving_cell { args } { }
+set ::clock_tree_built $tree
 source $::env(VIEW_SDC)
-
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if { $routed } {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # The model would otherwise carry the clocks' source latency.
 set_clock_latency -source 0 [all_clocks]
 
 set corner [lindex $::env(CORNERS) 0]
-write_timing_model -library_name pcs_lane_$corner $::env(RESULTS_DIR)/pcs_lane_$corner.lib
+set view_dir $::env(VIEW_DIR)
+file mkdir $view_dir
+write_timing_model -library_name pcs_lane_$corner $view_dir/pcs_lane_$corner.lib
 
-if { $corner == "slow" } {
-  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/pcs_lane.lef
+# Mean clock arrival inside the partition, for the top's tree
+# The top delivers each partition's clock pin early by this much.
+if { $corner == "slow" && $tree } {
+  write_abstract_lef -bloat_occupied_layers $view_dir/pcs_lane.lef
+  set arrivals [open $view_dir/pcs_lane_clock.txt w]
+  foreach clock {core_clk lane_clk} {
+    set sum 0.0
+    set count 0
+    foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock==1"] {
+      set sum [expr { $sum + [get_property $pin arrival_max_rise] }]
+      incr count
+    }
+    if { $count == 0 } {
+      utl::error FLW 960 "no register of $clock"
+    }
+    puts $arrivals [format "%s_mean_ps=%.1f" $clock [expr { $sum / $count }]]
+  }
+  close $arrivals
+} elseif { $corner == "slow" } {
+  write_abstract_lef -bloat_occupied_layers $view_dir/pcs_lane.lef
 }

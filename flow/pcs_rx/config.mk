@@ -94,6 +94,9 @@ export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/common/cts_setup.tcl
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CLOCK_INSERTION        = core_clk 600
+export CLOCK_DELAY_CELL       = BUFx2_ASAP7_75t_R
+export PARTITION_VIEWS
 
 # Repair margins
 export HOLD_SLACK_MARGIN  = 10
@@ -102,7 +105,8 @@ export SETUP_SLACK_MARGIN = 0
 # Global route
 # More than two extra iterations stop in GRT-0229 on this die, so the route
 # goes on with the overflow it has and detailed routing takes the rest.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 2 -allow_congestion -verbose
+export GLOBAL_ROUTE_ARGS    = -congestion_iterations 2 -allow_congestion -verbose
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
 
 # Detailed route
 export DETAILED_ROUTE_END_ITERATION ?= 20

@@ -1,4 +1,4 @@
-# pcs_rx top level: flow through placement, its checks, congestion and pin order
+# pcs_rx top level: flow to GDS, its checks, congestion and pin order
 
 TOP_WORK    = $(CURDIR)/build/pcs_rx
 TOP_RESULTS = $(TOP_WORK)/results/asap7/pcs_rx/base
@@ -8,23 +8,50 @@ TOP_LOGS    = $(TOP_WORK)/logs/asap7/pcs_rx/base
 # with no rule for 2_1_floorplan.sdc.
 TOP_FLOW    = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
               DESIGN_CONFIG=$(CURDIR)/flow/pcs_rx/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=6
+TOP_ROUTE_FLOW = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
+              DESIGN_CONFIG=$(CURDIR)/flow/pcs_rx/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=10
+
+# Partition views
+# The top's own flow takes the routed partition's views. CI synthesises the
+# top alone, which needs only the pins, from the placed partition's views
+# (TOP_VIEWS=placed).
+TOP_VIEWS ?= routed
+ifeq ($(TOP_VIEWS),placed)
+export PARTITION_VIEWS = $(LANE_WORK)/placed_views
+TOP_VIEWS_TARGET = lane-placed-views
+else
+TOP_VIEWS_TARGET = lane-views
+endif
+
+# Inputs by content, as for the partition, with the partition's LEF
+TOP_RTL_FILES = $(filter-out rtl/pcs_lane.v rtl/lane_%.v rtl/am_%.v rtl/symbol_align.v,$(wildcard rtl/*.v))
+TOP_INPUTS = $(TOP_RTL_FILES) $(FLOW_COMMON) constraints/environment.sdc $(wildcard constraints/pcs_rx/*) \
+             $(addprefix flow/pcs_rx/,config.mk outline.tcl floorplan.tcl pins.tcl pdn.tcl cts.tcl \
+             partition_clocks.tcl skew_schedule.tcl global_route.tcl)
+$(TOP_WORK)/inputs.sha256: content-stamps $(TOP_VIEWS_TARGET)
+	mkdir -p $(@D)
+	sha256sum $(TOP_INPUTS) $${PARTITION_VIEWS:-$(LANE_RESULTS)}/pcs_lane.lef > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects; fi
 
 .PHONY: top-synth top-floorplan top-global-place top-place top-timing top-check top-check-bad top-congestion top-pin-order
 
-# The partitions are black boxes known by their views, which the partition
-# flow writes from its placed database.
-top-synth: lane-views
+top-synth: $(TOP_WORK)/inputs.sha256
 	$(TOP_FLOW) synth
 
-top-floorplan:
+top-floorplan: $(TOP_WORK)/inputs.sha256
 	$(TOP_FLOW) floorplan
 
-top-global-place:
+top-global-place: $(TOP_WORK)/inputs.sha256
 	$(TOP_FLOW) 3_3_place_gp
 
-top-place:
+top-place: $(TOP_WORK)/inputs.sha256
 	$(TOP_FLOW) place
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/pcs_rx/utilization.tcl RUN_LOG_NAME_STEM=utilization
+
+# Clock tree, repair, routing and GDS
+.PHONY: top-final
+top-final: top-place
+	$(TOP_ROUTE_FLOW) finish
 
 # Worst slack of each clock on the placed top, from the partitions' views
 top-timing: top-place

@@ -7,9 +7,13 @@ PYTHON ?= python3
 
 all: ci
 
-# Per-level flow rules (each level keeps its own rules file)
+# Per-level flow rules (each level keeps its own rules file), and the
+# project's own measurements and simulations
 -include flow/pcs_lane/rules.mk
 -include flow/pcs_rx/rules.mk
+-include scripts/measures.mk
+-include scripts/sims.mk
+-include scripts/flat_timing.mk
 
 # The kit has no Verilog view of its LVT clock gate, so lint sees a port-only stand-in
 lint:
@@ -46,3 +50,26 @@ ci: model-test
 	$(MAKE) --no-print-directory -j 4 ci-rx-function ci-lane-function ci-lane-early ci-rx-early
 	$(MAKE) --no-print-directory lane-check-bad
 	@echo "ci: 7 passed, 0 failed"
+
+# Sign-off of both levels from a clean checkout
+# Each level goes to GDS, then the installed signoff command judges it, and
+# the project's own scripts measure what it doesn't. Every step runs even when
+# an earlier one fails, and the target fails if any did.
+SIGNOFF_RUN_JOBS ?= 4
+.PHONY: signoff lane-signoff top-signoff own-checks
+
+lane-signoff: lane-final
+	signoff run signoff/pcs_lane.toml --out build/signoff/pcs_lane -j $(SIGNOFF_RUN_JOBS)
+
+top-signoff: top-final
+	signoff run signoff/pcs_rx.toml --out build/signoff/pcs_rx -j $(SIGNOFF_RUN_JOBS)
+
+lane-shares lane-clock-report scan-shift-lane: lane-final
+top-shares top-clock-report scan-shift-top flat-timing: top-final
+top-clock-report: lane-clock-report
+
+own-checks: lane-shares lane-clock-report top-shares top-clock-report flat-timing \
+            scan-shift-lane scan-shift-top reset-x
+
+signoff:
+	$(MAKE) --no-print-directory -k lane-signoff top-signoff own-checks

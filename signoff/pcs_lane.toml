@@ -72,3 +72,34 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after floorplan and chains are stitched after placement; the RTL declares the ports and ties scan_out low"
+
+# Clock-domain crossings (doc/spec.rst, Clocks and crossings)
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_fifo.write_gray", "g_lane[*].u_fifo.write_binary[3]", "g_lane[*].u_lock.lane_number", "g_lane[*].u_lock.lane_number_valid", "g_lane[*].u_lock.lock_loss_toggle", "g_lane[*].u_lock.lock_offset", "g_lane[*].u_lock.locked", "u_core_control.clock_running", "u_core_control.flush_request", "u_core_control.lane_reset_request", "u_lane_reset.activity_toggle", "u_lane_reset.flush_echo", "u_lane_reset.reset_echo", "u_ring_node.commit_toggle"]
+reason = "Gray write pointers (synthesis merges the top bit with the binary count's), lock status read by the ring only while static, toggles and request levels held until their echo returns"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst"]
+to = ["u_lane_reset.u_ring_reset_sync.stage_first"]
+reason = "the ring's synchronised reset enters the lane domain through its own synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["lane_rst_n"]
+to = ["u_core_control.u_pin_sync.u_sync.stage_first", "u_lane_reset.u_pin_sync.u_sync.stage_first"]
+reason = "the lane reset pin is asynchronous and enters the lane and core domains through synchronisers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.committed_control", "u_ring_node.committed_am_rows"]
+to = ["u_config.search_enable", "u_config.am_rows"]
+reason = "committed settings are held while the commit toggle passes its synchroniser, and the lane domain copies them only then"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_lane[*].u_fifo.entries"]
+to = ["g_lane[*].u_fifo.read_data"]
+reason = "FIFO words are read only below the write pointer that has passed its Gray synchroniser"

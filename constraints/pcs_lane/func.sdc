@@ -77,6 +77,25 @@ foreach port [get_ports {scan_out[*]}] {
     }
 }
 
+# Scan chain inputs
+# The functional mode holds them at 0. The flow releases them after the
+# clock tree, so that hold repair sees each chain's first flop. Each is timed
+# on that flop's clock with 0 ps outside, as in the shift mode. Before the
+# chains are stitched an input reaches no flop and gets no delay.
+foreach port [get_ports {scan_in[*]}] {
+    set clocks {}
+    foreach cell [get_fanout -from $port -endpoints_only -only_cells -flat -trace_arcs all] {
+        foreach pin [get_pins -of_objects $cell -filter "is_clock==1"] {
+            lappend clocks {*}[get_property $pin clocks]
+        }
+    }
+    if {[llength [lsort -unique $clocks]] == 1} {
+        set chain [at_mean_arrival [get_name [lindex $clocks 0]]]
+        set_input_delay {*}$chain -max 200 $port
+        set_input_delay {*}$chain -min 0 $port
+    }
+}
+
 # Lane reset pin
 # Asynchronous, into a two-flop synchroniser in the lane and the core domain.
 # The top's 940 ps bound runs from its own pin, right below this one, so

@@ -84,6 +84,25 @@ foreach port [get_ports {scan_out[*]}] {
     }
 }
 
+# Scan chain inputs
+# The functional mode holds them at 0. The flow releases them after the
+# clock tree, so that hold repair sees each chain's first flop. Each is timed
+# on that flop's clock with 0 ps outside, as in the shift mode. An input that
+# reaches no flop yet, or a partition pin with several clocks, gets no delay.
+foreach port [get_ports {scan_in[*]}] {
+    set clocks {}
+    foreach cell [get_fanout -from $port -endpoints_only -only_cells -flat -trace_arcs all] {
+        foreach pin [get_pins -of_objects $cell -filter "is_clock==1"] {
+            lappend clocks {*}[get_property $pin clocks]
+        }
+    }
+    if {[llength [lsort -unique $clocks]] == 1} {
+        set chain [at_mean_arrival [get_name [lindex $clocks 0]]]
+        set_input_delay {*}$chain -max 200 $port
+        set_input_delay {*}$chain -min 0 $port
+    }
+}
+
 # Reset pins
 # Asynchronous, each into two-flop synchronisers in the domains it resets.
 # The core and ring reset pins get input delays only so that check_setup

@@ -3,21 +3,13 @@
 # CLOCK_INSERTION ("clock target_ps ...") gets buffers between its port and
 # the tree until the mean arrival at its registers reaches the target.
 
-proc mean_clock_arrival_ps { clock } {
-  set sum 0.0
-  set count 0
-  foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock==1"] {
-    set arrival [get_property $pin arrival_max_rise]
-    if { $arrival != "" } {
-      set sum [expr { $sum + $arrival }]
-      incr count
-    }
-  }
-  if { $count == 0 } {
-    utl::error FLW 940 "no register of $clock has an arrival"
-  }
-  return [expr { $sum / $count }]
-}
+source [file dirname [file normalize [info script]]]/clock_arrival.tcl
+
+# Estimated and routed insertion
+# With placement parasitics the partition's lane clock read 328 ps at the tree
+# and 297 ps once routed and extracted, so each target is raised by that
+# ratio here.
+set routed_over_estimate 0.905
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -28,13 +20,14 @@ foreach {clock target} $::env(CLOCK_INSERTION) {
   }
   set box [$port getBBox]
   set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+  set estimate_target [expr { $target / $routed_over_estimate }]
   set before [mean_clock_arrival_ps $clock]
   set arrival $before
   set added 0
 
-  # A buffer adds about 15 ps at the slow corner, so the last one may pass the
-  # target by less than that.
-  while { $arrival < $target - 7 && $added < 20 } {
+  # A buffer adds about 25 ps at the slow corner, so the last one may pass the
+  # target by up to half of that.
+  while { $arrival < $estimate_target - 12 && $added < 30 } {
     incr added
     insert_buffer -net [[$port getNet] getName] \
       -buffer_cell $::env(CLOCK_DELAY_CELL) -location $location \
@@ -42,6 +35,6 @@ foreach {clock target} $::env(CLOCK_INSERTION) {
     estimate_parasitics -placement
     set arrival [mean_clock_arrival_ps $clock]
   }
-  utl::info FLW 942 [format "%s: mean arrival %.1f ps, %d root buffers, now %.1f ps (target %s)" \
-    $clock $before $added $arrival $target]
+  utl::info FLW 942 [format "%s: mean arrival %.1f ps, %d root buffers, now %.1f ps (%.1f ps for %s ps routed)" \
+    $clock $before $added $arrival $estimate_target $target]
 }

@@ -17,18 +17,23 @@ proc port_location { port } {
 }
 
 # A buffer of its own between a port and its net, placed at the pin
+# The port keeps its net, whose name the netlist writer takes for the port,
+# and the cells on that net move to a new one behind the buffer.
 proc buffer_port { port name } {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
-  set outer [odb::dbNet_create $block ${name}_port]
-  set inner [$port getNet]
-  $port connect $outer
+  set port_net [$port getNet]
+  set cell_net [odb::dbNet_create $block ${name}_net]
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $cell_net
+  }
   if { [$port getIoType] == "INPUT" } {
-    [$buffer findITerm A] connect $outer
-    [$buffer findITerm Y] connect $inner
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $cell_net
   } else {
-    [$buffer findITerm A] connect $inner
-    [$buffer findITerm Y] connect $outer
+    [$buffer findITerm A] connect $cell_net
+    [$buffer findITerm Y] connect $port_net
   }
   $buffer setLocation {*}[port_location $port]
   $buffer setPlacementStatus PLACED

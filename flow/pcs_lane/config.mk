@@ -7,6 +7,7 @@ export PLATFORM        = asap7
 LANE_FLOW_DIR   := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_ROOT    := $(abspath $(LANE_FLOW_DIR)/../..)
 COMMON_FLOW_DIR := $(PROJECT_ROOT)/flow/common
+export PROJECT_ROOT
 
 # Synthesis
 LANE_RTL = pcs_lane lane_reset_control lane_config_shadow lane_demux am_search am_lock \
@@ -63,8 +64,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 
 # The lane clock's 350 ps from the SerDes pin lie almost all in here, since
-# the top's part is its port and a short wire to this pin.
-export CLOCK_INSERTION  = lane_clk 345
+# the top's part is its port and a short wire to this pin. The core and ring
+# roots get the same insertion. In the shift mode the tester drives every root
+# at once and the ports are timed from the mean arrival over all of them, so
+# roots 180 ps apart failed hold at the ports. At the top, the core and ring
+# pins are then delivered early by the same amount.
+export CLOCK_INSERTION  = lane_clk 345 core_clk 345 ring_clk 345
 export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_R
 
 # Repair margins

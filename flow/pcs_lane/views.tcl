@@ -33,21 +33,12 @@ file mkdir $view_dir
 write_timing_model -library_name pcs_lane_$corner $view_dir/pcs_lane_$corner.lib
 
 # Mean clock arrival inside the partition, for the top's tree
-# The top delivers each partition's clock pin early by this much.
 if { $corner == "slow" && $tree } {
   write_abstract_lef -bloat_occupied_layers $view_dir/pcs_lane.lef
   set arrivals [open $view_dir/pcs_lane_clock.txt w]
-  foreach clock {core_clk lane_clk} {
-    set sum 0.0
-    set count 0
-    foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock==1"] {
-      set sum [expr { $sum + [get_property $pin arrival_max_rise] }]
-      incr count
-    }
-    if { $count == 0 } {
-      utl::error FLW 960 "no register of $clock"
-    }
-    puts $arrivals [format "%s_mean_ps=%.1f" $clock [expr { $sum / $count }]]
+  source $::env(PROJECT_ROOT)/flow/common/clock_arrival.tcl
+  foreach clock {core_clk lane_clk ring_clk} {
+    puts $arrivals [format "%s_mean_ps=%.1f" $clock [mean_clock_arrival_ps $clock]]
   }
   close $arrivals
 } elseif { $corner == "slow" } {

@@ -94,7 +94,11 @@ export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/common/cts_setup.tcl
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-export CLOCK_INSERTION        = core_clk 600
+# The ring clock has no target of its own and takes the core clock's. In the
+# shift mode the tester drives every root at once and the ports are timed
+# from the mean arrival over all of them, so roots far apart fail hold there.
+export CLOCK_INSERTION        = core_clk 600 ring_clk 600
+export LANE_CLOCK_INSERTION   = 350
 export CLOCK_DELAY_CELL       = BUFx2_ASAP7_75t_R
 export PARTITION_VIEWS
 

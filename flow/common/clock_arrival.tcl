@@ -1,0 +1,35 @@
+# Mean clock arrival at the slow corner
+
+# Arrival at the slow corner, midway between its early and late figure, so
+# that the 5% derates cancel
+proc slow_clock_arrival_ps { pin clock } {
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  foreach side { min max } {
+    set paths [$vertex path_iterator rise $side]
+    while { [$paths has_next] } {
+      set path [$paths next]
+      if { [regexp "^\\S+ slow \\S+ $clock \\^ \\(clock prop" [$path tag]] } {
+        lappend times [$path arrival]
+      }
+    }
+    $paths finish
+  }
+  if { [llength $times] == 0 } {
+    utl::error FLW 943 "no slow-corner arrival of $clock at [get_full_name $pin]"
+  }
+  return [sta::time_sta_ui [expr { ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2 }]]
+}
+
+proc mean_clock_arrival_ps { clock } {
+  set sum 0.0
+  set count 0
+  foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock==1"] {
+    set sum [expr { $sum + [slow_clock_arrival_ps $pin $clock] }]
+    incr count
+  }
+  if { $count == 0 } {
+    utl::error FLW 940 "no register of $clock has an arrival"
+  }
+  return [expr { $sum / $count }]
+}

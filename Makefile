@@ -59,10 +59,10 @@ SIGNOFF_RUN_JOBS ?= 4
 .PHONY: signoff lane-signoff top-signoff own-checks
 
 lane-signoff: lane-final
-	signoff run signoff/pcs_lane.toml --out build/signoff/pcs_lane -j $(SIGNOFF_RUN_JOBS)
+	signoff run signoff/pcs_lane.toml --record --out build/signoff/pcs_lane -j $(SIGNOFF_RUN_JOBS)
 
 top-signoff: top-final
-	signoff run signoff/pcs_rx.toml --out build/signoff/pcs_rx -j $(SIGNOFF_RUN_JOBS)
+	signoff run signoff/pcs_rx.toml --record --out build/signoff/pcs_rx -j $(SIGNOFF_RUN_JOBS)
 
 lane-shares lane-clock-report scan-shift-lane: lane-final
 top-shares top-clock-report scan-shift-top flat-timing: top-final

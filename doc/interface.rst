@@ -215,7 +215,9 @@ Resets
 ------
 
 Each reset port is asynchronous and active low. Each domain that it affects
-synchronises it with two plain flops and uses it as a synchronous reset. No
+synchronises it with two plain flops and uses it as a synchronous reset, so
+after power-up an output is defined from the fourth edge of its clock with
+the reset asserted (``ring_out`` from the fourth ``ring_clk`` edge). No
 port accepts a transfer while the logic behind it is in reset: ``serdes_data_<i>``
 is not written while lane i's domain is in reset, ``fec_*`` is ignored and
 ``cw_valid`` and ``mac_valid`` are low while the core domain is in reset, and a

@@ -27,6 +27,7 @@ module ring_master (
   bit [7:0] returned [int][5];
   bit lost [int];
   longint cycle = 0;
+  localparam int RESET_EDGES = 4;
   int next_tag = 0;
   bit allow_drops = 0;
   bit [7:0] capture [5];
@@ -64,6 +65,11 @@ module ring_master (
   end
 
   task automatic receive(input logic [7:0] flit);
+    // The ring reset passes two synchroniser flops in the top and reaches the
+    // partitions' ring registers one edge later, so ring_out is defined from
+    // the fourth ring edge after power-up.
+    if (cycle <= RESET_EDGES)
+      return;
     if ($isunknown(flit))
       fail("ring_out is unknown");
     if (capture_count > 0) begin

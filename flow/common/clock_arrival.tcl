@@ -3,6 +3,8 @@
 # Arrival at the slow corner, midway between its early and late figure, so
 # that the 5% derates cancel
 proc slow_clock_arrival_ps { pin clock } {
+  # The property read brings the arrivals up to date before the paths are walked.
+  get_property $pin arrival_max_rise
   set vertex [lindex [$pin vertices] 0]
   set times {}
   foreach side { min max } {

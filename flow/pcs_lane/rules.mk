@@ -15,7 +15,9 @@ LANE_ROUTE_FLOW = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 # The flow's make goes by file dates. The stamp changes only when the
 # content of an input does, and a changed stamp starts the level again.
 FLOW_COMMON = $(addprefix flow/common/,scan_replace.tcl scan_stitch.tcl cts_setup.tcl cts_repair.tcl clock_insertion.tcl clock_arrival.tcl)
-LANE_INPUTS = $(wildcard rtl/pcs_lane.v rtl/lane_*.v rtl/am_*.v rtl/symbol_align.v rtl/reset_sync.v rtl/sync_cell.v) $(FLOW_COMMON) constraints/environment.sdc $(wildcard constraints/pcs_lane/*) \
+LANE_MODULES = pcs_lane lane_reset_control lane_config_shadow lane_demux am_search am_lock \
+               symbol_align lane_fifo lane_core_control lane_ring_node reset_sync sync_cell
+LANE_INPUTS = $(LANE_MODULES:%=rtl/%.v) $(FLOW_COMMON) constraints/environment.sdc $(wildcard constraints/pcs_lane/*) \
               $(addprefix flow/pcs_lane/,config.mk outline.tcl pins.tcl pdn.tcl cts.tcl)
 .PHONY: content-stamps
 $(LANE_WORK)/inputs.sha256: content-stamps

@@ -43,12 +43,23 @@ module pcs_lane #(
     wire lane_reset_request;
     wire flush_request;
 
+    // Ring reset, registered
+    // The ring node and the lane domain's synchroniser take the same copy, so
+    // the lane domain still sees the reset whenever the commit toggle moves.
+    // The crossing then starts at this flop and not at the pin, whose budget
+    // counts from the ring clock's arrival inside the partition.
+    reg ring_reset_copy;
+
+    always @(posedge ring_clk) begin
+        ring_reset_copy <= ring_rst;
+    end
+
     lane_reset_control u_lane_reset (
         .lane_clk(lane_clk),
         .lane_rst_n(lane_rst_n),
         .lane_reset_request(lane_reset_request),
         .flush_request(flush_request),
-        .ring_rst(ring_rst),
+        .ring_rst(ring_reset_copy),
         .lane_reset(lane_reset),
         .write_reset(write_reset),
         .reset_echo(reset_echo),
@@ -184,7 +195,7 @@ module pcs_lane #(
     // Ring node
     lane_ring_node u_ring_node (
         .ring_clk(ring_clk),
-        .ring_rst(ring_rst),
+        .ring_rst(ring_reset_copy),
         .ring_in(ring_in),
         .ring_out(ring_out),
         .ring_node(ring_node),

@@ -81,10 +81,10 @@ from = ["g_lane[*].u_fifo.write_gray", "g_lane[*].u_fifo.write_binary[3]", "g_la
 reason = "Gray write pointers (synthesis merges the top bit with the binary count's), lock status read by the ring only while static, toggles and request levels held until their echo returns"
 
 [[crossing]]
-scheme = "reset"
-from = ["ring_rst"]
+scheme = "synchroniser"
+from = ["ring_reset_copy"]
 to = ["u_lane_reset.u_ring_reset_sync.stage_first"]
-reason = "the ring's synchronised reset enters the lane domain through its own synchroniser"
+reason = "the registered copy of the ring's synchronised reset enters the lane domain through its own synchroniser"
 
 [[crossing]]
 scheme = "reset"

@@ -28,10 +28,12 @@ source /opt/signoff/sdc.tcl
 
 # lane_clk: SerDes lane
 # The top's budget is 50 to 600 ps at its pin. The pin sits right below this
-# partition, and 40 ps covers the top's input buffer and the short wire.
+# partition, and 40 ps covers the top's input buffer and the short wire. The
+# shift mode gives these inputs 0 ps outside, so the least delay here is 0 as
+# well, and hold repair covers both modes.
 set lane [at_mean_arrival lane_clk]
 set_input_delay {*}$lane -max 640 [get_ports {serdes_data[*]}]
-set_input_delay {*}$lane -min 50 [get_ports {serdes_data[*]}]
+set_input_delay {*}$lane -min 0 [get_ports {serdes_data[*]}]
 
 # core_clk: reset from the top
 # The top's reset synchroniser is up to 300 um away and gets 500 ps.

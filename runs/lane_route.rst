@@ -1,0 +1,92 @@
+Partition to GDS
+================
+
+The partition went from its placed database to GDS three times. Each run used
+the flow of flow/pcs_lane (config.mk and its hooks), eight threads from the
+clock tree on, and wrote its views for the top one corner a session. The
+first two were followed by a whole ``signoff run``; the third carries the fixes
+that those two called for.
+
+lane-route-1 (eeb2f36)
+----------------------
+
+The first pass with the clock-tree hooks: the SDC read again on the built
+tree, the chains released for hold repair, and a root delay on ``lane_clk``
+up to 345 ps as estimated at the tree. Routing took 14 minutes and ended
+clean::
+
+    [INFO RSZ-0032] Inserted 621 hold buffers.
+    [INFO DRT-0199]   Number of violations = 0.
+    finish report_worst_slack
+    worst slack max 138.17
+
+The sign-off run (build/signoff/pcs_lane_full) failed in four checks:
+
+- structure: ``scan_en`` and each ``scan_in`` had two drivers, and the
+  buffers' inputs floated. The stitching script had moved each scan port onto
+  a new net and left the port's old net, which still carried the port's name,
+  behind the buffer. The database was right and the written netlist wrong.
+- slack: hold in the shift mode, at the outputs (-76 ps, 182 endpoints) and
+  from ``scan_in`` to the first flop of each chain (-34 ps, 166 endpoints).
+  In the shift mode every root runs on ``scan_clk`` and the ports count from
+  the mean arrival over all registers (about 270 ps, set by the 2,798
+  ``lane_clk`` flops), while ``core_clk`` and ``ring_clk`` arrived at 118 and
+  125 ps.
+- crossings: no ``[[crossing]]`` entry was listed yet.
+- gatesim: every run stopped on ``ring_out shows 9f outside any frame`` in
+  its first ring cycles. The gate-level runs start from random flop states,
+  and the ring registers are reset synchronously, so the bench's check from
+  the first ring edge was too early.
+
+The extracted routed tree also read ``lane_clk`` at 297 ps, not the 345 ps
+estimated at the tree.
+
+Fixes: the stitching script keeps each port on its own net and moves the
+cells behind the buffer; every root of the partition gets the same insertion
+(345 ps routed, with the estimate raised by the ratio 328/297 seen here); the
+functional SDC times each chain input on its chain's clock so that hold
+repair sees it; the crossings are listed in signoff/pcs_lane.toml; the bench
+reads ``ring_out`` from the fourth ring edge, and doc/interface.rst says when
+outputs are defined after power-up. A gate-level run of the 24 bench runs on
+the synthesised netlist then passed (``--only gatesim``).
+
+lane-route-2 (b352034 to 5968d4a)
+---------------------------------
+
+Routing took 15 minutes and ended clean, with 660 hold buffers at the tree
+and 9 after global route. Measured on the routed database with its SPEF
+(``make lane-shares lane-clock-report``):
+
+============================== ============ ============ ===========
+Figure                         lane-route-1 lane-route-2 Limit
+============================== ============ ============ ===========
+``lane_clk`` insertion, mean   296.8 ps     342.8 ps     350 at top
+``core_clk`` insertion, mean   118.1 ps     382.2 ps     600 at top
+``ring_clk`` insertion, mean   125.5 ps     370.6 ps     none
+skew, ``lane_clk``             9.1 ps       8.6 ps       80
+hold buffers, share of area    1.71%        1.82%        under 8%
+SLVT share of cells            11.17%       11.13%       32%
+utilization of the core        60.1%        60.2%        58% start
+============================== ============ ============ ===========
+
+The sign-off run (build/signoff/pcs_lane) cleared structure, crossings and the
+output and chain-input hold. Two slack items remained::
+
+    fail setup/func/SS: -0.025739 ns (at least 0), ring_rst to
+         u_lane_reset.u_ring_reset_sync.stage_first$_DFF_P_/D; 1 of 6628 endpoints miss
+    fail hold/shift/SS: -0.025815 ns (at least 0), serdes_data[44] to
+         u_demux.lane_words[11]$_DFF_P_/D; 160 of 6369 endpoints miss
+
+The first is the 940 ps bound on the crossing from the ring domain to the
+lane domain. It starts at the pin, whose input delay of 500 ps counts from
+the ring clock's mean arrival inside the partition, which is now 345 ps later
+than before. The second comes from the SerDes inputs' least delay, 50 ps in
+the functional mode and 0 in the shift mode, so the flow's repair left 25 ps
+of hold open in the shift mode.
+
+Fixes for lane-route-3: the partition registers the ring reset once in the
+ring domain and gives that copy to both the ring node and the lane domain's
+synchroniser, so the crossing starts at a flop of its own and the ring node
+and the lane domain still see the reset together; and the functional SDC
+gives the SerDes inputs a least delay of 0, within the budget of 50 ps, so
+that repair covers the shift mode too.

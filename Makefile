@@ -37,7 +37,7 @@ ci-rx-function:
 	signoff run signoff/pcs_rx.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_pcs_rx -j $(SIGNOFF_JOBS)
 
 ci-lane-function:
-	signoff run signoff/pcs_lane.toml --only lock,design,bench,mutants --out build/signoff/ci_pcs_lane -j $(SIGNOFF_JOBS)
+	signoff run signoff/pcs_lane.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_pcs_lane -j $(SIGNOFF_JOBS)
 
 ci-lane-early: ci-lane-place
 	signoff run signoff/pcs_lane.toml --early $(LANE_PLACED) -j 2

@@ -116,7 +116,8 @@ set_false_path -hold -from [get_clocks lane_clk] -to [get_clocks core_clk]
 
 # Crossings from core_clk to lane_clk
 # Lane reset and FIFO flush requests, each a level held until its echo returns.
-set_max_delay 940 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks lane_clk]
+set_max_delay 940 -ignore_clock_latency -comment "reset and flush request levels" \
+    -from [get_clocks core_clk] -to [get_clocks lane_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks lane_clk]
 
 # Crossings from ring_clk to lane_clk
@@ -127,10 +128,12 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks lane_clk]
 
 # Crossings from lane_clk to ring_clk
 # Lane status, synchronised bit by bit, and the lock-loss toggles.
-set_max_delay 940 -ignore_clock_latency -from [get_clocks lane_clk] -to [get_clocks ring_clk]
+set_max_delay 940 -ignore_clock_latency -comment "lane status and lock-loss toggles" \
+    -from [get_clocks lane_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks lane_clk] -to [get_clocks ring_clk]
 
 # Crossings from core_clk to ring_clk
 # Lane clock running flags, synchronised bit by bit.
-set_max_delay 940 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay 940 -ignore_clock_latency -comment "lane clock running flags" \
+    -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

@@ -44,6 +44,9 @@ set_false_path -hold -from [get_ports lane_rst_n]
 # takes SI and not D while scan_en is 1, so hold at D does not apply. These
 # are the synchroniser first stages, the core-domain FIFO output registers
 # and the lane-domain copy of the committed settings.
+# The scan shift simulation (make scan-shift-lane, scan-shift-top) shifts
+# through every chain while these D inputs keep changing, and fails unless
+# each flop takes its SI.
 set_false_path -hold -to [get_pins {*.stage_first*/D}]
 set_false_path -hold -to [get_pins {*.u_fifo.read_data*/D}]
 set_false_path -hold -to [get_pins {u_config.am_rows*/D u_config.search_enable*/D}]

@@ -120,7 +120,8 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
 # Crossings from core_clk to ring_clk
 # Status and lanes-up flags, synchronised bit by bit, and error toggles.
-set_max_delay 940 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay 940 -ignore_clock_latency -comment "status flags and error toggles" \
+    -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # Crossings from ring_clk into the lane clocks

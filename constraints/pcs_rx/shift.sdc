@@ -50,5 +50,8 @@ set_false_path -hold -from [get_ports {core_rst_n ring_rst_n lane_rst_n_*}]
 # takes SI and not D while scan_en is 1, so hold at D does not apply. These
 # are the synchroniser first stages and the core-domain copy of the committed
 # ring settings.
+# The scan shift simulation (make scan-shift-lane, scan-shift-top) shifts
+# through every chain while these D inputs keep changing, and fails unless
+# each flop takes its SI.
 set_false_path -hold -to [get_pins {*.stage_first*/D}]
 set_false_path -hold -to [get_pins {u_config.am_rows*/D u_config.*_setting*/D}]

@@ -402,6 +402,26 @@ neighbouring blocks. The lane insertion delay comes from the SerDes budget. The
 partition trees are built first, and the top tree then delivers each
 partition's ``core_clk`` pin early by the partition's internal insertion delay.
 
+The tree builder gives the shortest tree it can, so each target is reached
+after the tree is built, before timing repair:
+
+- In the partition, each of the three roots gets buffers between its port and
+  its tree until its mean arrival reaches 345 ps (flow/common/clock_insertion.tcl).
+  The lane clock needs this for its 350 ps. The core and ring roots get the
+  same figure because in the shift mode the tester drives every root at once
+  and the ports are timed from the mean arrival over all registers. With the
+  core and ring roots at about 120 ps and the lane root at 300 ps, 182 outputs
+  and 166 chain inputs missed hold in that mode.
+- At the top, ``core_clk`` and ``ring_clk`` get root buffers up to 600 ps, and
+  each partition's ``core_clk`` and ``ring_clk`` pin is moved up the top's
+  tree, or delayed, until it arrives the partition's own latency early. Each
+  ``lane_clk_<i>`` pin is delayed until the lane clock reaches 350 ps through
+  the hierarchy (flow/pcs_rx/partition_clocks.tcl). The partition's latency is
+  read from the file that its view step writes (``pcs_lane_clock.txt``).
+- The estimate at the tree uses placement parasitics, which read the
+  partition's lane clock 10% above the extracted figure (328 against 297 ps),
+  so the targets are raised by that ratio when they are set.
+
 The schedule below is a first one and is settled from placed timing. Each
 offset is at most 150 ps and must be within 15 ps of its target after routing
 at SS. The table and the sinks of each offset are handed over with the design.

@@ -23,12 +23,19 @@ proc slow_clock_arrival_ps { pin clock } {
   return [sta::time_sta_ui [expr { ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2 }]]
 }
 
+# Mean over the clock pins of the flops on the clock. Macros, whose timing
+# views count as registers, and their other clock pins are left out.
 proc mean_clock_arrival_ps { clock } {
   set sum 0.0
   set count 0
-  foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock==1"] {
-    set sum [expr { $sum + [slow_clock_arrival_ps $pin $clock] }]
-    incr count
+  foreach register [all_registers -clock $clock -edge_triggered] {
+    if { [[[sta::sta_to_db_inst $register] getMaster] isBlock] } {
+      continue
+    }
+    foreach pin [get_pins -of_objects $register -filter "is_clock==1"] {
+      set sum [expr { $sum + [slow_clock_arrival_ps $pin $clock] }]
+      incr count
+    }
   }
   if { $count == 0 } {
     utl::error FLW 940 "no register of $clock has an arrival"

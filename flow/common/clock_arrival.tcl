@@ -18,7 +18,7 @@ proc slow_clock_arrival_ps { pin clock } {
     $paths finish
   }
   if { [llength $times] == 0 } {
-    utl::error FLW 943 "no slow-corner arrival of $clock at [get_full_name $pin]"
+    utl::error FLW 983 "no slow-corner arrival of $clock at [get_full_name $pin]"
   }
   return [sta::time_sta_ui [expr { ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2 }]]
 }
@@ -38,7 +38,7 @@ proc mean_clock_arrival_ps { clock } {
     }
   }
   if { $count == 0 } {
-    utl::error FLW 940 "no register of $clock has an arrival"
+    utl::error FLW 980 "no register of $clock has an arrival"
   }
   return [expr { $sum / $count }]
 }

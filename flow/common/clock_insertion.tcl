@@ -16,7 +16,7 @@ estimate_parasitics -placement
 foreach {clock target} $::env(CLOCK_INSERTION) {
   set port [[ord::get_db_block] findBTerm $clock]
   if { $port == "NULL" } {
-    utl::error FLW 941 "no clock port $clock"
+    utl::error FLW 981 "no clock port $clock"
   }
   set box [$port getBBox]
   set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
@@ -35,6 +35,6 @@ foreach {clock target} $::env(CLOCK_INSERTION) {
     estimate_parasitics -placement
     set arrival [mean_clock_arrival_ps $clock]
   }
-  utl::info FLW 942 [format "%s: mean arrival %.1f ps, %d root buffers, now %.1f ps (%.1f ps for %s ps routed)" \
+  utl::info FLW 982 [format "%s: mean arrival %.1f ps, %d root buffers, now %.1f ps (%.1f ps for %s ps routed)" \
     $clock $before $added $arrival $estimate_target $target]
 }

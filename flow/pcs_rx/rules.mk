@@ -78,6 +78,13 @@ top-check-bad: top-place
 	grep -q 'lies in the keep-out' $(TOP_LOGS)/check_bad_floorplan.log
 	@echo "check_top_floorplan rejected the damaged top, as expected"
 
+# The skew schedule must refuse an SRAM whose write clock has no gate.
+.PHONY: top-skew-bad
+top-skew-bad: top-place
+	! $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/tests/cases/skew_schedule_bad.tcl RUN_LOG_NAME_STEM=skew_bad
+	grep -q 'no clock gate drives u_deskew.lane.*5.*u_ram/wclk' $(TOP_LOGS)/skew_bad.log
+	@echo "skew_schedule refused the SRAM without its write gate, as expected"
+
 # Global route on the placed top, the demand across the keep-out column,
 # and pictures of the layout and of the congestion
 # OpenROAD fills its heat maps only with the GUI up, so the script runs

@@ -41,16 +41,21 @@ foreach inst [$block getInsts] {
     set clock_pin [$inst findITerm $pin_name]
     set timing_pin [get_pins $name/$pin_name]
     for { set step 0 } { $step < 12 } { incr step } {
+      # A delay buffer adds about 25 ps, so within 15 ps is as near as it gets.
       set arrival [slow_clock_arrival_ps $timing_pin $clock]
-      if { abs($arrival - $target) <= 12 } {
+      if { abs($arrival - $target) <= 15 } {
         break
       }
       set net [$clock_pin getNet]
       if { $arrival > $target } {
-        # One level up: the input net of the buffer that drives this branch
+        # One level up: the input net of the buffer that drives this branch,
+        # unless that buffer is one of the delays added here
         set driver [$net getFirstOutput]
         if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
           utl::warn FLW 972 "$name/$pin_name is at the tree's root"
+          break
+        }
+        if { [string match *_clock_delay_* [[$driver getInst] getName]] } {
           break
         }
         set upper [[[$driver getInst] findITerm A] getNet]

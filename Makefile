@@ -42,7 +42,9 @@ ci-lane-function:
 ci-lane-early: ci-lane-place
 	signoff run signoff/pcs_lane.toml --early $(LANE_PLACED) -j 2
 
-ci-rx-early:
+# The partition's placed views are made here, in the same make as its other
+# CI targets, so that no two flows run in its work area at once.
+ci-rx-early: lane-placed-views
 	$(MAKE) --no-print-directory top-synth TOP_VIEWS=placed
 	signoff run signoff/pcs_rx.toml --early $(TOP_SYNTH) -j 2
 

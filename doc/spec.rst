@@ -584,6 +584,32 @@ Run                    Case
 
 Each reset run also makes an access in the first cycle after its reset ends.
 
+Outline at RTL freeze
+---------------------
+
+The RTL was frozen at commit 1ebb28f. The flow derives each outline from the
+frozen netlist at the start of its floorplan (flow/pcs_lane/outline.tcl,
+flow/pcs_rx/outline.tcl), counting every flop at the area of the scan flop
+that replaces it, and writes the figures to 2_outline.rpt.
+
+============ ================== ================== ==================================================
+Level        Core               Die                Derivation
+============ ================== ================== ==================================================
+``pcs_lane`` 57.888 x 77.760 um 60.048 x 79.920 um 2,561 um2 of cells (3,319 scan flops) at 58% gives
+                                                   4,416 um2; height to width 1.33, snapped to the
+                                                   rows and the 0.432 um pin grid, 56.9% used
+``pcs_rx``   566.78 x 147.42 um 568.94 x 149.58 um width: 8 partitions of 60.048 um with 10.8 um
+                                                   channels; height: SerDes band 5.4, partition
+                                                   79.92, gap 2.16, SRAM 33.6 and logic band
+                                                   25.92 um. At 52%, 10,359 um2 of cells would need
+                                                   19,920 um2 besides 47,781 um2 of macros and
+                                                   keep-out, so the stack binds and the top uses
+                                                   29.0% of the 35,774 um2 it owns at synthesis
+============ ================== ================== ==================================================
+
+The top's ratio is 3.80:1 against the specified 4.5:1, an open item
+(signoff/pending).
+
 Cell counts
 -----------
 

@@ -89,6 +89,36 @@ names the commit it ran.
      - not routed
      - 26.6% of the own area at synthesis
      - runs/top_outline_trial.rst
+   * - lane-route-1
+     - pcs_lane, eeb2f36
+     - GDS, sign-off run
+     - +138 (flow); sign-off shift hold -76
+     - 0 functional
+     - -76 shift, SS (outputs), fixed in lane-route-2
+     - 0
+     - 0
+     - 2,681 um2, 60.1% of the core
+     - runs/lane_route.rst
+   * - lane-route-2
+     - pcs_lane, b352034 to 5968d4a
+     - GDS, sign-off run
+     - -26 (ring reset crossing bound)
+     - -26
+     - -26 shift, SS (SerDes inputs)
+     - 0
+     - 0
+     - 2,711 um2, 60.2% of the core
+     - runs/lane_route.rst
+   * - lane-route-3
+     - pcs_lane, 1ebb28f (sign-off at 644d584)
+     - GDS, SIGNOFF PASS
+     - +86
+     - 0
+     - +5.8 (shift, FF)
+     - 0
+     - 0
+     - 2,726 um2, 61.1% of the core
+     - runs/lane_route.rst
 
 Bench and function runs are recorded in runs/bench_first_runs.rst, and the
 first synthesis of both levels in runs/synthesis.rst.

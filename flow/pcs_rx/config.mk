@@ -113,7 +113,9 @@ export GLOBAL_ROUTE_ARGS    = -congestion_iterations 2 -allow_congestion -verbos
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
 
 # Detailed route
-export DETAILED_ROUTE_END_ITERATION ?= 20
+# The global route still overflows, so the router stops after ten passes with
+# what it has, rather than running its 64 on violations that it cannot clear.
+export DETAILED_ROUTE_END_ITERATION ?= 10
 
 # Final
 export ADDITIONAL_GDS = $(PARTITION_VIEWS)/6_final.gds

@@ -119,6 +119,36 @@ names the commit it ran.
      - 0
      - 2,726 um2, 61.1% of the core
      - runs/lane_route.rst
+   * - top-place-5
+     - pcs_rx, 1ebb28f (flow of a4c288e), views of lane-route-2
+     - detailed placement
+     - core_clk -168, ideal
+     - -785
+     - not read
+     - not routed
+     - not routed
+     - 29.0% of the own area at synthesis
+     - runs/top_route.rst
+   * - top-cts-1
+     - pcs_rx, same, views of lane-route-3
+     - clock tree, skew schedule, repair
+     - -72 (4 endpoints)
+     - -152
+     - -416 (SS), 11,455 endpoints before repair
+     - not routed
+     - not routed
+     - 13,297 um2 of cells, 38.5% of the own area
+     - runs/top_route.rst
+   * - top-grt-1
+     - pcs_rx, same, with 8a2e8c0's global route settings
+     - global route and its repair
+     - not read
+     - not read
+     - not read
+     - 78,325 (M4 35,949, M6 22,226)
+     - not routed
+     - not read
+     - runs/top_route.rst
 
 Bench and function runs are recorded in runs/bench_first_runs.rst, and the
 first synthesis of both levels in runs/synthesis.rst.

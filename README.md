@@ -10,38 +10,49 @@ NIC's decoder on the north edge. The corrected 257-bit blocks come back, and
 the top removes markers, descrambles and transcodes them into the 66-bit block
 stream for the MAC on the east edge.
 
-![pcs_rx placed](runs/pcs_rx_placed.png)
+![pcs_lane routed](runs/pcs_lane_routed.png)
 
-The design is **not signed off**. Both levels are synthesized at full size
-and placed on their floorplans; clock tree, repair, routing and the full
-`signoff run` are the next stage. Open items stand in `signoff/pending` with
-their figures.
+The lane partition is **signed off**: `signoff run` gives SIGNOFF PASS on
+its routed database and GDS (lane-route-3). The top is **not signed off**. It
+has its clock tree, skew schedule and global route, but no detailed route,
+GDS or whole `signoff run` yet. Open items stand in `signoff/pending` with
+their figures. The RTL is frozen at commit 1ebb28f; a later RTL change needs a
+reason from a report, a review finding or a failing test, given in its commit
+message.
 
 ## Targets and results
 
 Figures name the run and commit that made them; `runs/runs.rst` has the table
-of runs and a record of each run that decided something.
+of runs and a record of each run that decided something. Top figures before
+routing use placement parasitics and the SRAM's typical-only view, so they are
+estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| function, 12 bench runs | every run passes | 12 of 12 pass, about 31 s together | `signoff --only bench,mutants`, c2718e4 |
-| throughput | at least 62.4 rows per 100 core cycles | 62.5 | `test=workload`, c2718e4 |
-| coverage | 90% of lines and branches | passes (3 of 3 items) | `signoff --only coverage`, 7bb059b |
-| mutants, top | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 (8 survivors listed) | `signoff --only mutants`, c2718e4 |
-| mutants, partition | 26 of 30, 14 of 20 in control | 26 of 30, 14 of 20 (10 survivors listed) | `signoff --only mutants`, c2718e4 |
-| cells, partition | about 24,000 planned | 16,186 flat at 40 offsets; built at 20 offsets (about 16,200) | runs/synthesis.rst, 78eb6f7 |
-| cells, top's own logic | about 20,000 planned; size bar 60,000 | 64,122 with 40 macros and 5,732 buffers, so about 58,400 | runs/synthesis.rst, 7bb059b |
-| outline | about 4.5:1 | 548.2 x 145.3 um, 3.77:1 (taller logic band for routing; a 4.45:1 trial lengthened the worst path) | top-congestion-1, top-outline-trial |
-| utilization | 58% partition, 52% top | partition 57.6% of its core at floorplan; top 30.5% of the area it owns at synthesis (its height is set by the partition row, the SRAM strip and the logic band) | lane-place-1, top-congestion-1 |
-| setup, core_clk | no negative slack at SS (sign-off); within -47 ps after placement | partition +141 ps; top -170 ps after detailed placement, ideal clocks, unrepaired | lane-place-1, top-place-3 (f259d6c) |
-| setup, lane_clk | no negative slack at SS | partition +603 ps; top +537 ps, ideal clocks | lane-place-1, top-place-3 |
-| hold | no negative slack at SS and FF | partition +15 ps at FF, ideal; top -13 ps at FF, ideal, no hold repair | lane-place-1, top-place-3 |
-| keep-out column, east-west | demand within capacity | 44% of its free horizontal tracks; global route still overflows elsewhere (88,020 with 2 extra iterations, M6 at 70%; 692,614 in the first floorplan) | top-congestion-1 (4946d1b), top-place-1 |
+| sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 26 checks | lane-route-3, 1ebb28f (record at 644d584) |
+| sign-off, top | SIGNOFF PASS | not run: the top stops after global route | top-grt-1 |
+| function, 12 bench runs | every run passes | 12 of 12 pass on RTL; 17 of 17 bench items and 24 gate-level runs pass in the partition's sign-off | lane-route-3 |
+| throughput | at least 62.4 rows per 100 core cycles | 62.5 | `test=workload`, lane-route-3 |
+| coverage | 90% of lines and branches | 100% lines, 99.2% branches | lane-route-3 sign-off |
+| mutants | 26 of 30, 14 of 20 in control | partition 26 of 30, 14 of 20; top 26 of 30, 16 of 20 (c2718e4) | lane-route-3, c2718e4 |
+| setup, partition | no negative slack at SS | +86 ps (worst mode and corner) | lane-route-3 sign-off |
+| hold, partition | no negative slack at SS and FF, both modes | +5.8 ps (shift, FF), +12.8 ps (functional, FF) | lane-route-3 sign-off |
+| setup, top | no negative slack at SS | -168 ps after placement; -72 ps on 4 endpoints after the tree and repair | top-place-5, top-cts-1 |
+| hold, top | no negative slack at SS and FF | -416 ps after the tree and repair (partition 7's ring clock pin) | top-cts-1 |
+| insertion, `core_clk` | 600 ps within 5% through the hierarchy | 710.5 ps (partition's own 380 ps, routed) | top-cts-1 (`make top-clock-report`) |
+| insertion, `lane_clk` | 350 ps within 5% | partition 341.4 ps routed; 386.9 ps through the hierarchy, estimated at the top's tree | lane-route-3, top-cts-1 |
+| skew | 100 ps `core_clk`, 80 ps `lane_clk` | partition 4.2 and 8.0 ps; top `core_clk` 240.1 ps | lane-route-3, top-cts-1 |
+| scheduled offsets | at most 150 ps, within 15 ps of target after routing | 96 of 96 within 15 ps at the tree (not yet routed) | top-cts-1, doc/skew_schedule.rst |
+| hold-buffer share | under 8% partition, 10% top | partition 3.44%; top 9.79% at the tree | lane-route-3, top-cts-1 (`make lane-shares top-shares`) |
+| SLVT share | at most 32% of cells | partition 11.15%; top 7.69% | lane-route-3, top-cts-1 |
+| static IR drop | 1.0% partition, 2.0% top, per rail | partition 0.19%; top not analysed | lane-route-3 sign-off |
+| scan chains | at most 600 flops, one root each | partition 8 chains, 257 to 467 flops, shifted through on the final netlist; top 26 chains of 586 to 587 and 399 | lane-route-3 (`make scan-shift-lane`), top-place-5 |
+| four-state reset | no control output unknown after reset | every control output known, top and partition (Icarus, RTL) | `make reset-x`, RTL of 1ebb28f |
+| flat timing | both modes, SS and FF, across the hierarchy | partition alone: all four sessions met; top not run (no routed top) | `make flat-timing-lane`, lane-route-3 |
+| outline | about 4.5:1 | 568.9 x 149.6 um, 3.80:1 | top-place-5, doc/spec.rst |
+| utilization | 58% partition, 52% top to start | partition 56.9% at floorplan, 61.1% routed; top 29.0% of the area it owns at synthesis | lane-route-3, top-place-5 |
+| global route | no overflow | partition 0; top 78,325 | lane-route-3, top-grt-1 |
 | latency, read enable to codeword | at most 5 core cycles | 3 by construction | RTL |
-| insertion delay, skew, scheduled offsets | 600 / 350 ps, 100 / 80 ps, at most 150 ps within 15 ps | not built yet (no clock tree) | |
-| hold-buffer share, SLVT share | under 10% top and 8% partition; at most 32% SLVT | not measured yet | |
-| static IR drop | 1.0% partition, 2.0% top, per rail | partition estimate 0.53% on VDD (no tree, 20% activity); top not analysed | doc/lane_partition.rst |
-| sign-off | SIGNOFF PASS at both levels | not run in full; CI runs lock, design, bench, coverage, mutants and `--early` | |
 
 ## Building and testing
 
@@ -50,22 +61,31 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the reference model's self-test, `signoff run --only
-lock,design,bench,coverage,mutants` on the top and `--only
-lock,design,bench,mutants` on the partition, the partition's flow through
-global placement with its constraint, floorplan and scan checks, and
-`signoff run --early` on both levels. Other targets: `make lint`,
-`make model-test`, `make lane-place`, `make top-place`, `make top-congestion`.
-`make signoff` (the whole flow to GDS and a full `signoff run` of each level)
-is not written yet.
+lock,design,bench,coverage,mutants` on both levels, the partition's flow
+through global placement with its constraint, floorplan and scan checks, and
+`signoff run --early` on both levels.
+
+`make signoff` rebuilds both levels from a clean checkout to GDS, runs the
+whole `signoff run` on each (recording its figures in runs/signoff.csv), and
+then the project's own checks: hold-buffer and SLVT shares and utilization
+(`lane-shares`, `top-shares`), clock insertion, skew and the skew schedule
+(`lane-clock-report`, `top-clock-report`, which writes
+doc/skew_schedule.rst), flat timing across the hierarchy (`flat-timing`),
+scan shift through every chain (`scan-shift-lane`, `scan-shift-top`) and the
+four-state reset check (`reset-x`). It takes hours. Each own check is seen to
+fail on its bad inputs in `measures-bad`, `flat-timing-bad`, `sims-bad` and
+`top-skew-bad`. Each level's flow starts again when the content of one of its
+inputs changes.
 
 Tools the project needs, all used where they are installed:
 
 | tool | use |
 |---|---|
 | `signoff` (installed command) | the project's sign-off; only SIGNOFF PASS is signed off |
-| OpenROAD flow scripts at `$FLOW_HOME`, ASAP7 platform | synthesis (Yosys), floorplan, placement |
+| OpenROAD flow scripts at `$FLOW_HOME`, ASAP7 platform | synthesis (Yosys), floorplan, placement, clock tree, routing, GDS |
 | OpenROAD, OpenSTA, Yosys | flow steps and own checks |
-| Verilator 5 | testbench |
+| Verilator 5 | testbench, scan shift simulation |
+| Icarus Verilog | four-state reset check |
 | KLayout | layout pictures |
 | Python 3 with NumPy | reference model (`model/`) |
 
@@ -94,5 +114,14 @@ Tools the project needs, all used where they are installed:
   such runs on one lane per partition only.
 - Words that a lane produces before it locks are not observable at the ports,
   so no test covers them.
-- The top's timing so far uses partition views from the partition's global
-  placement, with ideal clocks.
+- The top has not been routed in detail. Its clock tree misses the insertion
+  and skew targets, and hold after the tree misses by 416 ps
+  (runs/top_route.rst, signoff/pending).
+- The top's run that gave the figures above was placed with the views of
+  lane-route-2 and built its tree with those of lane-route-3 (the same LEF);
+  `make signoff` uses lane-route-3's throughout.
+- Flat timing reads the partitions' netlists, but the top's shift-mode SDC
+  names its hold cuts at the top's own pins only, so in a flat run the cuts
+  inside the partitions are not applied.
+- The skew schedule is measured at the tree, before routing, and the 15 ps
+  window is a target after routing.

@@ -1,5 +1,7 @@
 # Deskew SRAM clock schedule, sourced right after clock tree synthesis
 
+source [file dirname [file normalize [info script]]]/../common/clock_arrival.tcl
+
 namespace eval skew {
   # Schedule at the slow corner, in ps from the mean core_clk arrival
   variable clock core_clk
@@ -124,25 +126,7 @@ proc skew::microns { dbu_point } {
 
 proc skew::arrival { pin } {
   variable clock
-  variable corner
-  get_property $pin arrival_max_rise
-  set vertex [lindex [$pin vertices] 0]
-  set times {}
-  foreach side { min max } {
-    set paths [$vertex path_iterator rise $side]
-    while { [$paths has_next] } {
-      set path [$paths next]
-      if { [regexp "^\\S+ $corner \\S+ $clock \\^ \\(clock prop" [$path tag]] } {
-        lappend times [$path arrival]
-      }
-    }
-    $paths finish
-  }
-  if { [llength $times] == 0 } {
-    fail 942 "no propagated $clock arrival at [get_full_name $pin] at the $corner corner"
-  }
-  set middle [expr { ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2 }]
-  return [sta::time_sta_ui $middle]
+  return [slow_clock_arrival_ps $pin $clock]
 }
 
 proc skew::mean_arrival { pins } {

@@ -98,8 +98,10 @@ are.
        clock. Read-clock offsets are graded by distance from the AND, and the
        near branches get their hold delay below the level-register tap. Hold
        is judged at FF with the offsets as built.
-     - routed hold at FF in both modes (planned), hold-buffer share script
-       (planned), skew schedule from the routed database (planned)
+     - skew schedule built on the top's tree, 96 of 96 offsets within 15 ps
+       at the tree (top-cts-1, doc/skew_schedule.rst); hold-buffer share
+       9.79% at the tree (``make top-shares``); routed hold at FF in both
+       modes still open, since the top is not routed
    * - R9
      - The units do not add up to the planned sizes. A partition at 40
        offsets comes to about 11,000 to 15,000 cells, and the top to about
@@ -123,7 +125,7 @@ are.
      - global-route congestion runs of ``pcs_rx`` at the keep-out cut
        (runs/top_first_placement.rst, runs/top_congestion.rst, maps in
        runs/); the column is at 44% of its free tracks, and the overflow
-       elsewhere is open
+       elsewhere is open (78,325 at top-grt-1, runs/top_route.rst)
    * - R11
      - The SRAM Liberty charges 1.345 pJ per clock edge on each clock pin,
        which is about 3.6 mW per SRAM with gated clocks and 5.7 mW with free

@@ -84,11 +84,19 @@ foreach port [get_ports {scan_out[*]}] {
 # clock tree, so that hold repair sees each chain's first flop. Each is timed
 # on that flop's clock with 0 ps outside, as in the shift mode. Before the
 # chains are stitched an input reaches no flop and gets no delay.
+# The search goes one cell level deeper at a time, through the port buffer and
+# any hold buffers, and stops at the first cell with a clock pin. An open
+# search follows the flops' timing checks and walks the whole chain.
 foreach port [get_ports {scan_in[*]}] {
     set clocks {}
-    foreach cell [get_fanout -from $port -endpoints_only -only_cells -flat -trace_arcs all] {
-        foreach pin [get_pins -of_objects $cell -filter "is_clock==1"] {
-            lappend clocks {*}[get_property $pin clocks]
+    for {set levels 1} {$levels <= 16 && [llength $clocks] == 0} {incr levels} {
+        foreach cell [get_fanout -from $port -only_cells -flat -levels $levels -trace_arcs all] {
+            if {[get_full_name $cell] eq ""} {
+                continue
+            }
+            foreach pin [get_pins -of_objects $cell -filter "is_clock==1"] {
+                lappend clocks {*}[get_property $pin clocks]
+            }
         }
     }
     if {[llength [lsort -unique $clocks]] == 1} {

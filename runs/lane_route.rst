@@ -127,3 +127,8 @@ lane-clock-report``): hold buffers 3.44% of cell area (1,287 buffers, limit
 8%), SLVT 11.15% of cells (limit 32%), 61.1% of the core used, and mean
 insertion 341.4 ps on ``lane_clk``, 380.2 ps on ``core_clk`` and 370.4 ps on
 ``ring_clk`` with 8.0, 4.2 and 4.4 ps of skew.
+
+The chain-input search in the SDC was rewritten afterwards (46375dc) for the
+top's sake. The same database was then timed again with ``signoff run --only
+sdc,constrained,exceptions,slack,clocks``: all five passed with the same
+figures (setup +85.9 ps, hold +5.8 ps, 807 excepted endpoints).

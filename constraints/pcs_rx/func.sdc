@@ -132,10 +132,3 @@ set_max_delay 940 -ignore_clock_latency -comment "status flags and error toggles
     -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
-# Crossings from ring_clk into the lane clocks
-# The ring reset enters a lane-domain synchroniser in each partition besides
-# its ring-domain flops. The partition's view shows that path as setup and
-# hold arcs from ring_rst to lane_clk. The bound covers the top's part and the
-# partition's.
-set_max_delay 940 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks lane_clk_*]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks lane_clk_*]

@@ -94,6 +94,21 @@ The overflow fell from 88,020 (top-congestion-1, platform layer adjustments)
 to 78,325 with the adjustments of flow/pcs_rx/global_route.tcl, and is still
 far from zero, most of it on M4 and M6 over the SRAM row and the logic band.
 
+Early check on the tree
+-----------------------
+
+``signoff run --early`` on 4_1_cts.odb (ideal clocks, no parasitics) passed
+lock, placement, sdc (31 items) and constrained (19 items), and failed one
+item of exceptions::
+
+    fail paths: 2 of 15 exceptions match no path in any mode: set_max_delay at
+    constraints/pcs_rx/func.sdc:140, set_false_path at constraints/pcs_rx/func.sdc:141
+
+That pair bounded the ring reset from the top into each partition's lane
+domain. Since lane-route-3 the partition registers that reset in its ring
+domain first, so no such path is left, and the pair was taken out (527a91a).
+The run took 18 minutes, most of it reading the SDC in each session.
+
 Next
 ----
 

@@ -90,6 +90,12 @@ second attempt finished in under two minutes of routing::
     Total          7473590       2859504           38.26%            30 / 20 / 78325
     [WARNING GRT-0281] Net scan_en_buffer_net has a large fanout of 15154 terminals.
 
+The flow then repaired slew and capacitance (855 buffers on 318 nets, 343
+slew and 3 capacitance violations found) and began the incremental reroute of
+the changed nets. That reroute was still running after more than an hour when
+the session ended, so no timing at global route was read and detailed routing
+did not start.
+
 The overflow fell from 88,020 (top-congestion-1, platform layer adjustments)
 to 78,325 with the adjustments of flow/pcs_rx/global_route.tcl, and is still
 far from zero, most of it on M4 and M6 over the SRAM row and the logic band.

@@ -29,7 +29,7 @@ cells in all), so they add up to more than the flat total.
 The requirement expected the number of offsets compared per cycle to set the
 partition's size. We synthesised ``pcs_lane`` at three values with Yosys alone
 (generic gates, ``synth -flatten``, commit 394fad3 with the parameter changed
-by ``chparam``; scripts in build/lead/offsets, not kept):
+by ``chparam``; the scripts were not kept):
 
 ================ ============= ==============================
 SEARCH_OFFSETS   Generic cells Lock, periods after first marker

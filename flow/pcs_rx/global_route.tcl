@@ -19,3 +19,24 @@ foreach net [[ord::get_db_block] getNets] {
     $net setNonDefaultRule NULL
   }
 }
+
+# Incremental routes with the main route's settings
+# The flow calls global_route -start_incremental and -end_incremental with
+# neither -allow_congestion nor -congestion_iterations, so the command falls
+# back to 50 extra iterations and stops on any overflow: GRT-0116 in
+# top-grt-2, and the reroute after repair that ran over an hour in
+# top-grt-1. The flow's incremental calls get the main route's settings.
+if { [info commands ::global_route_flow] == "" } {
+  rename ::global_route ::global_route_flow
+  proc ::global_route { args } {
+    if { "-start_incremental" in $args || "-end_incremental" in $args } {
+      if { [regexp -- {-congestion_iterations\s+(\d+)} $::env(GLOBAL_ROUTE_ARGS) -> iterations] } {
+        lappend args -congestion_iterations $iterations
+      }
+      if { [string match *-allow_congestion* $::env(GLOBAL_ROUTE_ARGS)] } {
+        lappend args -allow_congestion
+      }
+    }
+    ::global_route_flow {*}$args
+  }
+}

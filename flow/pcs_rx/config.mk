@@ -90,10 +90,17 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
 # read again and timing repaired (cts_repair.tcl).
 export CLOCK_WIRE_LAYER       = M6
 export LEVEL_SDC              = $(PROJECT_ROOT)/constraints/pcs_rx/func.sdc
-export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/common/cts_setup.tcl
+export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# The builder's own settings: the partitions on a tree of their own, which
+# partition_clocks.tcl then sets by their latency. -no_insertion_delay put
+# them into the register tree, and moving their pins early loaded its trunk
+# (903 ps in top-cts-3). -delay_buffer_derate 0 showed no effect (75 delay
+# buffers still, top-cts-4) and is not set.
+# Each SRAM clock pin gets a gate of this size beside it (sram_clock_gates.tcl).
+export SRAM_GATE_CELL         = ICGx4_ASAP7_75t_L
 # The ring clock has no target of its own and takes the core clock's. In the
 # shift mode the tester drives every root at once and the ports are timed
 # from the mean arrival over all of them, so roots far apart fail hold there.
@@ -111,10 +118,16 @@ export SETUP_SLACK_MARGIN = 0
 # goes on with the overflow it has and detailed routing takes the rest.
 export GLOBAL_ROUTE_ARGS    = -congestion_iterations 2 -allow_congestion -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
+# The platform has no diode cell (GRT-0246), so the antenna repair after
+# global route can only reroute an overflowing route; it ran 20 minutes on
+# one core in top-grt-3 and was stopped.
+export SKIP_ANTENNA_REPAIR  = 1
 
 # Detailed route
 # The global route still overflows, so the router stops after ten passes with
 # what it has, rather than running its 64 on violations that it cannot clear.
+# top-route-2 ran one pass (DETAILED_ROUTE_END_ITERATION=1 on the command
+# line): at 12 threads the first pass alone took about 40 minutes and 29 GB.
 export DETAILED_ROUTE_END_ITERATION ?= 10
 
 # Final

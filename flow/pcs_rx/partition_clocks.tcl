@@ -21,6 +21,30 @@ foreach clock {core_clk lane_clk ring_clk} {
   }
 }
 
+# The net of the same pin on the nearest other partition, if a buffer of the
+# tree drives it
+proc partition_branch { block index pin_name } {
+  for { set distance 1 } { $distance < 8 } { incr distance } {
+    foreach other [list [expr { $index - $distance }] [expr { $index + $distance }]] {
+      set inst [$block findInst u_lane_$other]
+      if { $other < 0 || $inst == "NULL" } {
+        continue
+      }
+      set net [[$inst findITerm $pin_name] getNet]
+      set driver [$net getFirstOutput]
+      # Above the delays added here for that partition
+      while { $driver != "NULL" && [string match *_clock_delay_* [[$driver getInst] getName]] } {
+        set net [[[$driver getInst] findITerm A] getNet]
+        set driver [$net getFirstOutput]
+      }
+      if { $driver != "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] } {
+        return $net
+      }
+    }
+  }
+  return "NULL"
+}
+
 set block [ord::get_db_block]
 estimate_parasitics -placement
 # Targets are estimates at the tree: the partition's routed latency is
@@ -40,7 +64,7 @@ foreach inst [$block getInsts] {
                                      lane_clk lane_clk_$index $lane_target] {
     set clock_pin [$inst findITerm $pin_name]
     set timing_pin [get_pins $name/$pin_name]
-    for { set step 0 } { $step < 12 } { incr step } {
+    for { set step 0 } { $step < 16 } { incr step } {
       # A delay buffer adds about 25 ps, so within 15 ps is as near as it gets.
       set arrival [slow_clock_arrival_ps $timing_pin $clock]
       if { abs($arrival - $target) <= 15 } {
@@ -48,17 +72,50 @@ foreach inst [$block getInsts] {
       }
       set net [$clock_pin getNet]
       if { $arrival > $target } {
-        # One level up: the input net of the buffer that drives this branch,
-        # unless that buffer is one of the delays added here
+        # Too late: up the tree
         set driver [$net getFirstOutput]
         if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
-          utl::warn FLW 972 "$name/$pin_name is at the tree's root"
+          # Left on the root net by the tree builder (u_lane_7/ring_clk in
+          # top-cts-1: a bare wire across the die, 866 ps). The pin joins the
+          # branch of the nearest partition whose same pin has a buffer of
+          # the tree, and climbs or is delayed from there.
+          set branch [partition_branch $block $index $pin_name]
+          if { $branch == "NULL" } {
+            utl::warn FLW 972 "$name/$pin_name is at the tree's root and no partition has a branch for it"
+            break
+          }
+          utl::info FLW 974 "$name/$pin_name leaves the root net for [$branch getName]"
+          $clock_pin disconnect
+          $clock_pin connect $branch
+          estimate_parasitics -placement
+          continue
+        }
+        # Up the tree in one move, to the lowest net above this one whose
+        # arrival at its buffer's input is no later than the target, and
+        # never over the delays added here. One level a step ran out of
+        # steps at 10 levels and a root delay of 7 buffers (top-cts-2).
+        set upper $net
+        while { 1 } {
+          set driver [$upper getFirstOutput]
+          if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]
+               || [string match *_clock_delay_* [[$driver getInst] getName]] } {
+            break
+          }
+          set above [[[$driver getInst] findITerm A] getNet]
+          # Never onto the port's own net: from there the pin left again for
+          # a neighbour's branch, four times over (top-cts-3).
+          if { [$above getFirstOutput] == "NULL" } {
+            break
+          }
+          set upper $above
+          set input [sta::find_pin "[[$driver getInst] getName]/A"]
+          if { [slow_clock_arrival_ps $input $clock] <= $target } {
+            break
+          }
+        }
+        if { $upper == $net } {
           break
         }
-        if { [string match *_clock_delay_* [[$driver getInst] getName]] } {
-          break
-        }
-        set upper [[[$driver getInst] findITerm A] getNet]
         $clock_pin disconnect
         $clock_pin connect $upper
       } else {

@@ -29,8 +29,8 @@ TOP_MODULES = pcs_rx deskew deskew_ram deskew_read deskew_write lane_reorder lan
               ring_node_top config_shadow clock_gate reset_sync sync_cell
 TOP_RTL_FILES = $(TOP_MODULES:%=rtl/%.v)
 TOP_INPUTS = $(TOP_RTL_FILES) $(FLOW_COMMON) constraints/environment.sdc $(wildcard constraints/pcs_rx/*) \
-             $(addprefix flow/pcs_rx/,config.mk outline.tcl floorplan.tcl pins.tcl pdn.tcl cts.tcl \
-             partition_clocks.tcl skew_schedule.tcl global_route.tcl)
+             $(addprefix flow/pcs_rx/,config.mk outline.tcl floorplan.tcl pins.tcl pdn.tcl pre_cts.tcl \
+             sram_clock_gates.tcl cts.tcl partition_clocks.tcl skew_schedule.tcl global_route.tcl)
 $(TOP_WORK)/inputs.sha256: content-stamps $(TOP_VIEWS_TARGET)
 	mkdir -p $(@D)
 	sha256sum $(TOP_INPUTS) $${PARTITION_VIEWS:-$(LANE_RESULTS)}/pcs_lane.lef > $@.new
@@ -100,3 +100,9 @@ top-congestion: top-place
 top-pin-order: top-floorplan
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/pcs_rx/pin_order.tcl RUN_LOG_NAME_STEM=pin_order \
 	  PIN_ORDER_FILE=$(CURDIR)/doc/pin_order.rst
+
+# Picture of the routed top from its GDS, for runs/
+.PHONY: top-picture
+top-picture: top-final
+	QT_QPA_PLATFORM=offscreen klayout -b -r flow/pcs_rx/routed_picture.py \
+	  -rd gds=$(TOP_RESULTS)/6_final.gds -rd picture=$(TOP_WORK)/pcs_rx_routed.png

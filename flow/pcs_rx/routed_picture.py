@@ -30,6 +30,7 @@ if shown == 0:
     sys.exit(1)
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
 view.max_hier()
 view.zoom_fit()
 view.save_image(picture, 2000, 560)

@@ -67,7 +67,7 @@ top-signoff: top-final
 	signoff run signoff/pcs_rx.toml --record --out build/signoff/pcs_rx -j $(SIGNOFF_RUN_JOBS)
 
 lane-shares lane-clock-report scan-shift-lane: lane-final
-top-shares top-clock-report scan-shift-top flat-timing: top-final
+top-shares top-clock-report scan-shift-top flat-timing flat-spefs: top-final
 top-clock-report: lane-clock-report
 
 own-checks: lane-shares lane-clock-report top-shares top-clock-report flat-timing \

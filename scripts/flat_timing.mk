@@ -79,15 +79,24 @@ FLAT_SESSIONS = func_slow func_fast shift_slow shift_fast
 
 .PHONY: flat-timing flat-timing-lane flat-timing-dev flat-timing-bad
 
-# The sessions run one after another, each in its own sta, and a failed
-# session does not stop the others.
-flat-timing:
+# Each session runs in its own sta, and a failed session does not stop the
+# others. At the routed top a session takes about 40 minutes, so they may
+# run side by side (make -j4 flat-timing).
+FLAT_TOP_TARGETS = $(FLAT_SESSIONS:%=flat-top-%)
+.PHONY: flat-spefs flat-timing-verdict $(FLAT_TOP_TARGETS)
+
+flat-spefs:
 	$(call flat_spef,pcs_lane)
 	$(call flat_spef,pcs_rx)
-	@-$(call flat_sta,pcs_rx,func,slow)
-	@-$(call flat_sta,pcs_rx,func,fast)
-	@-$(call flat_sta,pcs_rx,shift,slow)
-	@-$(call flat_sta,pcs_rx,shift,fast)
+
+$(FLAT_TOP_TARGETS): flat-top-%: flat-spefs
+	@-$(call flat_sta,pcs_rx,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)))
+
+flat-timing: $(FLAT_TOP_TARGETS)
+	$(call flat_verdict,pcs_rx,$(FLAT_SESSIONS))
+
+# The verdict alone, on the summaries that the sessions left
+flat-timing-verdict:
 	$(call flat_verdict,pcs_rx,$(FLAT_SESSIONS))
 
 # The partition alone, with its own constraints

@@ -8,6 +8,11 @@ source [file dirname [file normalize [info script]]]/../common/cts_setup.tcl
 
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports {scan_in[*]}]
+# The gates move first, so that repair also buffers their enables, which
+# the move stretched (0.81 ns of slew at an enable in top-route-2, where
+# repair came first).
+source [file dirname [file normalize [info script]]]/sram_clock_gates.tcl
 estimate_parasitics -placement
 repair_design -verbose
-source [file dirname [file normalize [info script]]]/sram_clock_gates.tcl
+detailed_placement
+check_placement -verbose

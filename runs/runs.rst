@@ -149,6 +149,86 @@ names the commit it ran.
      - not routed
      - not read
      - runs/top_route.rst
+   * - top-grt-2
+     - pcs_rx, 20c8ae4, top-cts-1's tree, no repair at global route
+     - global route; stopped in the flow's incremental call (GRT-0116)
+     - not read
+     - not read
+     - not read
+     - 78,325
+     - not routed
+     - not read
+     - runs/top_gds.rst
+   * - top-grt-3
+     - pcs_rx, d0035f9, same
+     - global route; stopped after 20 minutes of antenna repair with no diode cell
+     - not read
+     - not read
+     - not read
+     - 78,325
+     - not routed
+     - not read
+     - runs/top_gds.rst
+   * - top-route-1
+     - pcs_rx, d0035f9, same, six detailed-route passes
+     - detailed route; stopped at 60% of the first pass (117,562 violations)
+     - not read
+     - not read
+     - not read
+     - 78,325
+     - not finished
+     - not read
+     - runs/top_gds.rst
+   * - top-cts-2
+     - pcs_rx, flow of 414dc32 before its partition-pin climb, -no_insertion_delay
+     - clock tree hooks; stopped
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - runs/top_gds.rst
+   * - top-cts-3
+     - pcs_rx, same with the one-move climb, -no_insertion_delay
+     - clock tree hooks; stopped in repair
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - runs/top_gds.rst
+   * - top-cts-4
+     - pcs_rx, 414dc32 (with -delay_buffer_derate 0, no effect seen)
+     - clock tree and repair
+     - -87 (2 endpoints)
+     - -154
+     - -201 (SS), 17,636 hold buffers
+     - not routed
+     - not routed
+     - 13,404 um2, 38.76% of the own area
+     - runs/top_gds.rst
+   * - top-route-2
+     - pcs_rx, top-cts-1's tree with tree_eco.tcl (414dc32), top-grt-4, two detailed-route passes
+     - GDS, whole sign-off run: SIGNOFF FAIL (routing, drc, lvs, slack, clocks, electrical, ir)
+     - -756 (sign-off, SS)
+     - -542,180
+     - -489 (sign-off, SS); -328 (FF)
+     - 79,765 (top-grt-4)
+     - 100,952 (router)
+     - 13,428 um2, 38.83% of the own area
+     - runs/top_gds.rst
+   * - top-grt-5
+     - pcs_rx, top-cts-4's tree (414dc32 flow)
+     - global route, no repair
+     - -206 (global-route parasitics)
+     - -73,213
+     - not read
+     - 80,777
+     - not routed
+     - not read
+     - runs/top_gds.rst
 
 Bench and function runs are recorded in runs/bench_first_runs.rst, and the
 first synthesis of both levels in runs/synthesis.rst.

@@ -1,4 +1,5 @@
-// ASAP7 integrated clock gate (the SRAM clocks' size), functional model (latch open while CLK is low)
+// ASAP7 integrated clock gate of the SRAM clocks' size: the same function as
+// ICGx1 (tb/ICGx1_ASAP7_75t_L.v), which must be read with it
 `timescale 1ns/1ps
 module ICGx4_ASAP7_75t_L (
     input  wire CLK,
@@ -7,14 +8,6 @@ module ICGx4_ASAP7_75t_L (
     output wire GCLK
 );
 
-    reg enable_latch;
-
-    /* verilator lint_off LATCH */
-    always @*
-        if (!CLK)
-            enable_latch = ENA | SE;
-    /* verilator lint_on LATCH */
-
-    assign GCLK = CLK & enable_latch;
+    ICGx1_ASAP7_75t_L u_gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
 
 endmodule

@@ -229,6 +229,16 @@ names the commit it ran.
      - not routed
      - not read
      - runs/top_gds.rst
+   * - top-cts-5
+     - pcs_rx, 549007e
+     - clock tree and repair
+     - -87 (2 endpoints)
+     - -154
+     - -192 (SS), 17,543 hold buffers
+     - not routed
+     - not routed
+     - not read
+     - runs/top_gds.rst
 
 Bench and function runs are recorded in runs/bench_first_runs.rst, and the
 first synthesis of both levels in runs/synthesis.rst.

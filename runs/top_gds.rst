@@ -235,6 +235,20 @@ The layout picture (runs/pcs_rx_routed.png, ``make top-picture``) shows M2
 to M7 of the GDS: M6 in red over the partitions and the SRAM row, M7 in
 blue, and the keep-out above ``u_lane_4`` as the white square.
 
+top-cts-5 ran the committed flow of 549007e (the SRAM clock gates move before
+repair) through the tree step alone, in the same work area: repair found 36
+slew and 1 capacitance violations and inserted 308 buffers in 11 nets, four
+nets more than top-cts-4 (the moved gates' enables)::
+
+    [INFO FLW-0982] core_clk: mean arrival 686.8 ps, 0 root buffers, now 686.8 ps (663.0 ps for 600 ps routed)
+    Pass 10: mean core_clk arrival 689.0 ps, 3 of 185 branches off target, 2 edits, 20 s
+        final |  18 | 132 | 17 | 0 | 24 | +0.0% |  -87.351 | -63.0 | -153.8 | 2 | u_check.u_code_gate.u_icg/ENA
+    [INFO RSZ-0046] Found 11772 endpoints with hold violations.
+        final |   0 | 17543 | 0 | +2.1% | -192.249 | -213028.984 | u_deskew.lane[27].u_write.read_address[1]$_DFFE_PP_/SI
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+Its tree and slack are top-cts-4's within a few ps; it was not routed.
+
 top-cts-4's tree at global route (top-grt-5)
 --------------------------------------------
 
@@ -308,7 +322,7 @@ The SRAM clock pins read at most 55 ps of slew at TT, under the 60 ps limit,
 with the ICGx4 gates beside them, so the pending row for the SRAM clock slew
 is gone. The worst slews at SS are the enables of the moved gates (0.81 ns):
 the move came after repair in tree_eco.tcl, and pre_cts.tcl now moves the
-gates first (25d5e69, not yet run). The run wrote its figures to
+gates first (25d5e69; top-cts-5 ran it to the tree, not routed). The run wrote its figures to
 runs/signoff.csv.
 
 Next

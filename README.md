@@ -127,7 +127,8 @@ Tools the project needs, all used where they are installed:
   and ran two detailed-route passes to land in time. `make signoff` builds
   the tree with those repairs in place (top-cts-4's flow) and routes with ten
   passes; that path has reached global route (top-grt-5) but not GDS, and
-  its last change (the SRAM clock gates move before repair) has not run.
+  with its last change (the SRAM clock gates move before repair) only the
+  tree (top-cts-5).
 - The top's detailed route leaves 100,952 violations (shorts and spacing,
   M4 to M6 over the SRAM row and the logic band), where global route
   overflows by 79,765; the lvs, routing and drc checks fail on them.

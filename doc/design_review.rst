@@ -239,3 +239,94 @@ are.
      - The ring node keeps the committed settings and sends them again when
        the lane reset ends, before the search starts.
      - ``test=ring_reset``
+
+Review of the narrowed channels
+-------------------------------
+
+The top's outline changed after the routing trials of runs/top_outline.rst:
+narrower partition channels pay for a taller logic band at the same area. A
+reviewer who had not made the change read the requirements, the plan, this
+table and the changed floorplan scripts, and worked cut counts, pin counts
+and timing budgets on the first version of it (2.16 um channels, a 46.44 um
+band, die 499.82 x 170.10 um). The adopted version has 3.888 um channels and
+a 42.54 um band (513.65 x 165.78 um), partly because of T1 and T7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 34 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - T1
+     - Channels of exactly two halos leave no row across the partition row.
+       The detailed placer's improvement step then maps the read-decision
+       region onto row numbers that do not exist and stops (DPL-0400).
+     - high
+     - Channels of 3.888 um keep 1.728 um of rows, and the spare channel
+       makes a column of rows at the west end.
+     - top-place-15 (detailed placement passes)
+   * - T2
+     - The ratio moves from 3.80:1 to 2.94:1 (3.10:1 as adopted) against
+       about 4.5:1. At this area a 4.5:1 die is about 137 um tall, below the
+       stack of SerDes band, partition, gap, SRAM row and band.
+     - high
+     - None within the area goal. The band is what the routing needs, so the
+       ratio stays an open item with this reason.
+     - signoff/pending (``top_outline_ratio``), 2_outline.rpt
+   * - T3
+     - The strip's worst cut is still above 0.8 of its adjusted tracks (0.86
+       on the reviewed version, 0.92 on the adopted one, none above 1.0).
+     - medium
+     - Judged at global route on the placed and the built tree, with layer
+       adjustments read from the capacity per gcell edge.
+     - top-grt-15 to 18, runs/top_outline.rst
+   * - T4
+     - The same current flows in a narrower die, 1.14 times as much per
+       micron of width, so the drop in the SRAM row may rise by 10 to 14%
+       (estimate).
+     - medium
+     - Not measured yet. Static drop is measured on the routed top.
+     - planned (``pcs_rx:ir``)
+   * - T5
+     - The SRAMs of lanes 16 and 19 reach about 5.4 um beyond partition 4's
+       column, over a channel, once the pairs step aside for the keep-out.
+     - low
+     - Accepted and described in doc/top_floorplan.rst. Their pin edges stay
+       in the column.
+     - ``make top-check``
+   * - T6
+     - On the reviewed version's legalized placement, core_clk read -89.3 ps
+       at SS (7 of 8 failing endpoints in the lane check), and
+       ``cw_data[1034]`` -8.9 ps.
+     - low
+     - The adopted version places at +35.5 ps with no negative slack.
+     - top-place-15
+   * - T7
+     - Each partition's ring and scan pins face a channel. With no rows
+       there, any buffer or delay cell for them would stand 40 um away.
+     - low
+     - The 1.728 um of rows in each channel and in the west column hold
+       those cells.
+     - top-cts-12 (partition pin arrivals and hold repair)
+   * - T8
+     - 133 of the 1,036 ``fec_`` pins on M7 sit within a track of an M7
+       supply strap, because the pins are spread without regard to straps
+       (as in the older outline).
+     - low
+     - Not changed. The detailed route will show whether they are reached.
+     - planned (route DRC)
+   * - T9
+     - The check on the gap between SRAM pairs took a pair's width as
+       23.2 um, while the upper SRAM was snapped on its own.
+     - low
+     - A pair now starts on the site grid with its upper SRAM snapped down,
+       so every pair is 23.156 um wide, and the check uses that width.
+     - ``make top-floorplan`` (FLW 905)
+   * - T10
+     - The area goal leaves almost no margin (48 um2 as adopted).
+     - low
+     - Recorded in doc/top_floorplan.rst.
+     - 2_outline.rpt

@@ -655,7 +655,11 @@ Level        Core               Die                Derivation
                                                    29.0% of the 35,774 um2 it owns at synthesis
 ============ ================== ================== ==================================================
 
-The top's ratio is 3.80:1 against the specified 4.5:1, an open item
+The top's outline has changed since the freeze. Its global route overflowed
+in the strip above the partitions, so the channels went down to 3.888 um and
+the logic band up to 42.54 um at the same area: 513.648 x 165.78 um,
+85,152 um2, 3.10:1 (doc/top_floorplan.rst). The ratio is further from the
+specified 4.5:1 than the 3.80:1 at the freeze, an open item
 (signoff/pending).
 
 Cell counts

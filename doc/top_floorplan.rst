@@ -28,41 +28,62 @@ the area of the scan flop that replaces it.
 Term                            Size           Source
 =============================== ============== ====================================
 partition                       60.048 x 79.92 partition LEF
-partition channel               10.8           at most 12 um; half a channel at each end
+partition channel               3.888          two halos of 1.08 and 1.728 um of rows
 SerDes band                     5.4            input buffers below the partitions
 gap, partition to strip         2.16
 SRAM                            8.36 x 33.6    platform LEF
-logic band above the SRAMs      25.92          east-west wiring on M2 and M4, and room for the top's cells
-least core width                566.784        8 x (60.048 + 10.8)
-least core height               147.0          5.4 + 79.92 + 2.16 + 33.6 + 25.92
-core at 52% of own area         67,707 um2     10,362 um2 of cells / 0.52 + 47,781 um2 of macros and keep-out
+logic band above the SRAMs      42.54          east-west wiring on M2 and M4, and room for the top's cells
+least core width                511.488        8 x (60.048 + 3.888)
+least core height               163.62         5.4 + 79.92 + 2.16 + 33.6 + 42.54
+core at 52% of own area         67,701 um2     10,359 um2 of cells / 0.52 + 47,781 um2 of macros and keep-out
+die                             513.648 x      85,152 um2 against the goal of 85,200 um2, 3.10:1
+                                165.78
 =============================== ============== ====================================
 
-The area at 52% would fit in far less height, so the stack binds. The first
-floorplan had a logic band of 10.8 um and a die of 548.2 x 130.1 um (4.2:1,
-partitions of 57.456 x 75.6 um). Its global route overflowed over the
-partitions, because 40% of the top's cells had spilled into the channels and
-the SerDes band (runs/top_congestion.rst). With the band at 25.92 um the die
-of that run is 548.208 x 145.26 um, 3.77:1, and the top's cells use 30.5% of
-the area it owns at synthesis. The ratio is below the specified 4.5:1. A
-squarer partition brings it to 4.45:1 but lengthens the worst path
-(runs/top_outline_trial.rst), so the ratio stands as an open item. The
-partition has since grown to 60.048 x 79.92 um at 20 marker offsets, and
-outline.tcl takes its size from the LEF at every run.
+The area at 52% would fit in far less height, so the stack binds, and when it
+does the core is only as wide as the partition row. The die is then set by
+two numbers that trade against each other at a fixed area: the channel width
+and the logic band. Each micron taken from the eight channels buys about
+0.4 um of band.
+
+The band is what the top's routing needs. The first floorplan had a band of
+10.8 um and overflowed over the partitions because the top's cells spilled into
+the channels and the SerDes band (runs/top_congestion.rst). At 25.92 um and
+10.8 um channels (568.94 x 149.58 um) the strip above the partitions still had
+to carry up to 1.58 times its horizontal tracks at its worst cut, and no global
+route came below 65,000 overflow. A trial band of 49.92 um at the old width
+(98,620 um2, over the area goal) brought the global route down to 162, so the
+strip's height is the lever (runs/top_outline.rst). The channels carry little
+(north-south demand across the partition row is at most 0.36 of its tracks),
+so we took the height from them. At 3.888 um a channel keeps 1.728 um of rows
+between the halos, room for a scan flop or a few buffers beside each
+partition's ring and scan pins, which face the channels. The spare channel
+goes to the west end of the row as one more such column.
+
+The ratio is 3.10:1 against the specified 4.5:1, further from it than the
+3.80:1 of the older outline. At this area a 4.5:1 die would be about 137 um
+tall, less than the 163.6 um stack, so the ratio cannot be met without
+shrinking the band below what the routing needs. This stays an open item
+(signoff/pending). The area goal leaves 48 um2, less than one more row pair of
+band.
 
 We keep the logic band rather than the utilization. The SRAMs block M1 to M4,
 so without the band the only east-west M2 and M4 above the partitions would be
 the 2 um gap under the SRAMs, and the middle-stage buses of the reorder network
-would have to cross the keep-out column on M6 alone. If the top logic grows at
-a later synthesis, the outline follows it, since the area term then binds.
+would have to cross the keep-out column on M6 alone.
 
 Partition row
 -------------
 
-The partitions sit at y = 6.48 um with a pitch of 70.848 um, ``u_lane_0`` at
-the west end. Their origins are on a 0.432 um grid in x and 2.16 um in y, the
-grid on which the partition's own outline is snapped, so the partition pins
-land on the top's M4 and M5 tracks and the partition edges on its rows.
+The partitions sit at y = 6.48 um with a pitch of 63.936 um, ``u_lane_0`` at
+the west end and x = 3.888 um. Their origins are on a 0.432 um grid in x and
+2.16 um in y, the grid on which the partition's own outline is snapped, so the
+partition pins land on the top's M4 and M5 tracks and their edges on rows.
+
+A row of cells must exist at every height. With channels of exactly two halos
+no row would be left across the partition row, and the detailed placer's
+region code then failed (DPL-0400, runs/top_outline.rst). The channels and the
+west column provide those rows.
 
 SRAM strip
 ----------
@@ -71,22 +92,29 @@ The strip starts at y = 88.56 um. The SRAMs stand in pairs, two pairs above
 each partition in lane order (lanes 4i to 4i + 3 above partition i), centred a
 quarter of the pitch either side of the partition's centre. In a pair the lower
 lane is mirrored (MY) and the upper one is not (R0), so both face their pins
-into the 6.48 um channel between them, where that pair's write, read and
-read-data registers sit. The backs of neighbouring pairs face each other
-across a 12.2 um gap, which holds the group's switches and de-interleave
-slice.
+into the 6.43 um channel between them, where that pair's write, read and
+read-data registers sit. A pair starts on the 0.054 um site grid and its upper
+SRAM is snapped down, so every pair is 23.156 um wide. The backs of
+neighbouring pairs face each other across 8.8 um, which holds the group's
+switches and de-interleave slice.
 
 The keep-out is 20 x 20 um, centred above ``u_lane_4`` against the strip's
-south edge (x = 309.896 to 329.896 um, y = 88.56 to 108.56 um). It is a
+south edge (x = 279.656 to 299.656 um, y = 88.56 to 108.56 um). It is a
 placement blockage, and a routing obstruction on each layer from M1 to M7. The
 rows are cut at its edges, so end caps close them and no filler lands inside,
 and the supply grid leaves it empty. The row just below the keep-out is cut
 over the same span. Its upper rail, VSS at y = 88.56 um, lies on the
-keep-out's edge, so the grid leaves it out from x = 309.88 to 329.91 um, and
+keep-out's edge, so the grid leaves it out over the keep-out's width, and
 a cell placed there had no ground but its neighbours' M1 (eight such cells in
-top-place-12, which the power-grid analysis reports as unconnected). The two pairs of partition 4 step aside,
-one to each side of the keep-out, 2.1 to 2.2 um from it and 6.2 um from
-their neighbours.
+top-place-12, which the power-grid analysis reports as unconnected).
+
+The two pairs of partition 4 step aside, one to each side of the keep-out,
+with their halos against it. At the shorter pitch they push the neighbouring
+pair on each side outwards by about 2.6 um, again with the halos touching, so
+that no sliver of row is left between them. The SRAMs of lanes 16 and 19 then
+reach about 5.4 um beyond partition 4's column, over a channel. The rows of
+the gap below every pair are cut, because the supply grid's M5 straps stop at
+an SRAM's halo and a row there would have rails with no strap to join.
 
 The read controller ``deskew_read`` holds the 32-input AND of the read
 decision, which takes a not-empty flag from every lane and sends its read
@@ -134,19 +162,21 @@ rail.
 Layer   Width (um)    Pitch     Use
 ======= ============= ========= ====================================================
 M1, M2  0.018         0.54      rails along the rows
-M5      0.12          5.4       straps in the strip and the channels, not over partitions
+M5      0.12          5.328     straps in the strip and the channels, not over partitions
 M5      0.12          2.4       straps over each SRAM, joined to its M4 supply pins
 M6      0.288         10.8      straps over everything, joined to the partitions' M5 pins
 M7      0.544         10.8      straps and supply pins
 ======= ============= ========= ====================================================
 
-The M6 pitch is set by the keep-out column. There the middle-stage buses of the
-reorder network cross east-west on M6 above the partition and the keep-out, so
-the straps are spread twice as wide as the platform's 5.4 um. At the cut they
-take 118 of the 1,687 M6 tracks outside the keep-out (7%). The straps over the SRAMs follow
-each SRAM rather than the core pitch, because a core strap that falls on an
-SRAM's edge covers its M4 pins too little for a via. Static IR drop has not
-been analysed yet.
+The M6 straps are spread twice as wide as the platform's 5.4 um, because
+the middle-stage buses of the reorder network cross east-west on M6 at the
+strip's worst cuts. The M5 straps take a twelfth of the partition pitch and
+sit centred on each channel's rows, since a channel of 1.7 um of rows that
+falls between straps of a free pitch has rails with nothing to join
+(PDN-0179). The straps over the SRAMs follow each SRAM rather than the core
+pitch, because a core strap that falls on an SRAM's edge covers its M4 pins
+too little for a via. The static IR drop of this outline has not been
+measured (runs/top_outline.rst).
 
 Flow
 ----

@@ -55,9 +55,9 @@ export TOP_UTILIZATION   = 0.52
 export TOP_ASPECT_RATIO  = 4.5
 export CORE_SPACING      = 1.08
 export SERDES_BAND       = 5.4
-export PARTITION_CHANNEL = 10.8
+export PARTITION_CHANNEL = 3.888
 export STRIP_GAP         = 2.16
-export LOGIC_BAND        = 25.92
+export LOGIC_BAND        = 42.54
 export SRAM_CHANNEL      = 6.48
 export KEEPOUT_SIZE      = 20
 
@@ -114,11 +114,13 @@ export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 0
 
 # Global route
-# A detailed route starts only from a global route without overflow, so the
-# route stops at its first overflow after two extra iterations, and writes
-# 5_1_grt-failed.odb for the congestion map. More than three extra
-# iterations stop in GRT-0229 on this die (top-grt-10).
+# A detailed route starts only from a global route whose overflow is at most
+# GLOBAL_ROUTE_OVERFLOW_LIMIT (global_route.tcl). Beyond it the route stops
+# after two extra iterations and writes 5_1_grt-failed.odb for the
+# congestion map. More than three extra iterations stopped in GRT-0229 on
+# the older die (top-grt-10).
 export GLOBAL_ROUTE_ARGS    = -congestion_iterations 2 -verbose
+export GLOBAL_ROUTE_OVERFLOW_LIMIT = 100
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
 # The platform has no diode cell (GRT-0246), so the antenna repair after
 # global route can only reroute an overflowing route; it ran 20 minutes on

@@ -27,10 +27,11 @@ set sram_height [ord::dbu_to_microns [$sram_master getHeight]]
 
 # Partition row along the south edge
 # Origins sit on a 0.432 um grid in x and 2.16 um in y, so the partitions'
-# pins land on the top's M4 and M5 tracks and their edges on rows.
+# pins land on the top's M4 and M5 tracks and their edges on rows. The whole
+# spare channel goes to the west end, so that a column of rows as wide as a
+# channel's runs there too, and the east end keeps only its halo.
 set channel $::env(PARTITION_CHANNEL)
-set row_width [expr { 8 * $partition_width + 7 * $channel }]
-set row_x0 [micron_grid [expr { ($core_x0 + $core_x1 - $row_width) / 2 }] 0.432]
+set row_x0 [micron_grid [expr { $core_x0 + $channel - $::env(MACRO_ROWS_HALO_X) }] 0.432]
 set row_y0 [micron_grid [expr { $core_y0 + $::env(SERDES_BAND) }] 2.16]
 set pitch [micron_grid [expr { $partition_width + $channel }] 0.432]
 
@@ -62,39 +63,45 @@ for { set level 1 } { $level <= 7 } { incr level } {
 }
 puts [format "Keep-out: %.3f %.3f %.3f %.3f" $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1]
 
+# Rows cut over a box (database units)
+proc cut_rows { box_x0 box_y0 box_x1 box_y1 } {
+  set block [ord::get_db_block]
+  set crossing_rows {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if { [$row_box yMin] < $box_y1 && [$row_box yMax] > $box_y0
+      && [$row_box xMin] < $box_x1 && [$row_box xMax] > $box_x0 } {
+      lappend crossing_rows $row
+    }
+  }
+  foreach row $crossing_rows {
+    set row_box [$row getBBox]
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set name [$row getName]
+    set orientation [$row getOrient]
+    set west_sites [expr { ($box_x0 - [$row_box xMin]) / $site_width }]
+    set east_sites [expr { ([$row_box xMax] - $box_x1) / $site_width }]
+    set east_x [expr { [$row_box xMax] - $east_sites * $site_width }]
+    odb::dbRow_destroy $row
+    if { $west_sites > 0 } {
+      odb::dbRow_create $block ${name}_west $site [$row_box xMin] [$row_box yMin] \
+        $orientation HORIZONTAL $west_sites $site_width
+    }
+    if { $east_sites > 0 } {
+      odb::dbRow_create $block ${name}_east $site $east_x [$row_box yMin] \
+        $orientation HORIZONTAL $east_sites $site_width
+    }
+  }
+}
+
 # Rows stop at the keep-out, so that no filler lands there and end caps
 # close the rows on both sides. The row just below it stops too, because the
 # keep-out cuts that row's upper rail (VSS), and a cell there would draw its
 # ground through its neighbours' M1 alone (2.18% of drop in top-route-2).
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 lassign $box box_x0 box_y0 box_x1 box_y1
-set box_y0 [expr { $box_y0 - [[[lindex [$block getRows] 0] getSite] getHeight] }]
-set crossing_rows {}
-foreach row [$block getRows] {
-  set row_box [$row getBBox]
-  if { [$row_box yMin] < $box_y1 && [$row_box yMax] > $box_y0
-    && [$row_box xMin] < $box_x1 && [$row_box xMax] > $box_x0 } {
-    lappend crossing_rows $row
-  }
-}
-foreach row $crossing_rows {
-  set row_box [$row getBBox]
-  set site [$row getSite]
-  set site_width [$site getWidth]
-  set name [$row getName]
-  set orientation [$row getOrient]
-  set west_sites [expr { ($box_x0 - [$row_box xMin]) / $site_width }]
-  set east_sites [expr { ([$row_box xMax] - $box_x1) / $site_width }]
-  set east_x [expr { [$row_box xMax] - $east_sites * $site_width }]
-  odb::dbRow_destroy $row
-  if { $west_sites > 0 } {
-    odb::dbRow_create $block ${name}_west $site [$row_box xMin] [$row_box yMin] \
-      $orientation HORIZONTAL $west_sites $site_width
-  }
-  if { $east_sites > 0 } {
-    odb::dbRow_create $block ${name}_east $site $east_x [$row_box yMin] \
-      $orientation HORIZONTAL $east_sites $site_width
-  }
-}
+cut_rows $box_x0 [expr { $box_y0 - $row_height }] $box_x1 $box_y1
 
 # Deskew SRAMs by lane
 # The lane number is the generate index in the instance name, so that
@@ -120,32 +127,63 @@ for { set lane 0 } { $lane < 32 } { incr lane } {
 # SRAM pairs in lane order, two pairs above each partition
 # In a pair the lower lane is mirrored, so both SRAMs face their pins into
 # the channel between them, where that pair's registers sit.
-set pair_width [expr { 2 * $sram_width + $::env(SRAM_CHANNEL) }]
 set halo $::env(MACRO_ROWS_HALO_X)
+set site 0.054
+proc grid_down { value step } {
+  return [expr { round(floor($value / $step + 1e-6) * $step * 1000) / 1000.0 }]
+}
+
+# A pair starts on the site grid, and its upper SRAM is snapped down, so the
+# pair spans a fixed width from its start.
+set upper_offset [grid_down [expr { $sram_width + $::env(SRAM_CHANNEL) }] $site]
+set pair_width [expr { $upper_offset + $sram_width }]
 for { set pair 0 } { $pair < 16 } { incr pair } {
   set group [expr { $pair / 2 }]
   set side [expr { $pair % 2 ? 1 : -1 }]
   set center [expr { $partition_center($group) + $side * $pitch / 4.0 }]
-  set pair_x0 [expr { $center - $pair_width / 2 }]
+  set pair_x0($pair) [micron_grid [expr { $center - $pair_width / 2 }] $site]
+}
 
-  # Partition 4's pairs step aside, one to each side of the keep-out.
-  if { $group == 4 && $side < 0 } {
-    set pair_x0 [expr { min($pair_x0, $keepout_x0 - 2 * $halo - $pair_width) }]
-  }
-  if { $group == 4 && $side > 0 } {
-    set pair_x0 [expr { max($pair_x0, $keepout_x1 + 2 * $halo) }]
-  }
+# Partition 4's pairs step aside, one to each side of the keep-out, with
+# their halos against it, and push their neighbours outwards where the
+# partition pitch leaves too little room. Pushed pairs keep their halos
+# touching, so that no sliver of row is left between them for the supply
+# grid to miss.
+set pair_x0(8) [expr { min($pair_x0(8), [grid_down [expr { $keepout_x0 - $halo - $pair_width }] $site]) }]
+set pair_x0(9) [expr { max($pair_x0(9), [micron_grid [expr { $keepout_x1 + $halo }] $site]) }]
+for { set pair 7 } { $pair >= 0 } { incr pair -1 } {
+  set limit [grid_down [expr { $pair_x0([expr { $pair + 1 }]) - 2 * $halo - $pair_width }] $site]
+  set pair_x0($pair) [expr { min($pair_x0($pair), $limit) }]
+}
+for { set pair 10 } { $pair < 16 } { incr pair } {
+  set limit [micron_grid [expr { $pair_x0([expr { $pair - 1 }]) + $pair_width + 2 * $halo }] $site]
+  set pair_x0($pair) [expr { max($pair_x0($pair), $limit) }]
+}
+if { $pair_x0(0) < $core_x0 || $pair_x0(15) + $pair_width > $core_x1 } {
+  utl::error FLW 907 "the SRAM pairs do not fit between x = $core_x0 and $core_x1 um"
+}
 
-  set pair_x0 [micron_grid $pair_x0 0.054]
-  set pair_x1 [expr { $pair_x0 + $pair_width - $sram_width }]
-  place_fixed $sram([expr { 2 * $pair }]) $pair_x0 $strip_y0 MY
-  place_fixed $sram([expr { 2 * $pair + 1 }]) [micron_grid $pair_x1 0.054] $strip_y0 R0
-  set pair_edges($pair) [list $pair_x0 [expr { $pair_x0 + $pair_width }]]
+for { set pair 0 } { $pair < 16 } { incr pair } {
+  set x0 $pair_x0($pair)
+  place_fixed $sram([expr { 2 * $pair }]) $x0 $strip_y0 MY
+  place_fixed $sram([expr { 2 * $pair + 1 }]) [expr { $x0 + $upper_offset }] $strip_y0 R0
+  set pair_edges($pair) [list $x0 [expr { $x0 + $pair_width }]]
+}
+
+# Rows in the gap between the partitions and the strip stop under each SRAM
+# pair and its halo. Where a pair stands over a channel, the supply grid's
+# M5 straps stop at the SRAM's halo, and the rails of those rows had no
+# strap to join (PDN-0179 above the channels beside the keep-out).
+set gap_y0 [ord::microns_to_dbu [expr { $row_y0 + $partition_height }]]
+set gap_y1 [ord::microns_to_dbu $strip_y0]
+for { set pair 0 } { $pair < 16 } { incr pair } {
+  lassign $pair_edges($pair) x0 x1
+  cut_rows [ord::microns_to_dbu [expr { $x0 - $halo }]] $gap_y0 [ord::microns_to_dbu [expr { $x1 + $halo }]] $gap_y1
 }
 
 for { set pair 1 } { $pair < 16 } { incr pair } {
   set gap [expr { [lindex $pair_edges($pair) 0] - [lindex $pair_edges([expr { $pair - 1 }]) 1] }]
-  if { $gap < 2 * $halo } {
+  if { $gap < 2 * $halo - 1e-6 } {
     utl::error FLW 905 "SRAM pairs [expr { $pair - 1 }] and $pair are $gap um apart"
   }
 }

@@ -61,6 +61,7 @@ if { $core_width < $row_width } {
 }
 if { $core_height < $least_height } {
   set core_height $least_height
+  set core_width [expr { max($row_width, $core_area / $core_height) }]
 }
 
 # Width on the 0.432 um grid of the partitions, height in pairs of rows

@@ -7,12 +7,24 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard cell grid
-# M6 straps at 10.8 um per rail take 7% of the M6 tracks, which the
-# east-west buses at the keep-out column need.
+# M6 straps at 10.8 um per rail leave the strip's east-west buses more of
+# the M6 tracks at its worst cuts.
 define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+
+# M5 straps on a twelfth of the partition pitch, centred on each channel's
+# rows. A channel of rows 1.7 um wide that falls between straps of a free
+# pitch is left without a connection to its rails (PDN-0179).
+set block [ord::get_db_block]
+set core_x0 [[$block getCoreArea] xMin]
+set west [[$block findInst u_lane_0] getBBox]
+set east [[$block findInst u_lane_1] getBBox]
+set strap_pitch [expr { ([$east xMin] - [$west xMin]) / 12 }]
+set channel_middle [expr { ([$west xMax] + [$east xMin]) / 2 }]
+set strap_offset [expr { ($channel_middle - [ord::microns_to_dbu 0.156] - $core_x0) % $strap_pitch }]
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch [ord::dbu_to_microns $strap_pitch] \
+  -offset [ord::dbu_to_microns $strap_offset]
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}

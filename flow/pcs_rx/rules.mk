@@ -73,7 +73,7 @@ top-check-bad: top-place
 	  RUN_SCRIPT=$(CURDIR)/tests/cases/top_floorplan_bad.tcl RUN_LOG_NAME_STEM=bad_floorplan
 	! CHECK_ODB=$(TOP_WORK)/bad_floorplan.odb $(TOP_FLOW) run \
 	  RUN_SCRIPT=$(CURDIR)/scripts/check_top_floorplan.tcl RUN_LOG_NAME_STEM=check_bad_floorplan
-	grep -q 'the channel west of u_lane_7 is 14' $(TOP_LOGS)/check_bad_floorplan.log
+	grep -q 'the channel west of u_lane_7 is 12.89' $(TOP_LOGS)/check_bad_floorplan.log
 	grep -q 'is turned MX' $(TOP_LOGS)/check_bad_floorplan.log
 	grep -q 'lies in the keep-out' $(TOP_LOGS)/check_bad_floorplan.log
 	@echo "check_top_floorplan rejected the damaged top, as expected"

@@ -6,11 +6,11 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/3_place.odb
 set block [ord::get_db_block]
 
-# The last partition moved 4 um east, which widens its channel past 12 um
+# The last partition moved 9 um east, which widens its channel past 12 um
 set partition [$block findInst u_lane_7]
 lassign [$partition getLocation] x y
 $partition setPlacementStatus PLACED
-$partition setLocation [expr { $x + [ord::microns_to_dbu 4.0] }] $y
+$partition setLocation [expr { $x + [ord::microns_to_dbu 9.0] }] $y
 $partition setPlacementStatus FIRM
 
 # An SRAM flipped about the x axis

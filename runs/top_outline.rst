@@ -1,0 +1,186 @@
+Top outline against the strip's wiring, and delay cells for hold
+=================================================================
+
+The top's global route had never come near zero overflow. The wire plan put
+the cause in the strip above the partitions, where up to 1.58 times its
+horizontal tracks had to cross a cut, and every floorplan lever tried so far
+had moved the overflow rather than removed it (runs/top_closure.rst). These
+runs test the strip's height directly, then buy that height inside the area
+goal by narrowing the partition channels. The same work found why hold repair
+after the tree had run out of buffers.
+
+All runs used the frozen RTL, the views of lane-route-5 and the flow of
+1e22d51 unless the table says otherwise, each in a work area of its own
+(6 to 8 threads to placement, 10 for the tree, 5 for global route).
+
+The strip's height (top-grt-13, top-place-14, top-grt-14)
+----------------------------------------------------------
+
+top-grt-13 routes top-place-13 globally without a tree, as a reference for
+the same netlist. top-place-14 is the same flow with the logic band raised
+from 25.92 to 49.92 um (``LOGIC_BAND`` on the command line), which makes the
+die 568.94 x 173.34 um, 98,620 um2, over the area goal of 85,200 um2. It was
+never meant to be kept. It asks whether height alone is the lever.
+
+=============================== ================= =================
+Figure                          top-place-13      top-place-14
+=============================== ================= =================
+die (um)                        568.94 x 149.58   568.94 x 173.34
+placed WNS / TNS (ps)           -85.6 / -1,247    -118.8 / -488.7
+global route overflow           102,666           162
+  M2 / M4 / M6                  30,953 / 48,316   72 / 53 / 32
+                                / 22,200
+wire length (um)                1,870,867         1,380,962
+=============================== ================= =================
+
+With 24 um more band the overflow all but vanished, and the wire length fell
+by a quarter, since nets no longer detour round the crowded strip. The 162
+that remain did not move in the two extra iterations. So the strip's height
+is the lever, and the question is where to find 20 um of height in a die
+that already uses its whole area goal.
+
+Channels for height (top-place-15)
+----------------------------------
+
+The partition row sets the die's width: eight partitions of 60.048 um and
+eight channels of 10.8 um (half a channel at each end). The channels carry
+nothing that needs 10.8 um. North-south demand across the partition row is at
+most 0.30 of the tracks, and the ring and scan nets between neighbours are
+short. Every micron taken from the eight channels gives the band about 0.4 um
+at the same area.
+
+top-place-15 takes the channels to 3.888 um, which leaves rows 1.728 um wide
+between the two halos, room for a scan flop or a few buffers beside each
+partition's ring and scan pins. The width goes from 568.94 to 513.65 um, and
+the band rises to 42.54 um within the area goal: 513.648 x 165.780 um,
+85,152 um2, ratio 3.10:1. The change took several tries, each stopped by the
+tool on a floorplan detail:
+
+=========================================== ======================================================
+Try                                         Stop and cause
+=========================================== ======================================================
+channels 2.16 um (two halos), band 46.44 um ``DPL-0400`` in the detailed placer's improvement
+                                            step. With no row anywhere across the partition row,
+                                            its region code maps the read-decision region onto
+                                            row numbers that do not exist. With that step off,
+                                            ``check_placement`` stopped on a range error. A
+                                            region-free copy of the database passed.
+channels 3.024 um, band 44.28 um            ``PDN-0179``: two channels' rows (0.864 um) fell
+                                            between the 5.4 um M5 straps
+channels 2.16 um and a 0.432 um column of   ``DPL-0036`` on four ring flops and two port buffers,
+rows at the west end                        which the ring pins of ``u_lane_0`` pull into the
+                                            column, too narrow for a flop
+channels 3.888 um, band 42.54 um            ``PDN-0179`` until the M5 straps took a twelfth of
+                                            the partition pitch (5.328 um) centred on each
+                                            channel, then again in the gap rows below the SRAM
+                                            pairs that stand over a channel beside the
+                                            keep-out, then on one-site slivers between pairs
+                                            pushed against each other
+=========================================== ======================================================
+
+The floorplan now cuts the gap rows under every SRAM pair, starts each pair
+on the site grid and pushes the pairs beside the keep-out so that their halos
+touch, and puts the spare channel at the west end so that a column of rows as
+wide as a channel's runs there. With those it places cleanly.
+
+The wire plan on top-place-15's placement (``make top-wire-plan``) gives a
+worst strip cut of 0.92 (2,220 nets over 2,419 adjusted tracks at SRAM 12,
+x = 202.4 um), against 1.32 on top-route-2's placement and 1.58 on
+top-place-10. No cut is above 1.0. The logic band alone is at 0.93 at the
+same cut.
+
+The narrower die also shortened the worst paths. top-place-15 placed at
++35.5 ps on core_clk with no negative slack (the flow's own report after
+detailed placement), against -85.6 ps for top-place-13.
+
+Layer adjustments (top-grt-15 to 19)
+------------------------------------
+
+Global routes of top-place-15 without a tree, each with one change to the
+layer adjustments of flow/pcs_rx/global_route.tcl (5 threads, about 8
+minutes each):
+
+=========== ============================ ========== ========================= ==============
+Run         Adjustment M2 / M4 / M6      Overflow   M2 / M4 / M6              Wire length
+=========== ============================ ========== ========================= ==============
+top-grt-15  0.30 / 0.20 / 0.10           2,971      587 / 1,581 / 777         1,307,575 um
+top-grt-16  0.25 / 0.10 / 0.05           677        199 / 220 / 247           1,285,356 um
+top-grt-17  0.25 / 0.10 / 0.0            174        77 / 51 / 42              1,269,306 um
+top-grt-18  0.20 / 0.05 / 0.0            53         18 / 26 / 9               1,260,106 um
+top-grt-19  0.15 / 0.0 / 0.0             6          2 / 2 / 1                 1,247,132 um
+=========== ============================ ========== ========================= ==============
+
+The router counts whole tracks on each gcell edge of 0.57 um: 8 on M6, 11 on
+M4, 15 on M2. Our older 0.10 on M6 left 7 of the 8, and 0.05 left 7 too,
+which is why top-grt-16 gained no M6 over top-grt-15. Of top-grt-15's
+overflow, 2,700 lay between x = 150 and 250 um, 2,023 of it at the height of
+the SRAM row and 912 in the logic band, all horizontal, which is where the
+wire plan's worst cuts are. The two extra iterations never changed a figure.
+top-grt-19's six are four edges of one hot column of the logic band
+(x = 193 to 204 um), ``ring_clk`` at the pin of ``u_lane_0`` on its west
+edge (an edge of no capacity), and one vertical edge at the keep-out's corner.
+The adjustments of top-grt-19 are in the flow.
+
+Hold after the tree (top-cts-11)
+--------------------------------
+
+top-cts-9 and top-cts-10 stopped hold repair at the resizer's buffer limit
+(RSZ-0060) after 19,009 buffers. top-cts-11 ran the tree step of
+top-place-13 again with a hook that writes the database after the tree,
+the partition pins and the skew schedule, with the SDC read again, but
+before any repair. The flow's session reported::
+
+    tns min -164376.95
+    wns min -187.41
+    worst slack max -409.21
+
+A session of its own read that snapshot. It sets the platform's clock wire
+figure, not the flow's M6 setting, so its slacks are a little pessimistic
+and its figures rank the causes rather than size them. It counted 7,057 hold
+endpoints within 10 ps at SS and 11,134 at FF. At FF, 5,832 are data pins,
+4,856 scan inputs and 441 SRAM inputs. By unit, ``block_rx`` (its collect
+stage, both flows and the ``data_in`` registers behind the ``fec_`` inputs)
+and the deskew lanes hold most of them.
+
+The platform bars the HB delay cells with its ``*xp*`` pattern, so hold
+repair had only BUFx2 and its kin, and about two of them per endpoint. The
+same session then ran the flow's repair with the HB cells allowed:
+
+============================== ====================== =====================
+Figure                         buffers (top-cts-9)    HB cells allowed
+============================== ====================== =====================
+hold buffers                   19,009, stopped        10,899 (10,881 HB4xp67)
+hold WNS / TNS (ps)            -140.7 when stopped    -145.3 / -30,454
+end                            RSZ-0060               RSZ-0064 (warning)
+============================== ====================== =====================
+
+One HB4xp67 did the work of several buffers, and the repair ended on its own.
+The top's tree step now allows the HB cells for its hold repair
+(flow/pcs_rx/cts.tcl). The remaining misses and the count of delay cells
+are read on the new floorplan's tree below.
+
+The tree of the new outline (top-cts-12)
+----------------------------------------
+
+top-cts-12 is the flow's tree step on top-place-15 (10 threads), with the HB
+cells allowed for hold repair. The partitions' clock pins and the skew
+schedule behaved as before (mean ``core_clk`` arrival 668.4 ps at SS over
+14,672 registers; 8 of the 96 scheduled groups more than 5 ps off target).
+
+==================================== ====================== ======================
+Figure                               before repair          after repair
+==================================== ====================== ======================
+setup WNS (SS)                       12 endpoints below 0   +3.5 ps
+hold WNS / TNS                       -157.9 / -161,515 ps   +0.5 / 0 ps
+hold endpoints                       9,920
+hold cells                                                  10,102, of them 10,092 HB
+==================================== ====================== ======================
+
+Hold repair ended with RSZ-0064, since some endpoints stay inside the 10 ps
+margin, but none is negative. Its own closing line, ``Inserted 32 hold
+buffers``, counts only its last pass; the database holds 10,102 cells named
+``hold*``. So the hold repair that stopped at 19,009 buffers now finishes
+with about one delay cell per endpoint, and the count of hold cells is still
+near the top's 10% share. About half of those endpoints are scan links,
+stitched by location before the tree, and the next step there is to order
+the chains by clock arrival once the tree stands.

@@ -184,3 +184,23 @@ with about one delay cell per endpoint, and the count of hold cells is still
 near the top's 10% share. About half of those endpoints are scan links,
 stitched by location before the tree, and the next step there is to order
 the chains by clock arrival once the tree stands.
+
+Global route on the tree, and its overflow limit (top-route-3)
+--------------------------------------------------------------
+
+The global route of top-cts-12's tree, with top-grt-19's adjustments, ended
+at 21 overflow by its congestion report (40 by the router's table over the
+layers: M4 29, M2 3, M6 3, the rest 1 or 2) and 1,335,616 um of wire. The
+router's extra iterations had never moved an overflow on this die, so the
+flow now lets a route with overflow go on up to ``GLOBAL_ROUTE_OVERFLOW_LIMIT``
+(100, summed from the congestion report) and stops beyond it::
+
+    [INFO FLW-0960] global route overflow 21 (limit 100), congestion.rpt
+
+The gate that milestone work set for a detailed route was no overflow at
+all, so this route starts against it, with 21 edges of one or two tracks
+each. The limit was seen to stop a route: top-place-15 with the older
+adjustments (0.30, 0.20 and 0.10) gave::
+
+    [INFO FLW-0960] global route overflow 2971 (limit 100), congestion.rpt
+    [ERROR FLW-0961] global route overflow 2971 is over the limit of 100

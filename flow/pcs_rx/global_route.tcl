@@ -1,13 +1,16 @@
 # Layer adjustments for the top's global route
-# The platform takes a quarter of every layer's tracks. Pins and the rails
-# crowd M2 and M3, while M5 to M7 carry only long wires over the partitions
-# and SRAMs, so the upper layers keep more of their tracks. The placer runs
-# before this hook and still sees the platform's figure.
-set_global_routing_layer_adjustment M2 0.30
+# The router counts whole tracks per gcell edge of 0.57 um: 8 on M6, 11 on
+# M4 and 15 on M2. A tenth off M6 leaves 7 of its 8, so M6, which carries the
+# strip's long buses over the SRAMs and partitions, keeps all of them, and M4
+# all of its 11. At 0.30, 0.20 and 0.10 on M2, M4 and M6 the strip's worst
+# cut needed 0.92 of its tracks, and top-place-15 overflowed by 2,971
+# (runs/top_outline.rst). M2 and M3 keep a reserve for the cells' pins. The
+# placer runs before this hook and still sees the platform's figure.
+set_global_routing_layer_adjustment M2 0.15
 set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4 0.20
+set_global_routing_layer_adjustment M4 0.0
 set_global_routing_layer_adjustment M5 0.15
-set_global_routing_layer_adjustment M6 0.10
+set_global_routing_layer_adjustment M6 0.0
 set_global_routing_layer_adjustment M7 0.10
 
 # Clock nets without the tree's non-default rule
@@ -26,17 +29,45 @@ foreach net [[ord::get_db_block] getNets] {
 # back to 50 extra iterations and stops on any overflow: GRT-0116 in
 # top-grt-2, and the reroute after repair that ran over an hour in
 # top-grt-1. The flow's incremental calls get the main route's settings.
+#
+# Overflow limit
+# A route with overflow goes on only up to GLOBAL_ROUTE_OVERFLOW_LIMIT, as
+# summed from the route's congestion report, and stops (FLW-961) beyond it.
+# The router's two extra iterations left every overflow of this die where
+# they found it, and the last few sit on one hot column of the logic band and
+# at pins on a macro's edge (runs/top_outline.rst).
 if { [info commands ::global_route_flow] == "" } {
   rename ::global_route ::global_route_flow
   proc ::global_route { args } {
+    set limit $::env(GLOBAL_ROUTE_OVERFLOW_LIMIT)
     if { "-start_incremental" in $args || "-end_incremental" in $args } {
       if { [regexp -- {-congestion_iterations\s+(\d+)} $::env(GLOBAL_ROUTE_ARGS) -> iterations] } {
         lappend args -congestion_iterations $iterations
       }
-      if { [string match *-allow_congestion* $::env(GLOBAL_ROUTE_ARGS)] } {
-        lappend args -allow_congestion
+    }
+    if { $limit > 0 } {
+      lappend args -allow_congestion
+    }
+    set report ""
+    set index [lsearch -exact $args -congestion_report_file]
+    if { $index >= 0 } {
+      set report [lindex $args [expr { $index + 1 }]]
+      file delete -force $report
+    }
+
+    ::global_route_flow {*}$args
+
+    if { $report != "" && [file exists $report] } {
+      set stream [open $report]
+      set total 0
+      foreach {match overflow} [regexp -all -inline {overflow:(\d+)} [read $stream]] {
+        incr total $overflow
+      }
+      close $stream
+      utl::info FLW 960 "global route overflow $total (limit $limit), [file tail $report]"
+      if { $total > $limit } {
+        utl::error FLW 961 "global route overflow $total is over the limit of $limit"
       }
     }
-    ::global_route_flow {*}$args
   }
 }

@@ -459,6 +459,76 @@ names the commit it ran.
      - not routed
      - not read
      - runs/top_closure.rst
+   * - top-cts-11
+     - pcs_rx, a19b260, placement of top-place-13, snapshot before repair
+     - clock tree, stopped before repair
+     - -409.2 before repair
+     - not read
+     - -187.4 before repair (TNS -164,377)
+     - not routed
+     - not routed
+     - not read
+     - runs/top_outline.rst
+   * - top-grt-13
+     - pcs_rx, a19b260, placement of top-place-13 without a tree
+     - global route, stopped (GRT-0116)
+     - not read
+     - not read
+     - not read
+     - 102,666
+     - not routed
+     - not read
+     - runs/top_outline.rst
+   * - top-place-14
+     - pcs_rx, a19b260 with a 49.92 um logic band (trial, 98,620 um2)
+     - detailed placement
+     - -118.8, ideal
+     - -488.7
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - runs/top_outline.rst
+   * - top-grt-14
+     - pcs_rx, placement of top-place-14 without a tree
+     - global route, stopped (GRT-0116)
+     - not read
+     - not read
+     - not read
+     - 162
+     - not routed
+     - not read
+     - runs/top_outline.rst
+   * - top-place-15
+     - pcs_rx, 5604035 (channels 3.888 um, band 42.54 um), 8 threads
+     - detailed placement
+     - +35.5, ideal
+     - 0
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - runs/top_outline.rst
+   * - top-grt-15 to 19
+     - pcs_rx, placement of top-place-15 without a tree, five layer adjustments
+     - global route, stopped (GRT-0116)
+     - not read
+     - not read
+     - not read
+     - 2,971, 677, 174, 53, 6
+     - not routed
+     - not read
+     - runs/top_outline.rst
+   * - top-cts-12
+     - pcs_rx, 5604035, placement of top-place-15
+     - clock tree and repair
+     - +3.5 after repair
+     - 0
+     - +0.5 at SS (10,102 hold cells)
+     - not routed
+     - not routed
+     - 12,711 um2, hold cells 8.11%
+     - runs/top_outline.rst
 
 Bench and function runs are recorded in runs/bench_first_runs.rst, and the
 first synthesis of both levels in runs/synthesis.rst.

@@ -89,6 +89,13 @@ x = 202.4 um), against 1.32 on top-route-2's placement and 1.58 on
 top-place-10. No cut is above 1.0. The logic band alone is at 0.93 at the
 same cut.
 
+top-place-15 ran with 8 threads, while ``make signoff`` places the top with
+6, so a rebuild need not give the same placement. A later make in the same
+work area ran the grid and global placement again at 10 threads, because a
+comment in pdn.tcl had changed. The runs below kept top-place-15's
+databases from detailed placement on, with their dates set back, so only
+that work area's 3_3_place_gp.odb is not the one they came from.
+
 The narrower die also shortened the worst paths. top-place-15 placed at
 +35.5 ps on core_clk with no negative slack (the flow's own report after
 detailed placement), against -85.6 ps for top-place-13.
@@ -196,6 +203,14 @@ flow now lets a route with overflow go on up to ``GLOBAL_ROUTE_OVERFLOW_LIMIT``
 (100, summed from the congestion report) and stops beyond it::
 
     [INFO FLW-0960] global route overflow 21 (limit 100), congestion.rpt
+
+Repair after the global route brought setup to +0.02 ps and hold to
++10.0 ps at SS with 254 more hold buffers (buffers again, since only the tree
+step allows the HB cells), and the route ended at 20 overflow. The router
+writes an incremental route's congestion into the main route's report, not
+into the file that the flow names for it, so the limit now reads both. In
+top-route-3 it read only the main route, since that change came after the
+run, and the main report held 20 after the last incremental route.
 
 The gate that milestone work set for a detailed route was no overflow at
 all, so this route starts against it, with 21 edges of one or two tracks

@@ -48,26 +48,45 @@ if { [info commands ::global_route_flow] == "" } {
     if { $limit > 0 } {
       lappend args -allow_congestion
     }
-    set report ""
+    # An incremental route writes its congestion into the main route's
+    # report, not the file that the flow names, so both are read.
+    set reports {}
     set index [lsearch -exact $args -congestion_report_file]
     if { $index >= 0 } {
-      set report [lindex $args [expr { $index + 1 }]]
+      lappend reports [lindex $args [expr { $index + 1 }]]
+    }
+    if { "-end_incremental" in $args && [info exists ::global_route_congestion_report] } {
+      lappend reports $::global_route_congestion_report
+    }
+    set reports [lsort -unique $reports]
+    foreach report $reports {
       file delete -force $report
     }
 
     ::global_route_flow {*}$args
 
-    if { $report != "" && [file exists $report] } {
-      set stream [open $report]
-      set total 0
-      foreach {match overflow} [regexp -all -inline {overflow:(\d+)} [read $stream]] {
-        incr total $overflow
+    if { [llength $reports] == 0 } {
+      return
+    }
+    set total 0
+    set read {}
+    foreach report $reports {
+      if { [file exists $report] } {
+        set stream [open $report]
+        foreach {match overflow} [regexp -all -inline {overflow:(\d+)} [read $stream]] {
+          incr total $overflow
+        }
+        close $stream
+        lappend read [file tail $report]
       }
-      close $stream
-      utl::info FLW 960 "global route overflow $total (limit $limit), [file tail $report]"
-      if { $total > $limit } {
-        utl::error FLW 961 "global route overflow $total is over the limit of $limit"
-      }
+    }
+    # The router writes no report when it has no overflow.
+    if { [llength $read] == 0 } {
+      set read {no report}
+    }
+    utl::info FLW 960 "global route overflow $total (limit $limit), [join $read {, }]"
+    if { $total > $limit } {
+      utl::error FLW 961 "global route overflow $total is over the limit of $limit"
     }
   }
 }

@@ -17,20 +17,18 @@ stream for the MAC on the east edge.
 The lane partition is **signed off**: `signoff run` gives SIGNOFF PASS, 27
 checks, on its routed database and GDS (lane-route-5, rebuilt from a clean
 work area at 4825980, with every figure of lane-route-4). The top is **not
-signed off**. It has been routed to GDS once (top-route-2, on an older flow
-and the views of lane-route-3), and its whole `signoff run` gave SIGNOFF
-FAIL: 22 checks passed, and routing, drc, lvs, slack, clocks, electrical and
-ir failed (runs/top_gds.rst). Since then the SerDes inputs meet hold at the
-top's tree, and flat timing applies each partition's own exceptions, but the
-top's global route still overflows (91,894 on the tree of top-cts-8), over
-the SRAM row and the logic band, so no detailed route of the present flow
-has been started. With the last floorplan change (a row below the keep-out
-left empty, for the ground rail that the keep-out cuts) the tree's hold
-repair stops at its buffer limit (top-cts-9 and 10), so `make signoff` now stops at
-the top's tree. Open items stand in `signoff/pending` with their figures
-and the attempts made. The RTL is frozen at commit 1ebb28f; a later RTL change
-needs a reason from a report, a review finding or a failing test, given in its
-commit message.
+signed off**. It was routed to GDS once on an older outline (top-route-2),
+and its whole `signoff run` gave SIGNOFF FAIL: 22 checks passed, and routing,
+drc, lvs, slack, clocks, electrical and ir failed (runs/top_gds.rst). Its
+global route then overflowed by 65,000 to 176,000 in the strip above the
+partitions. The outline has since traded partition channel width for logic
+band height at the same area (runs/top_outline.rst), and the top now places
+with positive slack, finishes hold repair at its tree with HB delay cells,
+and routes globally with 21 overflow (against a gate of none), from which a
+detailed route has been started (top-route-3). Open items stand in
+`signoff/pending` with their figures and the attempts made. The RTL is frozen
+at commit 1ebb28f; a later RTL change needs a reason from a report, a review
+finding or a failing test, given in its commit message.
 
 ## Targets and results
 
@@ -49,21 +47,21 @@ estimates.
 | mutants | 26 of 30, 14 of 20 in control | partition 26 of 30, 14 of 20; top 26 of 30, 16 of 20 (c2718e4) | lane-route-5, c2718e4 |
 | setup, partition | no negative slack at SS | +67.5 ps (worst mode and corner) | lane-route-5 sign-off |
 | hold, partition | no negative slack at SS and FF, both modes | +9.0 ps (worst mode and corner) | lane-route-5 sign-off |
-| setup, top | no negative slack at SS | -756 ps routed (sign-off, functional, SS); -126.8 ps at global route on top-cts-7's tree; -92.2 ps placed | top-route-2, top-grt-8, top-place-9 and 12 |
-| hold, top | no negative slack at SS and FF | -489 ps routed (sign-off, SS; gated reorder clock); -154.4 ps after top-cts-7's tree and repair (top-cts-8 the same), where the SerDes inputs meet hold (+25.7 ps SS, +24.2 ps FF); on top-place-13 hold repair stops at its buffer limit, -101.4 ps | top-route-2, top-cts-7 and 8, top-cts-10 |
+| setup, top | no negative slack at SS | +35.5 ps placed, +3.5 ps after the tree and repair (placement parasitics); -756 ps routed on the older outline | top-place-15, top-cts-12 (runs/top_outline.rst), top-route-2 |
+| hold, top | no negative slack at SS and FF | +0.5 ps after the tree and repair (10,102 hold cells, most of them HB4xp67); -489 ps routed on the older outline | top-cts-12, top-route-2 |
 | insertion, `core_clk` | 600 ps within 5% through the hierarchy | 824.6 ps routed; about 691 ps at top-cts-7's tree (placement parasitics) | top-route-2 (`make top-clock-report`), top-cts-7 |
 | insertion, `lane_clk` | 350 ps within 5% | partition 293.1 ps routed (270.5 ps without the SDC's pin driver); about 361 ps through the hierarchy at top-cts-7's tree; 385.1 ps routed on the old budget | lane-route-5 (`make lane-clock-report`), top-cts-7, top-route-2 |
 | skew | 100 ps `core_clk`, 80 ps `lane_clk` | partition 4.2 and 8.6 ps; top `core_clk` 511.7 ps routed, 155.7 ps at top-cts-4's tree | lane-route-5, top-route-2, top-cts-4 |
 | scheduled offsets | at most 150 ps, within 15 ps of target after routing | 19 of 96 within 15 ps routed; 95 of 96 at top-cts-4's tree | top-route-2 (doc/skew_schedule.rst), top-cts-4 |
-| hold-buffer share | under 8% partition, 10% top | partition 4.73% (1,282 buffers); top 9.69% routed; 13,563 hold buffers at top-cts-7 | lane-route-5, top-route-2 (`make lane-shares top-shares`), top-cts-7 |
+| hold-buffer share | under 8% partition, 10% top | partition 4.73% (1,282 buffers); top 8.11% of cell area at its tree (10,103 cells); 9.69% routed on the older outline | lane-route-5, top-cts-12, top-route-2 (`make lane-shares top-shares`) |
 | SLVT share | at most 32% of cells | partition 11.15%; top 7.67% | lane-route-5, top-route-2 |
 | static IR drop | 1.0% partition, 2.0% top, per rail | partition 0.19%; top 2.18% on VSS (sign-off), in a row whose VSS rail the keep-out cut, which the floorplan no longer fills (top-place-13, not routed) | lane-route-5, top-route-2 |
 | scan chains | at most 600 flops, one root each | partition 8 chains, 257 to 467 flops; top 26 chains of 586 to 587 and 399; all 90 shifted through on the final netlists | lane-route-5 (`make scan-shift-lane`), top-route-2 (`make scan-shift-top`) |
 | four-state reset | no control output unknown after reset | every control output known, top and partition (Icarus, RTL) | `make reset-x`, RTL of 1ebb28f |
 | flat timing | both modes, SS and FF, across the hierarchy | partition alone: all four sessions met; top, with each partition's exceptions: func SS setup -755.9 ps, hold -489.4 ps; func FF -87.6 and -328.3 ps; shift sessions not run with this script | `make flat-timing-lane`, lane-route-5; `make flat-timing`, top-route-2 databases at c402fda |
-| outline | about 4.5:1 | 568.9 x 149.6 um, 3.80:1 | top-place-5, doc/spec.rst |
+| outline | about 4.5:1 | 513.65 x 165.78 um, 3.10:1 (85,152 um2 against the goal of 85,200 um2) | top-place-15, doc/top_floorplan.rst |
 | utilization | 58% partition, 52% top to start | partition 56.9% at floorplan, 61.9% routed (lane-route-5); top 29.0% of the area it owns at synthesis, 38.8% routed | lane-route-3, top-place-5, top-route-2 |
-| global route | no overflow | partition 0; top 91,894 on its tree (top-grt-8 and 12); 117,187 to 175,738 on the placements of top-place-11 and 10 without a tree | lane-route-5, top-grt-8, top-grt-9 and 11 (runs/top_closure.rst) |
+| global route | no overflow | partition 0; top 21 on its tree by the congestion report (40 by the router's table), 6 on its placement without a tree; 91,894 on the older outline's tree | lane-route-5, top-route-3, top-grt-19, top-grt-12 (runs/top_outline.rst) |
 | latency, read enable to codeword | at most 5 core cycles | 3 by construction | RTL |
 
 ## Building and testing
@@ -89,10 +87,9 @@ of their own (`flat-top-func_slow` and so on), so `make -j4 flat-timing` runs
 them side by side, and `make top-picture` draws the routed top from its GDS.
 `make handoff` then writes the hand-off views of both levels into
 build/handoff (doc/integration.rst lists them). It all takes hours. The
-top's flow stops at a global route with overflow (GRT-0116), and on the
-present floorplan it stops earlier, in the tree's hold repair (RSZ-0060,
-top-cts-10). The top's sign-off, its hand-off views and the checks that need
-its routed database then fail. Each own check is seen to fail on its bad inputs in `measures-bad`,
+top's flow stops at a global route whose overflow is over
+`GLOBAL_ROUTE_OVERFLOW_LIMIT` (FLW-961), and the top's sign-off, its hand-off
+views and the checks that need its routed database then fail. Each own check is seen to fail on its bad inputs in `measures-bad`,
 `flat-timing-bad`, `sims-bad`, `top-skew-bad` and `handoff-bad`. Each level's
 flow starts again when the content of one of its inputs changes.
 
@@ -152,21 +149,25 @@ Tools the project needs, all used where they are installed:
   detailed route that the flow's config sets. The present flow has reached
   global route on its tree (top-grt-8) but has not been routed in detail,
   since its global route overflows.
-- The strip above the partitions lacks horizontal tracks at its central
-  cuts. The reorder's middle stage broadcasts every ingress word to every
-  column, so about 1,280 of its nets cross each central cut, and its
-  settings registers add 400 to 700 more. The router does not move enough of
-  that wire onto the M6 over the partitions, and its extra iterations stop in
-  GRT-0229 (runs/top_closure.rst).
+- The strip above the partitions is still the top's tightest wiring. Its
+  worst cut needs 0.92 of its horizontal tracks (wire plan on top-place-15),
+  because the reorder's middle stage broadcasts every ingress word to every
+  column. Global route reaches 21 overflow on the tree only with M4 and M6
+  given all their tracks and M2 85% of them, so the detailed router has less
+  reserve there than the platform's figures would leave it, and the route of
+  top-route-3 started against the gate of no overflow.
+- The outline is 3.10:1, further from the specified 4.5:1 than before,
+  because the logic band that the routing needs sets the height and the area
+  goal then sets the width.
 - Placement alone moves the top's figures a long way: on one netlist the
   placed WNS read -180.7 and -80.7 ps with two placer step limits, and on the
   same RTL the global-route overflow without a tree read 65,127 and 175,738.
-- The top's hold repair after the tree sits near the repair command's
-  buffer limit: 13,563 buffers in top-cts-8, and 19,009 before it stopped
-  (RSZ-0060) on the placement of top-place-13 (top-cts-9 and 10). About
-  half of them lie on scan links, which are stitched by location before the
-  tree, and the worst open one is a scan link into a read-address register
-  that the skew schedule clocks apart from its neighbours.
+- Hold repair after the top's tree takes about one HB4xp67 delay cell per
+  endpoint (10,092 on 9,920 endpoints in top-cts-12), 8.11% of the cell area
+  against the 10% share. About half of those endpoints are scan links, which
+  are stitched by location before the tree, and the worst ones sit at
+  read-address registers that the skew schedule clocks apart from their
+  neighbours.
 - The SerDes inputs meet hold at the top's tree (top-cts-7) since the
   partition budgets them from its lane clock pin. No routed top confirms it
   yet.

@@ -529,6 +529,26 @@ names the commit it ran.
      - not routed
      - 12,711 um2, hold cells 8.11%
      - runs/top_outline.rst
+   * - top-grt-20
+     - pcs_rx, placement of top-place-15 without a tree, M2 0.30, M4 and M6 0.0
+     - global route, stopped (GRT-0116)
+     - not read
+     - not read
+     - not read
+     - 44
+     - not routed
+     - not read
+     - runs/top_outline.rst
+   * - top-route-3
+     - pcs_rx, 447afd4, top-cts-12's tree
+     - global route (20 overflow after repair, limit 100), detailed route not finished
+     - +0.02 at global route after repair
+     - 0
+     - +10.0 at global route (254 more hold buffers)
+     - 20
+     - 72,422 after pass 0, 36,299 after pass 1
+     - not read
+     - runs/top_outline.rst
 
 Bench and function runs are recorded in runs/bench_first_runs.rst, and the
 first synthesis of both levels in runs/synthesis.rst.

@@ -219,3 +219,45 @@ adjustments (0.30, 0.20 and 0.10) gave::
 
     [INFO FLW-0960] global route overflow 2971 (limit 100), congestion.rpt
     [ERROR FLW-0961] global route overflow 2971 is over the limit of 100
+
+Pictures of the new outline
+---------------------------
+
+runs/top_place_15.png shows top-place-15's cells (grey), SRAMs (orange),
+partitions (blue) and the keep-out (red), and runs/top_place_15_congestion.png
+the horizontal usage of a global route of that placement with the platform's
+own adjustments and two extra iterations (flow/pcs_rx/congestion.tcl, then
+flow/pcs_rx/pictures.py, which draws both from the route's heat maps, as
+``make top-congestion`` does). The top's cells lean east, and the logic band
+west of x = 100 um is nearly empty. The horizontal usage peaks over the SRAMs
+of lanes 8 to 15 and in the band above them, the hot column of the
+overflow tables, while the M6 over the partitions stays at its strap
+pattern with little signal wire.
+
+Detailed route (top-route-3, not finished)
+------------------------------------------
+
+top-route-3 is the flow's detailed route of that global route (10 threads,
+no pass cap). It was still running when this record was written, and any
+stop of the machine ends it, so its figures are those of the passes that
+had finished:
+
+=========================== =================== ===========
+Pass                        Violations          Time
+=========================== =================== ===========
+0                           72,422              26 min
+1                           36,299              40 min
+=========================== =================== ===========
+
+The first pass's markers are mostly on M2 (18,012 end-of-line keep-out,
+9,841 shorts, 5,083 rechecks, 4,129 end-of-line, 2,155 spacing) and M4
+(5,793 end-of-line keep-out, 3,891 shorts), with the cut-spacing markers on
+V3 to V6 behind them. M2 is where the cells' pins are reached, and its
+adjustment had gone from 0.30 to 0.15 for the last overflow of the global
+route. A global route of top-place-15 with M2 back at 0.30 and M4 and M6
+whole (top-grt-20) ends at 44 overflow (M2 17, M4 20, M6 6), against 6 at
+0.15, so most of M2's reserve costs the global route little. At this rate
+of passes the route will not finish within a working session. The next
+attempt restores M2's reserve and spreads the cells over the logic band,
+whose west part is nearly empty (runs/top_place_15.png), before it is
+routed again.

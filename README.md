@@ -12,7 +12,9 @@ stream for the MAC on the east edge.
 
 ![pcs_lane routed](runs/pcs_lane_routed.png)
 
-![pcs_rx routed](runs/pcs_rx_routed.png)
+![pcs_rx placed, present outline (top-place-15)](runs/top_place_15.png)
+
+![pcs_rx routed, older outline (top-route-2)](runs/pcs_rx_routed.png)
 
 The lane partition is **signed off**: `signoff run` gives SIGNOFF PASS, 27
 checks, on its routed database and GDS (lane-route-5, rebuilt from a clean
@@ -24,8 +26,10 @@ global route then overflowed by 65,000 to 176,000 in the strip above the
 partitions. The outline has since traded partition channel width for logic
 band height at the same area (runs/top_outline.rst), and the top now places
 with positive slack, finishes hold repair at its tree with HB delay cells,
-and routes globally with 21 overflow (against a gate of none), from which a
-detailed route has been started (top-route-3). Open items stand in
+and routes globally with 21 overflow (against a gate of none). The detailed
+route of that global route (top-route-3) left 72,422 violations after its
+first pass and 36,299 after its second, mostly on M2 where the cells' pins
+are reached, and it had not finished when these figures were taken. Open items stand in
 `signoff/pending` with their figures and the attempts made. The RTL is frozen
 at commit 1ebb28f; a later RTL change needs a reason from a report, a review
 finding or a failing test, given in its commit message.
@@ -140,15 +144,16 @@ Tools the project needs, all used where they are installed:
   The probe's result was not reproduced and its cause is not known.
 - Words that a lane produces before it locks are not observable at the ports,
   so no test covers them.
-- The top's one route (top-route-2) was made from the tree of top-cts-1
-  with the later pre-tree repairs applied to it (flow/pcs_rx/tree_eco.tcl),
-  and ran two detailed-route passes to land in time. It left 100,952
-  violations over the SRAM row and the logic band, where its global route
-  overflowed by 79,765, and the lvs, routing and drc checks fail on them.
-  `make signoff` builds the tree with those repairs in place and runs the
-  detailed route that the flow's config sets. The present flow has reached
-  global route on its tree (top-grt-8) but has not been routed in detail,
-  since its global route overflows.
+- The top's one finished route (top-route-2) was made on the older outline
+  from the tree of top-cts-1 with the later pre-tree repairs applied to it
+  (flow/pcs_rx/tree_eco.tcl), and ran two detailed-route passes to land in
+  time. It left 100,952 violations over the SRAM row and the logic band,
+  where its global route overflowed by 79,765, and the lvs, routing and drc
+  checks fail on them. The present flow's route (top-route-3) starts from a
+  global route of 20 overflow, but its M2 reserve was cut to 0.15 to reach
+  that, and its detailed route halves its violations in a pass of about 40
+  minutes (72,422, then 36,299). A global route with M2 back at 0.30 ends at
+  44 overflow (top-grt-20).
 - The strip above the partitions is still the top's tightest wiring. Its
   worst cut needs 0.92 of its horizontal tracks (wire plan on top-place-15),
   because the reorder's middle stage broadcasts every ingress word to every

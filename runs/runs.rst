@@ -541,12 +541,22 @@ names the commit it ran.
      - runs/top_outline.rst
    * - top-route-3
      - pcs_rx, 447afd4, top-cts-12's tree
-     - global route (20 overflow after repair, limit 100), detailed route not finished
+     - detailed route, stopped after pass 2 (not converging)
      - +0.02 at global route after repair
      - 0
      - +10.0 at global route (254 more hold buffers)
      - 20
-     - 72,422 after pass 0, 36,299 after pass 1
+     - 72,422, 36,299 and 35,581 after passes 0 to 2, stopped
+     - not read
+     - runs/top_outline.rst
+   * - top-grt-21
+     - pcs_rx, top-cts-12's tree, M2 0.30, M4 and M6 0.0
+     - global route, stopped (GRT-0116)
+     - not read
+     - not read
+     - not read
+     - 195
+     - not routed
      - not read
      - runs/top_outline.rst
 

@@ -238,15 +238,16 @@ Detailed route (top-route-3, not finished)
 ------------------------------------------
 
 top-route-3 is the flow's detailed route of that global route (10 threads,
-no pass cap). It was still running when this record was written, and any
-stop of the machine ends it, so its figures are those of the passes that
-had finished:
+no pass cap). It was stopped after its third pass, which removed only 718
+of the 36,299 violations, since a route that gains so little a pass would
+not finish within a working session:
 
 =========================== =================== ===========
 Pass                        Violations          Time
 =========================== =================== ===========
 0                           72,422              26 min
 1                           36,299              40 min
+2                           35,581              23 min
 =========================== =================== ===========
 
 The first pass's markers are mostly on M2 (18,012 end-of-line keep-out,
@@ -256,8 +257,10 @@ V3 to V6 behind them. M2 is where the cells' pins are reached, and its
 adjustment had gone from 0.30 to 0.15 for the last overflow of the global
 route. A global route of top-place-15 with M2 back at 0.30 and M4 and M6
 whole (top-grt-20) ends at 44 overflow (M2 17, M4 20, M6 6), against 6 at
-0.15, so most of M2's reserve costs the global route little. At this rate
-of passes the route will not finish within a working session. The next
-attempt restores M2's reserve and spreads the cells over the logic band,
-whose west part is nearly empty (runs/top_place_15.png), before it is
-routed again.
+0.15. On top-cts-12's tree the same setting ends at 195 by the router's
+table (M4 102, M2 61, M6 25; top-grt-21), over the flow's limit, so the
+strip has no reserve left on the tree. The markers and the pictures point
+at the same place: the cells lean east and crowd the band over lanes 8 to
+15, while the band's west part is nearly empty (runs/top_place_15.png). The
+next attempt spreads them before the route, rather than taking more
+reserve from M2.

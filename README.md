@@ -28,8 +28,8 @@ band height at the same area (runs/top_outline.rst), and the top now places
 with positive slack, finishes hold repair at its tree with HB delay cells,
 and routes globally with 21 overflow (against a gate of none). The detailed
 route of that global route (top-route-3) left 72,422 violations after its
-first pass and 36,299 after its second, mostly on M2 where the cells' pins
-are reached, and it had not finished when these figures were taken. Open items stand in
+first pass, 36,299 after its second and 35,581 after its third, mostly on M2
+where the cells' pins are reached, and was stopped as not converging. Open items stand in
 `signoff/pending` with their figures and the attempts made. The RTL is frozen
 at commit 1ebb28f; a later RTL change needs a reason from a report, a review
 finding or a failing test, given in its commit message.
@@ -151,9 +151,10 @@ Tools the project needs, all used where they are installed:
   where its global route overflowed by 79,765, and the lvs, routing and drc
   checks fail on them. The present flow's route (top-route-3) starts from a
   global route of 20 overflow, but its M2 reserve was cut to 0.15 to reach
-  that, and its detailed route halves its violations in a pass of about 40
-  minutes (72,422, then 36,299). A global route with M2 back at 0.30 ends at
-  44 overflow (top-grt-20).
+  that, and its detailed route stalled at 35,581 violations in its third
+  pass. With M2 back at 0.30 the global route ends at 44 overflow on the
+  placement (top-grt-20) and 195 on the tree (top-grt-21), over the flow's
+  limit of 100.
 - The strip above the partitions is still the top's tightest wiring. Its
   worst cut needs 0.92 of its horizontal tracks (wire plan on top-place-15),
   because the reorder's middle stage broadcasts every ingress word to every

@@ -559,6 +559,46 @@ names the commit it ran.
      - not routed
      - not read
      - runs/top_outline.rst
+   * - top-place-16, top-grt-22
+     - pcs_rx, synthesis of top-place-15, band 42.54 um, density 0.50, layer adjustments of global_route.tcl (M2 0.30, M4 0.10, M6 0.0)
+     - global route without a tree, stopped (FLW-961)
+     - +48.2, ideal
+     - 0
+     - not read
+     - 759
+     - not routed
+     - not read
+     - runs/top_outline.rst
+   * - top-place-17, top-grt-23
+     - pcs_rx, synthesis of top-place-15, band 50.64 um, density 0.55, layer adjustments of global_route.tcl (M2 0.30, M4 0.10, M6 0.0)
+     - global route without a tree
+     - -165.8, ideal
+     - -906
+     - not read
+     - 7
+     - not routed
+     - not read
+     - runs/top_outline.rst
+   * - top-place-18, top-grt-24
+     - pcs_rx, synthesis of top-place-15, band 56.58 um, density 0.55, layer adjustments of global_route.tcl (M2 0.30, M4 0.10, M6 0.0)
+     - global route without a tree
+     - -3.5, ideal
+     - -3.5
+     - not read
+     - 0
+     - not routed
+     - not read
+     - runs/top_outline.rst
+   * - top-place-19, top-grt-25
+     - pcs_rx, synthesis of top-place-15, band 62.10 um, density 0.55, layer adjustments of global_route.tcl (M2 0.30, M4 0.10, M6 0.0)
+     - global route without a tree, stopped (GRT-0228)
+     - -25.2, ideal
+     - -46.1
+     - not read
+     - not read
+     - not routed
+     - not read
+     - runs/top_outline.rst
 
 Bench and function runs are recorded in runs/bench_first_runs.rst, and the
 first synthesis of both levels in runs/synthesis.rst.

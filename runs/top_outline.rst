@@ -264,3 +264,43 @@ at the same place: the cells lean east and crowd the band over lanes 8 to
 15, while the band's west part is nearly empty (runs/top_place_15.png). The
 next attempt spreads them before the route, rather than taking more
 reserve from M2.
+
+A taller band (top-place-16 to 19)
+----------------------------------
+
+top-route-3 showed that the global route of the 42.54 um band had closed only
+by handing the detailed router tracks it could not use. These trials give the
+router its reserve back (M2 0.30, M3 0.25, M4 0.10, M5 0.15, M6 0.0, M7
+0.10, now in flow/pcs_rx/global_route.tcl) and look for the band and density
+that route with it. Each started from the synthesis of top-place-15's work
+area and ran floorplan, placement and a global route without a tree (5
+threads, 4 for top-place-19), all four side by side.
+
+============ ========= ======= =============== ========== ===================== ================
+Run          Band (um) Density Die (um)        Placed WNS Global route          Wire length (um)
+============ ========= ======= =============== ========== ===================== ================
+top-place-16 42.54     0.50    513.65 x 165.78 +48.2      759 (top-grt-22)      1,426,471
+top-place-17 50.64     0.55    513.65 x 173.88 -165.8     7 (top-grt-23)        1,315,776
+top-place-18 56.58     0.55    513.65 x 179.82 -3.5       0 (top-grt-24)        1,233,184
+top-place-19 62.10     0.55    513.65 x 185.76 -25.2      GRT-0228 (top-grt-25)
+============ ========= ======= =============== ========== ===================== ================
+
+A lower density alone spread the cells west but left the overflow where it
+was (M2 194, M4 309, M6 251 in top-grt-22), because the demand is the
+number of nets that cross the strip, not the crowding of their pins. Height
+removes it: each extra micron of band adds about 28 M2 and 21 M4 tracks to
+every cut, and at 56.58 um the route needs no extra iteration at all and its
+wire is 14% shorter than at 42.54 um. The worst placed path of top-place-17 is the lane
+check's ingress source register fanning out to all 32 lanes
+(``u_check.ingress_source[0]`` to ``u_check.source_code[6]``), a placement
+of that net rather than of the band, since top-place-18 placed within 4 ps.
+top-place-19's router stopped in its second extra iteration with an edge
+usage of 65,535 (GRT-0228), a counter overflow in the router; that band was
+not pursued.
+
+The flow takes the 56.58 um band and a density of 0.55. The die grows to
+513.648 x 179.82 um (92,365 um2, 2.86:1), 8.5% over the 85,200 um2 that the
+earlier outlines were held to, and the ratio moves further from 4.5:1
+(signoff/pending). Utilization of the area that the top owns falls to 24% at
+synthesis, which is far below the 52% that the requirements start from: the
+top is bounded by its wiring, not by its cells.

@@ -57,7 +57,13 @@ export CORE_SPACING      = 1.08
 export SERDES_BAND       = 5.4
 export PARTITION_CHANNEL = 3.888
 export STRIP_GAP         = 2.16
-export LOGIC_BAND        = 42.54
+# The logic band carries the strip's east-west wiring on M2 and M4. At
+# 42.54 um its global route closed only with M4 and M6 given all their
+# tracks and M2 cut to 0.15, and the detailed route then stalled at about
+# 35,000 violations (top-route-3). With the layer adjustments of
+# global_route.tcl, a band of 50.64 um routed globally with 7 overflow and
+# one of 56.58 um with none, before the tree (top-grt-22 to 24).
+export LOGIC_BAND        = 56.58
 export SRAM_CHANNEL      = 6.48
 export KEEPOUT_SIZE      = 20
 
@@ -72,7 +78,9 @@ export MACRO_ROWS_HALO_Y    = 1.08
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 
 # Placement
-export PLACE_DENSITY     = 0.62
+# Below the platform's density, so that the cells spread along the taller
+# band rather than pile over lanes 8 to 15 (runs/top_outline.rst).
+export PLACE_DENSITY     = 0.55
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

@@ -1,14 +1,15 @@
 # Layer adjustments for the top's global route
 # The router counts whole tracks per gcell edge of 0.57 um: 8 on M6, 11 on
 # M4 and 15 on M2. A tenth off M6 leaves 7 of its 8, so M6, which carries the
-# strip's long buses over the SRAMs and partitions, keeps all of them, and M4
-# all of its 11. At 0.30, 0.20 and 0.10 on M2, M4 and M6 the strip's worst
-# cut needed 0.92 of its tracks, and top-place-15 overflowed by 2,971
-# (runs/top_outline.rst). M2 and M3 keep a reserve for the cells' pins. The
-# placer runs before this hook and still sees the platform's figure.
-set_global_routing_layer_adjustment M2 0.15
+# strip's long buses over the SRAMs and partitions and has few pins, keeps
+# all of them. M4 keeps 10 of its 11. M2 and M3 keep a reserve for the cells'
+# pins: with M2 at 0.15 and M4 whole, the 42.54 um band routed globally with
+# 21 overflow on the tree, but the detailed route stalled at about 35,000
+# violations, most of them on M2 and M4 (top-route-3, runs/top_outline.rst).
+# The placer runs before this hook and still sees the platform's figure.
+set_global_routing_layer_adjustment M2 0.30
 set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4 0.0
+set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M5 0.15
 set_global_routing_layer_adjustment M6 0.0
 set_global_routing_layer_adjustment M7 0.10

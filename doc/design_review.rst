@@ -330,3 +330,104 @@ a 42.54 um band (513.65 x 165.78 um), partly because of T1 and T7.
      - low
      - Recorded in doc/top_floorplan.rst.
      - 2_outline.rpt
+
+Review of the taller logic band
+-------------------------------
+
+The detailed route of the 42.54 um band did not converge, and the band went
+to 56.58 um with the router's reserve restored (runs/top_outline.rst). A
+reviewer who had not made the change read the requirements, the plan, this
+table, the changed flow files and the trial runs, ran the wire plan on the
+old and new placements, and queried the placed databases read-only. No flow
+step was run for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 34 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - U1
+     - The die of 513.648 x 179.82 um is 92,365 um2, 7,165 um2 (8.4%) over
+       the sign-off goal ``die_area_um2`` of at most 85,200.
+     - high
+     - None with this reorder network. Within the goal the band stops at
+       about 42.6 um, whose detailed route stalled. Listed as a miss.
+     - signoff/pending (``pcs_rx:goals``), ``signoff run``
+   * - U2
+     - The change rests on global routes without a tree. On the 42.54 um
+       band the tree raised the overflow from 44 to 195 at the same
+       reserve, and top-grt-24's incremental route after repair already
+       ended at 9.
+     - medium
+     - The tree, the global route and a detailed route are run on the new
+       band before it counts as the fix.
+     - the next top route
+   * - U3
+     - The worst strip cut (SRAM 12, x = 202.36 um) falls from 0.85 to 0.65
+       of its adjusted tracks. Chains reordered by clock arrival without
+       regard to place could add thousands of crossings.
+     - low
+     - Any reordering of chains after the tree stays local, and the wire
+       plan is run again on the tree.
+     - ``make top-wire-plan``
+   * - U4
+     - The lower density did not spread cells west (10 um bins at 0.02 to
+       0.11 west of x = 100 um). The densest bins moved to ``block_rx`` in
+       the east band (0.50 to 0.53), where the hold cells will also go.
+     - medium
+     - Watched at the tree. Local padding for ``block_rx`` if its bins pass
+       about 0.65.
+     - the next top route (route markers in the east band)
+   * - U5
+     - The top fills 24.0% of its own area at synthesis and 25.5% placed,
+       against a starting utilization of 52%. The top's floorplan check does
+       not hold utilization, while the partition's does.
+     - medium
+     - Listed. A utilization line in the top's check is not added yet.
+     - signoff/pending (``top_utilization``)
+   * - U6
+     - No area reaches 4.5:1 with this stack: at its height the die would
+       be about 809 um wide.
+     - medium
+     - Listed, with these figures.
+     - signoff/pending (``top_outline_ratio``)
+   * - U7
+     - top-place-19's router stop (GRT-0228) lies on an edge inside the
+       keep-out's south-east corner, which the adopted floorplan shares.
+     - medium
+     - Record corrected. If it recurs, the keep-out's obstruction is snapped
+       to whole gcells.
+     - the next top route
+   * - U8
+     - The codeword registers stand further from their pins (mean 17.2 to
+       24.4 um, worst 124.8 to 153.9 um), and ``cw_data[1182]`` is the worst
+       placed path at -3.5 ps with ideal clocks.
+     - medium
+     - Judged after the tree's repair. A region near the north edge for the
+       de-interleave's output registers is the fix if it stays negative.
+     - routed ``cw_*`` output slack
+   * - U9
+     - The read-decision loop, ``fec_`` and MAC distances are the same or
+       shorter. The clock pin is 14 um further from the read region.
+     - low
+     - None.
+     - the clock report at the tree
+   * - U10
+     - The band's east edge has no M5 strap for its last 4.4 um. The own
+       drop estimate of the older band put its worst point there (VSS
+       2.15%, VDD 2.09% among the MAC output buffers, against 2.0%), and the
+       strap-less column is now 55.6 um tall.
+     - medium
+     - An M5 strap pair at the east core edge over the band. Not in the
+       running flow yet.
+     - ``pcs_rx:ir``
+   * - U11
+     - doc/pin_order.rst still gives the 165.78 um die, and every MAC pin
+       moves 14.04 um north.
+     - low
+     - Generated again from the new floorplan.
+     - ``make top-pin-order``

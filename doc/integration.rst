@@ -93,10 +93,11 @@ produced yet.
 Floorplan and keep-out
 ----------------------
 
-The outline is 513.648 x 165.780 um (85,152 um2, 3.10:1), set by the flow
+The outline is 513.648 x 179.820 um (92,365 um2, 2.86:1), set by the flow
 from the partition's LEF, the partition channels of 3.888 um and the logic
-band of 42.54 um that the strip's routing needs (top-place-15). It replaces
-568.944 x 149.580 um (3.80:1), whose global route overflowed. The
+band of 56.58 um that the strip's routing needs (top-grt-24). It replaces
+513.648 x 165.780 um (3.10:1), whose detailed route did not converge, and
+before that 568.944 x 149.580 um (3.80:1), whose global route overflowed. The
 specification asks for about 4.5:1, and that ratio is still open (see Open
 items below). The block contains a 20 x 20 um keep-out for the NIC's
 thermal monitor, centred above the fifth partition (``u_lane_4``) against the
@@ -220,6 +221,6 @@ integration:
 - The top's VSS drop was 2.18% in top-route-2, against its 2.0% share. The
   cause, a row below the keep-out whose ground rail the keep-out cut, is
   removed from the floorplan, but the drop has not been measured again.
-- The outline ratio is 3.10:1 against about 4.5:1, and the die is 55 um
-  narrower and 16 um taller than in earlier drops of these notes.
+- The outline ratio is 2.86:1 against about 4.5:1, and the die is 55 um
+  narrower and 30 um taller than the first outline in these notes.
 

@@ -657,9 +657,10 @@ Level        Core               Die                Derivation
 
 The top's outline has changed since the freeze. Its global route overflowed
 in the strip above the partitions, so the channels went down to 3.888 um and
-the logic band up to 42.54 um at the same area: 513.648 x 165.78 um,
-85,152 um2, 3.10:1 (doc/top_floorplan.rst). The ratio is further from the
-specified 4.5:1 than the 3.80:1 at the freeze, an open item
+the logic band up to 42.54 um at the same area (3.10:1). The detailed route of
+that outline did not converge, and the band is now 56.58 um: 513.648 x
+179.82 um, 92,365 um2, 2.86:1 (doc/top_floorplan.rst). The ratio is further
+from the specified 4.5:1 than the 3.80:1 at the freeze, an open item
 (signoff/pending).
 
 Cell counts

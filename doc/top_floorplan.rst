@@ -32,40 +32,50 @@ partition channel               3.888          two halos of 1.08 and 1.728 um of
 SerDes band                     5.4            input buffers below the partitions
 gap, partition to strip         2.16
 SRAM                            8.36 x 33.6    platform LEF
-logic band above the SRAMs      42.54          east-west wiring on M2 and M4, and room for the top's cells
+logic band above the SRAMs      56.58          east-west wiring on M2 and M4, and room for the top's cells
 least core width                511.488        8 x (60.048 + 3.888)
-least core height               163.62         5.4 + 79.92 + 2.16 + 33.6 + 42.54
+least core height               177.66         5.4 + 79.92 + 2.16 + 33.6 + 56.58
 core at 52% of own area         67,701 um2     10,359 um2 of cells / 0.52 + 47,781 um2 of macros and keep-out
-die                             513.648 x      85,152 um2 against the goal of 85,200 um2, 3.10:1
-                                165.78
+die                             513.648 x      92,365 um2, 2.86:1
+                                179.82
 =============================== ============== ====================================
 
 The area at 52% would fit in far less height, so the stack binds, and when it
 does the core is only as wide as the partition row. The die is then set by
-two numbers that trade against each other at a fixed area: the channel width
-and the logic band. Each micron taken from the eight channels buys about
-0.4 um of band.
+two numbers: the channel width and the logic band. Each micron taken from the
+eight channels buys about 0.4 um of band at the same area.
 
 The band is what the top's routing needs. The first floorplan had a band of
 10.8 um and overflowed over the partitions because the top's cells spilled into
 the channels and the SerDes band (runs/top_congestion.rst). At 25.92 um and
 10.8 um channels (568.94 x 149.58 um) the strip above the partitions still had
 to carry up to 1.58 times its horizontal tracks at its worst cut, and no global
-route came below 65,000 overflow. A trial band of 49.92 um at the old width
-(98,620 um2, over the area goal) brought the global route down to 162, so the
-strip's height is the lever (runs/top_outline.rst). The channels carry little
-(north-south demand across the partition row is at most 0.36 of its tracks),
-so we took the height from them. At 3.888 um a channel keeps 1.728 um of rows
-between the halos, room for a scan flop or a few buffers beside each
-partition's ring and scan pins, which face the channels. The spare channel
-goes to the west end of the row as one more such column.
+route came below 65,000 overflow. The channels carry little (north-south
+demand across the partition row is at most 0.36 of its tracks), so we took
+height from them first. At 3.888 um a channel keeps 1.728 um of rows between
+the halos, room for a scan flop or a few buffers beside each partition's ring
+and scan pins, which face the channels. The spare channel goes to the west end
+of the row as one more such column.
 
-The ratio is 3.10:1 against the specified 4.5:1, further from it than the
-3.80:1 of the older outline. At this area a 4.5:1 die would be about 137 um
-tall, less than the 163.6 um stack, so the ratio cannot be met without
-shrinking the band below what the routing needs. This stays an open item
-(signoff/pending). The area goal leaves 48 um2, less than one more row pair of
-band.
+That gave a band of 42.54 um within the sign-off goal on the die's area (at
+most 85,200 um2, the outline at RTL freeze), and its global route closed only once M2's reserve was cut to 0.15 and M4 and
+M6 had every track. The detailed route of that plan stalled at about 35,000
+violations, mostly on M2 and M4 (top-route-3). With the reserve back (M2
+0.30, M4 0.10, flow/pcs_rx/global_route.tcl) a band of 56.58 um is the
+lowest that we tried which routes globally with no overflow before the tree
+(top-grt-22 to 24 in runs/top_outline.rst). Each micron of band adds 22.2 free
+M2 tracks, 20.8 on M4 and 14.8 on M6 to every east-west cut of the strip.
+
+The die misses the area goal by 7,165 um2 (8.4%). No die within the goal can
+hold this band, since the partition row alone is 480.4 um wide, and within
+it the band stops at about 42.6 um. The area goal and a routable strip
+therefore exclude each other with this architecture, and the miss stays an
+open item (signoff/pending). The ratio is 2.86:1 against the specified 4.5:1. At this area a 4.5:1 die
+would be about 143 um tall, less than the 177.7 um stack, so the ratio cannot
+be met without shrinking the band below what the routing needs. This stays an
+open item (signoff/pending). The top owns 43,090 um2 of the core and its
+cells fill 24% of it at synthesis, so the die is set by wiring, not by the
+52% starting utilization.
 
 We keep the logic band rather than the utilization. The SRAMs block M1 to M4,
 so without the band the only east-west M2 and M4 above the partitions would be

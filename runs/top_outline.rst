@@ -285,22 +285,43 @@ top-place-18 56.58     0.55    513.65 x 179.82 -3.5       0 (top-grt-24)        
 top-place-19 62.10     0.55    513.65 x 185.76 -25.2      GRT-0228 (top-grt-25)
 ============ ========= ======= =============== ========== ===================== ================
 
-A lower density alone spread the cells west but left the overflow where it
-was (M2 194, M4 309, M6 251 in top-grt-22), because the demand is the
+A lower density alone left the overflow where it was (M2 194, M4 309, M6 251 in top-grt-22), because the demand is the
 number of nets that cross the strip, not the crowding of their pins. Height
-removes it: each extra micron of band adds about 28 M2 and 21 M4 tracks to
-every cut, and at 56.58 um the route needs no extra iteration at all and its
+removes it: by the wire plan each extra micron of band adds 22.2 free M2
+tracks, 20.8 on M4 and 14.8 on M6 to every cut of the strip, and at 56.58 um the route needs no extra iteration at all and its
 wire is 14% shorter than at 42.54 um. The worst placed path of top-place-17 is the lane
 check's ingress source register fanning out to all 32 lanes
 (``u_check.ingress_source[0]`` to ``u_check.source_code[6]``), a placement
 of that net rather than of the band, since top-place-18 placed within 4 ps.
 top-place-19's router stopped in its second extra iteration with an edge
-usage of 65,535 (GRT-0228), a counter overflow in the router; that band was
-not pursued.
+usage of 65,535 on gcell (523, 156), at x = 298.1 to 298.7 um and y = 88.9
+to 89.5 um (GRT-0228). That edge lies inside the keep-out's south-east
+corner and has no capacity, so the count wrapped there. The adopted
+floorplan has the same corner, so the same stop can come back on a later
+route. That band was not pursued.
+
+The figure of top-grt-24 is the main route before repair. The flow's repair
+after the route then ran with ideal clocks, since these trials had no tree,
+and the incremental route after it ended at 9 overflow (four edges of
+capacity 1 in the SRAM row at x = 197.8 to 200.1 um by the pins of lanes 12
+and 14, and one by the ``fec_`` pins at x = 433.2 um). Its timing has no
+meaning, and the trials were stopped there.
 
 The flow takes the 56.58 um band and a density of 0.55. The die grows to
-513.648 x 179.82 um (92,365 um2, 2.86:1), 8.5% over the 85,200 um2 that the
-earlier outlines were held to, and the ratio moves further from 4.5:1
-(signoff/pending). Utilization of the area that the top owns falls to 24% at
-synthesis, which is far below the 52% that the requirements start from: the
-top is bounded by its wiring, not by its cells.
+513.648 x 179.82 um (92,365 um2, 2.86:1). That misses the sign-off goal on
+the die's area, at most 85,200 um2 (the outline at RTL freeze), by 7,165 um2
+or 8.4%, and the ratio moves further from 4.5:1. Both are open items in
+signoff/pending. No die within 85,200 um2 can hold this band, because the
+partition row alone is 480.4 um wide and the band would leave the die 179.8
+um tall. Within the goal the band can reach about 42.6 um with the present
+channels, or about 47 um with channels of two halos, which stopped the
+detailed placer before (DPL-0400). So the area goal and a routable strip
+exclude each other with this architecture, and we take the routable strip to
+find out what else the routed top misses. Utilization of the area that the
+top owns falls to 24% at synthesis, against the 52% that the requirements
+start from: the top is bounded by its wiring, not by its cells.
+
+The lower density did not spread the cells into the west part of the band,
+which stays almost empty (10 um bins at 0.02 to 0.11 west of x = 100 um).
+The densest bins moved east to ``block_rx`` (0.50 to 0.53 between x = 360
+and 510 um), and the peak fell from 0.69 to 0.61.

@@ -30,17 +30,39 @@ set_clock_latency -source 0 [all_clocks]
 set corner [lindex $::env(CORNERS) 0]
 set view_dir $::env(VIEW_DIR)
 file mkdir $view_dir
-write_timing_model -library_name pcs_lane_$corner $view_dir/pcs_lane_$corner.lib
+
+# Views replace the old ones only when their content changed. The top's flow
+# takes them as inputs by date, so an equal view written again would start
+# the top over from synthesis.
+proc replace_if_changed { path } {
+  if { [file exists $path] } {
+    set old [open $path]
+    set new [open $path.new]
+    set same [expr { [read $old] eq [read $new] }]
+    close $old
+    close $new
+    if { $same } {
+      file delete $path.new
+      return
+    }
+  }
+  file rename -force $path.new $path
+}
+
+write_timing_model -library_name pcs_lane_$corner $view_dir/pcs_lane_$corner.lib.new
+replace_if_changed $view_dir/pcs_lane_$corner.lib
 
 # Mean clock arrival inside the partition, for the top's tree
+if { $corner == "slow" } {
+  write_abstract_lef -bloat_occupied_layers $view_dir/pcs_lane.lef.new
+  replace_if_changed $view_dir/pcs_lane.lef
+}
 if { $corner == "slow" && $tree } {
-  write_abstract_lef -bloat_occupied_layers $view_dir/pcs_lane.lef
-  set arrivals [open $view_dir/pcs_lane_clock.txt w]
+  set arrivals [open $view_dir/pcs_lane_clock.txt.new w]
   source $::env(PROJECT_ROOT)/flow/common/clock_arrival.tcl
   foreach clock {core_clk lane_clk ring_clk} {
     puts $arrivals [format "%s_mean_ps=%.1f" $clock [mean_clock_arrival_ps $clock]]
   }
   close $arrivals
-} elseif { $corner == "slow" } {
-  write_abstract_lef -bloat_occupied_layers $view_dir/pcs_lane.lef
+  replace_if_changed $view_dir/pcs_lane_clock.txt
 }

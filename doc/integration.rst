@@ -210,17 +210,20 @@ Open items
 The block is not signed off. These open items (signoff/pending) affect
 integration:
 
-- The top's global route overflows (91,894 in top-grt-12), so no routed
-  top exists, and none of the top's views has been made from a routed
-  database.
-- ``core_clk`` insertion through the hierarchy was 824.6 ps routed in
-  top-route-2 (an older flow) against 600 ps, and about 691 ps at the tree
-  of top-cts-8. ``lane_clk`` is about 361 ps at the tree by the partition's
-  views, against 350 ps. The NIC should not balance its trees to the table
-  above until a routed top confirms these figures.
-- The top's VSS drop was 2.18% in top-route-2, against its 2.0% share. The
-  cause, a row below the keep-out whose ground rail the keep-out cut, is
-  removed from the floorplan, but the drop has not been measured again.
+- The top is routed (top-route-4) but misses timing on the routed
+  database: codeword outputs by up to 59.2 ps at SS (the registers stand up
+  to 154 um from their pins), setup into ``block_rx`` from the ``fec_``
+  inputs by 22.9 ps, hold by 10.7 ps at FF, and chain outputs in the shift
+  mode by 103.9 ps. The ``cw_`` and ``fec_`` budgets above therefore hold
+  for the pins only once an ECO has closed these paths.
+- ``core_clk`` insertion through the hierarchy is 679.8 ps routed, with
+  132.0 ps of skew, against 600 ps, and ``lane_clk`` is 382.8 to 384.5 ps
+  against 350 ps. The NIC should balance its trees to the routed figures,
+  not to the targets.
+- The top's static drop is 1.15% (7.2 mV) at 158.4 mW, within its 2.0%
+  share.
+- The die is 92,364 um2, over the 85,200 um2 goal, because the strip's
+  wiring needs the 56.58 um logic band.
 - The outline ratio is 2.86:1 against about 4.5:1, and the die is 55 um
   narrower and 30 um taller than the first outline in these notes.
 

@@ -599,6 +599,16 @@ names the commit it ran.
      - not routed
      - not read
      - runs/top_outline.rst
+   * - top-route-4
+     - pcs_rx, ea33cb7 (band 56.58 um, density 0.55; placement that of top-place-18), make top-final
+     - GDS and whole sign-off run (SIGNOFF FAIL: 20 pass; slack, clocks, electrical and goals open)
+     - -22.9 (func, SS); codeword outputs -59.2
+     - -607.8 (97 endpoints)
+     - -10.7 at FF; shift chain outputs -103.9 at SS
+     - 3 (30 by the router's table)
+     - 0 router violations after 8 passes; sign-off routing, drc and lvs clean
+     - 12,837 um2, hold cells 8.51%
+     - runs/top_outline.rst
 
 Bench and function runs are recorded in runs/bench_first_runs.rst, and the
 first synthesis of both levels in runs/synthesis.rst.

@@ -325,3 +325,124 @@ The lower density did not spread the cells into the west part of the band,
 which stays almost empty (10 um bins at 0.02 to 0.11 west of x = 100 um).
 The densest bins moved east to ``block_rx`` (0.50 to 0.53 between x = 360
 and 510 um), and the peak fell from 0.69 to 0.61.
+
+Routed on the taller band (top-route-4)
+---------------------------------------
+
+top-route-4 is ``make top-final`` at ea33cb7 in build/pcs_rx, from synthesis
+to GDS in 2 h 37 min (6 threads to placement, 10 after). Its placement is
+bit for bit that of top-place-18, which ran the same settings on 5 threads.
+
+================================ =============================================
+Stage                            Figures
+================================ =============================================
+placement                        WNS -3.5 ps ideal (``cw_data[1182]``)
+tree and repair (33 min)         setup +4.1 ps, hold +6.9 ps (9,308 endpoints
+                                 repaired); 9,709 hold cells, 7.79% of the
+                                 cell area
+clock report at the tree         ``core_clk`` 659.6 ps mean, skew 132.0 ps;
+                                 ``lane_clk`` 385.2 ps; 95 of 96 offsets
+                                 within 15 ps (lane 28 write -34.6 ps off)
+global route (22 min)            3 overflow by the congestion report (30 by
+                                 the router's table: M4 24, M6 6),
+                                 1,302,013 um; repair then setup +0.04 ps and
+                                 hold +10.0 ps with 1,432 more hold buffers
+detailed route (77 min)          0 violations after 8 passes
+final, flow's report             setup WNS -54.0 ps, TNS -1,324 ps
+                                 (``cw_data[942]`` output)
+own checks on 6_final            hold cells 11,117, 8.51% (limit 10%); SLVT
+                                 8.46%; 90 of 90 chains shift through
+================================ =============================================
+
+The detailed route passes, at 10 threads with a peak of 27.7 GB:
+
+======= ========== =====================================
+Pass    Violations Note
+======= ========== =====================================
+0       35,528     half of top-route-3's 72,422
+1       7,926
+2       6,983
+3       384        first pass that rips up by marker
+4       34
+5 to 7  1, 1, 0
+======= ========== =====================================
+
+top-route-3 was stopped after pass 2, when a pass had removed only 2% of
+its markers. Here pass 2 removed 12% and pass 3 then removed 95%, so the
+judgement on top-route-3 came one pass too early: this router's count falls
+at its first pass that rips up by marker, and a stall over passes 1 and 2
+says little. The route of top-route-3 may well have converged too, though
+from twice the markers.
+
+The worst routed paths are codeword outputs. ``cw_data[942]`` leaves an
+SDFHx1 whose QN drives 28.6 fF at 370 ps of slew, and an INVx1 then drives
+the pin. That is the register-to-pin distance of review row U8, which the
+global route's estimate did not show (+0.04 ps there). An ECO on the routed
+database (repair on the extracted parasitics, then an incremental route) is
+the fix that follows.
+
+Sign-off of top-route-4
+-----------------------
+
+``signoff run signoff/pcs_rx.toml --record --out build/signoff/pcs_rx -j 10``
+on top-route-4's 6_final.odb and GDS, 53 minutes::
+
+    SIGNOFF FAIL pcs_rx (not signed off): 20 passed; failed: routing, ir, drc, lvs, levels; open: slack, clocks, electrical, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+Routing, drc, lvs and ir fail only on their pending rows, which the run
+asks to remove because nothing fails under them any more::
+
+    FAIL  routing      6 of 7 items passed, 1225 s
+            fail pending/*: nothing fails under the pending row pcs_rx:routing: remove the row
+
+The rows are gone from signoff/pending. The static drop is 1.15% (7.2 mV) at
+158.4 mW, against 2.18% on top-route-2. Levels failed because the partition's
+flow had rewritten its GDS when ``make top-final`` ran it, after
+lane-route-5's run had judged the older file::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail pcs_lane: no run of its own has judged this GDS; see 'signoff help levels'
+
+The stock flow writes the GDS again whenever its ``finish`` target runs,
+since the merge depends on a phony target. The partition's whole run was
+repeated on the new GDS (below), and the top's levels check then read again
+on its own.
+
+The open items, each a row of signoff/pending:
+
+============= ==================================================================
+Check         Failing items (top-route-4)
+============= ==================================================================
+slack         setup -22.9 ps (func, SS, ``fec_data[144]`` to ``u_block_rx``,
+              97 endpoints, -607.8 ps in all); codeword outputs -59.2 ps
+              (``cw_data[942]``, 5 outputs); hold -10.7 ps at FF (62
+              endpoints) and -0.4 ps at TT; shift-mode chain-output hold
+              -103.9 ps at SS (20 outputs)
+clocks        port skew 51.9 ps against 47.1 ps (65 of 3,390 port registers);
+              clock-pin slew at TT 159.3 ps at 4 of 15,071 pins
+electrical    slew over 320 ps at 427 pins at SS (scan input port buffers up
+              to 497 ps), 19 at TT and 17 at FF (clock gate enables in the
+              lane check); one scan input buffer at 99.9 fF against 92.2 fF
+goals         ``die_area_um2`` 92,364 against at most 85,200
+============= ==================================================================
+
+Passed: lock, size, placement, design, structure, grid, equiv, bench (24 of
+24), coverage, crossings, macros, parasitics, corners, rtl, gatesim, power,
+mutants, exceptions, constrained and sdc. The drc deck ran on 188 of the
+die's 936 windows, as the command samples them.
+
+Except for the die area, every open item is a timing or electrical miss on
+the routed database, where the global route's estimate had read +0.04 ps
+setup and +10.0 ps hold. The next step is an ECO on the routed database as a
+scripted stage: repair on the extracted parasitics, legalization, and an
+incremental route. Holding the de-interleave's output registers near the
+north edge (review row U8) would take the codeword outputs off the list
+before routing.
+
+The own checks on the same database: hold cells 11,117 (8.51% of the cell
+area), SLVT 8.46%, utilization 30.8% of the owned area (``make top-shares``);
+``core_clk`` 679.8 ps through the hierarchy with 132.0 ps of skew,
+``lane_clk`` 382.8 to 384.5 ps, 83 of 96 scheduled offsets within 15 ps
+(``make top-clock-report``, doc/skew_schedule.rst); all 90 chains shift
+through the final netlists in 787 cycles (``make scan-shift-top``); flat
+timing as in signoff/pending (``make flat-timing``).

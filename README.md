@@ -12,24 +12,21 @@ stream for the MAC on the east edge.
 
 ![pcs_lane routed](runs/pcs_lane_routed.png)
 
-![pcs_rx placed, present outline (top-place-15)](runs/top_place_15.png)
-
-![pcs_rx routed, older outline (top-route-2)](runs/pcs_rx_routed.png)
+![pcs_rx routed (top-route-4)](runs/pcs_rx_routed.png)
 
 The lane partition is **signed off**: `signoff run` gives SIGNOFF PASS, 27
 checks, on its routed database and GDS (lane-route-5, rebuilt from a clean
 work area at 4825980, with every figure of lane-route-4). The top is **not
-signed off**. It was routed to GDS once on an older outline (top-route-2),
-and its whole `signoff run` gave SIGNOFF FAIL: 22 checks passed, and routing,
-drc, lvs, slack, clocks, electrical and ir failed (runs/top_gds.rst). Its
-global route then overflowed by 65,000 to 176,000 in the strip above the
-partitions. The outline has since traded partition channel width for logic
-band height at the same area (runs/top_outline.rst), and the top now places
-with positive slack, finishes hold repair at its tree with HB delay cells,
-and routes globally with 21 overflow (against a gate of none). The detailed
-route of that global route (top-route-3) left 72,422 violations after its
-first pass, 36,299 after its second and 35,581 after its third, mostly on M2
-where the cells' pins are reached, and was stopped as not converging. Open items stand in
+signed off**. Its present flow routes to GDS with no router violation on a
+taller logic band (top-route-4, ea33cb7), and its whole `signoff run` gives
+SIGNOFF FAIL: 20 checks pass, among them routing, drc, lvs and ir for the
+first time, and slack, clocks, electrical and goals stay open on pending rows
+(runs/top_outline.rst). The taller band that the strip's wiring needs makes
+the die 92,365 um2, over the goal of 85,200 um2, so the top cannot sign off
+on this reorder network until the goal or the architecture changes. The
+worst timing misses are codeword outputs whose registers stand far from
+their pins (-59.2 ps) and chain-output hold in the shift mode (-103.9 ps),
+which an ECO on the routed database is the next step for. Open items stand in
 `signoff/pending` with their figures and the attempts made. The RTL is frozen
 at commit 1ebb28f; a later RTL change needs a reason from a report, a review
 finding or a failing test, given in its commit message.
@@ -44,28 +41,29 @@ estimates.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks | lane-route-5, 4825980 (runs/lane_route.rst) |
-| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; routing, drc, lvs, slack, clocks, electrical and ir fail | top-route-2, 414dc32 (runs/signoff.csv) |
+| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass; slack, clocks, electrical and goals open; routing, drc, lvs and ir pass but fail on their old pending rows, and levels on a partition GDS written again after its run (see below) | top-route-4, ea33cb7 (runs/signoff.csv, runs/top_outline.rst) |
 | function, 12 bench runs | every run passes | 12 of 12 pass on RTL (the all-lane marker drop test runs after `test=period`); 17 of 17 bench items and 24 gate-level runs pass in the partition's sign-off | lane-route-5; `signoff --only bench` on pcs_rx, 4825980 |
 | throughput | at least 62.4 rows per 100 core cycles | 62.5 | `test=workload`, lane-route-5 |
 | coverage | 90% of lines and branches | 100% lines, 99.2% branches | lane-route-5 sign-off |
 | mutants | 26 of 30, 14 of 20 in control | partition 26 of 30, 14 of 20; top 26 of 30, 16 of 20 (c2718e4) | lane-route-5, c2718e4 |
 | setup, partition | no negative slack at SS | +67.5 ps (worst mode and corner) | lane-route-5 sign-off |
 | hold, partition | no negative slack at SS and FF, both modes | +9.0 ps (worst mode and corner) | lane-route-5 sign-off |
-| setup, top | no negative slack at SS | +35.5 ps placed, +3.5 ps after the tree and repair (placement parasitics); -756 ps routed on the older outline | top-place-15, top-cts-12 (runs/top_outline.rst), top-route-2 |
-| hold, top | no negative slack at SS and FF | +0.5 ps after the tree and repair (10,102 hold cells, most of them HB4xp67); -489 ps routed on the older outline | top-cts-12, top-route-2 |
-| insertion, `core_clk` | 600 ps within 5% through the hierarchy | 824.6 ps routed; about 691 ps at top-cts-7's tree (placement parasitics) | top-route-2 (`make top-clock-report`), top-cts-7 |
-| insertion, `lane_clk` | 350 ps within 5% | partition 293.1 ps routed (270.5 ps without the SDC's pin driver); about 361 ps through the hierarchy at top-cts-7's tree; 385.1 ps routed on the old budget | lane-route-5 (`make lane-clock-report`), top-cts-7, top-route-2 |
-| skew | 100 ps `core_clk`, 80 ps `lane_clk` | partition 4.2 and 8.6 ps; top `core_clk` 511.7 ps routed, 155.7 ps at top-cts-4's tree | lane-route-5, top-route-2, top-cts-4 |
-| scheduled offsets | at most 150 ps, within 15 ps of target after routing | 19 of 96 within 15 ps routed; 95 of 96 at top-cts-4's tree | top-route-2 (doc/skew_schedule.rst), top-cts-4 |
-| hold-buffer share | under 8% partition, 10% top | partition 4.73% (1,282 buffers); top 8.11% of cell area at its tree (10,103 cells); 9.69% routed on the older outline | lane-route-5, top-cts-12, top-route-2 (`make lane-shares top-shares`) |
-| SLVT share | at most 32% of cells | partition 11.15%; top 7.67% | lane-route-5, top-route-2 |
-| static IR drop | 1.0% partition, 2.0% top, per rail | partition 0.19%; top 2.18% on VSS (sign-off), in a row whose VSS rail the keep-out cut, which the floorplan no longer fills (top-place-13, not routed) | lane-route-5, top-route-2 |
-| scan chains | at most 600 flops, one root each | partition 8 chains, 257 to 467 flops; top 26 chains of 586 to 587 and 399; all 90 shifted through on the final netlists | lane-route-5 (`make scan-shift-lane`), top-route-2 (`make scan-shift-top`) |
+| setup, top | no negative slack at SS | -22.9 ps (func, `fec_data[144]` to `block_rx`, 97 endpoints), codeword outputs -59.2 ps (5 outputs) | top-route-4 sign-off |
+| hold, top | no negative slack at SS and FF | -10.7 ps at FF (62 endpoints, egress word to codeword register); shift-mode chain outputs -103.9 ps at SS (20 outputs) | top-route-4 sign-off |
+| insertion, `core_clk` | 600 ps within 5% through the hierarchy | 679.8 ps routed | top-route-4 (`make top-clock-report`) |
+| insertion, `lane_clk` | 350 ps within 5% | partition 293.1 ps routed (270.5 ps without the SDC's pin driver); 382.8 to 384.5 ps through the hierarchy routed | lane-route-5 (`make lane-clock-report`), top-route-4 |
+| skew | 100 ps `core_clk`, 80 ps `lane_clk` | partition 4.2 and 8.6 ps; top `core_clk` 132.0 ps through the hierarchy routed (sign-off 211.9 ps over the top's own registers), `lane_clk` 8.6 ps | lane-route-5, top-route-4 |
+| scheduled offsets | at most 150 ps, within 15 ps of target after routing | 83 of 96 within 15 ps routed, 95 of 96 at the tree | top-route-4 (doc/skew_schedule.rst) |
+| hold-buffer share | under 8% partition, 10% top | partition 4.73% (1,282 buffers); top 8.51% routed (11,117 cells) | lane-route-5, top-route-4 (`make lane-shares top-shares`) |
+| SLVT share | at most 32% of cells | partition 11.15%; top 8.46% | lane-route-5, top-route-4 |
+| static IR drop | 1.0% partition, 2.0% top, per rail | partition 0.19%; top 1.15% (7.2 mV) at 158.4 mW | lane-route-5, top-route-4 sign-off |
+| scan chains | at most 600 flops, one root each | partition 8 chains, 257 to 467 flops; top 26 chains of 586 to 587 and 399; all 90 shifted through on the final netlists (787 cycles) | lane-route-5 (`make scan-shift-lane`), top-route-4 (`make scan-shift-top`) |
 | four-state reset | no control output unknown after reset | every control output known, top and partition (Icarus, RTL) | `make reset-x`, RTL of 1ebb28f |
-| flat timing | both modes, SS and FF, across the hierarchy | partition alone: all four sessions met; top, with each partition's exceptions: func SS setup -755.9 ps, hold -489.4 ps; func FF -87.6 and -328.3 ps; shift sessions not run with this script | `make flat-timing-lane`, lane-route-5; `make flat-timing`, top-route-2 databases at c402fda |
-| outline | about 4.5:1 | 513.65 x 165.78 um, 3.10:1 (85,152 um2 against the goal of 85,200 um2) | top-place-15, doc/top_floorplan.rst |
-| utilization | 58% partition, 52% top to start | partition 56.9% at floorplan, 61.9% routed (lane-route-5); top 29.0% of the area it owns at synthesis, 38.8% routed | lane-route-3, top-place-5, top-route-2 |
-| global route | no overflow | partition 0; top 21 on its tree by the congestion report (40 by the router's table), 6 on its placement without a tree; 91,894 on the older outline's tree | lane-route-5, top-route-3, top-grt-19, top-grt-12 (runs/top_outline.rst) |
+| flat timing | both modes, SS and FF, across the hierarchy | partition alone: all four sessions met; top, with each partition's exceptions: func SS setup -61.9 ps, hold +12.8 ps; func FF setup +196.0 ps, hold -10.7 ps; shift SS hold -250.7 ps, shift FF hold -52.5 ps | `make flat-timing-lane`, lane-route-5; `make flat-timing`, top-route-4 |
+| outline | about 4.5:1 | 513.65 x 179.82 um, 2.86:1 | top-route-4, doc/top_floorplan.rst |
+| die area | at most 85,200 um2 (sign-off goal) | 92,364 um2 | top-route-4 sign-off (`pcs_rx:goals` pending) |
+| utilization | 58% partition, 52% top to start | partition 56.9% at floorplan, 61.9% routed (lane-route-5); top 24.0% of the area it owns at synthesis, 30.8% routed | lane-route-3, top-place-18, top-route-4 |
+| global route | no overflow | partition 0; top 3 on its tree by the congestion report (30 by the router's table), then 0 detailed-route violations | lane-route-5, top-route-4 (runs/top_outline.rst) |
 | latency, read enable to codeword | at most 5 core cycles | 3 by construction | RTL |
 
 ## Building and testing
@@ -144,48 +142,40 @@ Tools the project needs, all used where they are installed:
   The probe's result was not reproduced and its cause is not known.
 - Words that a lane produces before it locks are not observable at the ports,
   so no test covers them.
-- The top's one finished route (top-route-2) was made on the older outline
-  from the tree of top-cts-1 with the later pre-tree repairs applied to it
-  (flow/pcs_rx/tree_eco.tcl), and ran two detailed-route passes to land in
-  time. It left 100,952 violations over the SRAM row and the logic band,
-  where its global route overflowed by 79,765, and the lvs, routing and drc
-  checks fail on them. The present flow's route (top-route-3) starts from a
-  global route of 20 overflow, but its M2 reserve was cut to 0.15 to reach
-  that, and its detailed route stalled at 35,581 violations in its third
-  pass. With M2 back at 0.30 the global route ends at 44 overflow on the
-  placement (top-grt-20) and 195 on the tree (top-grt-21), over the flow's
-  limit of 100.
-- The strip above the partitions is still the top's tightest wiring. Its
-  worst cut needs 0.92 of its horizontal tracks (wire plan on top-place-15),
-  because the reorder's middle stage broadcasts every ingress word to every
-  column. Global route reaches 21 overflow on the tree only with M4 and M6
-  given all their tracks and M2 85% of them, so the detailed router has less
-  reserve there than the platform's figures would leave it, and the route of
-  top-route-3 started against the gate of no overflow.
-- The outline is 3.10:1, further from the specified 4.5:1 than before,
-  because the logic band that the routing needs sets the height and the area
-  goal then sets the width.
+- The top's routed database (top-route-4) sits on a die of 92,364 um2,
+  8.4% over the sign-off goal of 85,200 um2. The strip's east-west wiring
+  needs the 56.58 um logic band, because the reorder's middle stage
+  broadcasts every ingress word to every column, and within the goal the
+  band stops at about 42.6 um, where the detailed route of top-route-3 had
+  35,581 violations after three passes. That route was stopped one pass
+  before this router's count falls (top-route-4 went from 6,983 to 384 at
+  its fourth pass), so whether the narrower band would have routed is not
+  known.
+- The outline is 2.86:1, further from the specified 4.5:1 than before,
+  because the logic band that the routing needs sets the height and the
+  partition row the width.
+- The codeword output registers stand up to 154 um from their pins on the
+  taller band, and the global route's estimate did not show the loss: +0.04
+  ps there, -59.2 ps routed. Chain outputs in the shift mode miss hold by up
+  to 103.9 ps. No ECO on the routed database has been run.
+- The flow rewrites a partition's GDS whenever its `finish` target runs, so
+  a make that runs the partition's flow again after its `signoff run`
+  leaves the top's `levels` check failing until the partition's run is
+  repeated. top-route-4's run met this, and the partition's run was
+  repeated on the new GDS (runs/top_outline.rst).
 - Placement alone moves the top's figures a long way: on one netlist the
   placed WNS read -180.7 and -80.7 ps with two placer step limits, and on the
   same RTL the global-route overflow without a tree read 65,127 and 175,738.
 - Hold repair after the top's tree takes about one HB4xp67 delay cell per
-  endpoint (10,092 on 9,920 endpoints in top-cts-12), 8.11% of the cell area
-  against the 10% share. About half of those endpoints are scan links, which
-  are stitched by location before the tree, and the worst ones sit at
-  read-address registers that the skew schedule clocks apart from their
-  neighbours.
-- The SerDes inputs meet hold at the top's tree (top-cts-7) since the
-  partition budgets them from its lane clock pin. No routed top confirms it
-  yet.
+  endpoint (9,709 hold cells at top-route-4's tree, 11,117 routed, 8.51% of
+  the cell area against the 10% share). About half of those endpoints are
+  scan links, which are stitched by location before the tree.
 - The databases of top-place-9 to top-grt-8 were lost with the machine that
   held them. top-place-12, top-cts-8 and top-grt-12 rebuilt them and gave the
   same figures, so the top's flow repeats exactly at its thread counts.
-- The flat timing of the shift mode has not been run with the script that
-  applies each partition's exceptions, and no flat timing has been run on
-  the present flow, which has no routed top.
-- The skew schedule held at the tree (96 of 96 offsets within 15 ps) and
-  not after routing (19 of 96, top-route-2), since the routed tree's mean
-  arrival and skew moved far from the estimate.
-- Flow steps that the top's route skipped to land in time: repair after
-  global route (`SKIP_INCREMENTAL_REPAIR=1` on the command line) and passes
-  2 to 9 of detailed routing. The flow's own settings keep both.
+- Flat timing of the shift mode misses hold by up to 250.7 ps at SS (1,077
+  endpoints), far more than sign-off's hierarchical view (-103.9 ps). Its
+  worst paths start at a lane reset port and the scan inputs, and they have
+  not been read further.
+- The skew schedule held at the tree (95 of 96 offsets within 15 ps) and
+  for 83 of 96 after routing (top-route-4).

@@ -363,9 +363,9 @@ step was run for the review.
        reserve, and top-grt-24's incremental route after repair already
        ended at 9.
      - medium
-     - The tree, the global route and a detailed route are run on the new
-       band before it counts as the fix.
-     - the next top route
+     - The tree, the global route and a detailed route ran on the new band:
+       3 overflow on the tree, then no router violation after 8 passes.
+     - top-route-4
    * - U3
      - The worst strip cut (SRAM 12, x = 202.36 um) falls from 0.85 to 0.65
        of its adjusted tracks. Chains reordered by clock arrival without
@@ -379,9 +379,9 @@ step was run for the review.
        0.11 west of x = 100 um). The densest bins moved to ``block_rx`` in
        the east band (0.50 to 0.53), where the hold cells will also go.
      - medium
-     - Watched at the tree. Local padding for ``block_rx`` if its bins pass
-       about 0.65.
-     - the next top route (route markers in the east band)
+     - Watched at the tree. The detailed route ended with no marker, so no
+       padding was added.
+     - top-route-4
    * - U5
      - The top fills 24.0% of its own area at synthesis and 25.5% placed,
        against a starting utilization of 52%. The top's floorplan check does
@@ -399,17 +399,18 @@ step was run for the review.
      - top-place-19's router stop (GRT-0228) lies on an edge inside the
        keep-out's south-east corner, which the adopted floorplan shares.
      - medium
-     - Record corrected. If it recurs, the keep-out's obstruction is snapped
-       to whole gcells.
-     - the next top route
+     - Record corrected. It did not recur in top-route-4's global routes.
+       If it does, the keep-out's obstruction is snapped to whole gcells.
+     - top-route-4
    * - U8
      - The codeword registers stand further from their pins (mean 17.2 to
        24.4 um, worst 124.8 to 153.9 um), and ``cw_data[1182]`` is the worst
        placed path at -3.5 ps with ideal clocks.
      - medium
-     - Judged after the tree's repair. A region near the north edge for the
-       de-interleave's output registers is the fix if it stays negative.
-     - routed ``cw_*`` output slack
+     - Still negative routed: -59.2 ps at ``cw_data[942]`` (5 outputs),
+       +0.04 ps at global route. An ECO on the routed database, or a region
+       near the north edge for the de-interleave's output registers.
+     - top-route-4 sign-off (``pcs_rx:slack``)
    * - U9
      - The read-decision loop, ``fec_`` and MAC distances are the same or
        shorter. The clock pin is 14 um further from the read region.
@@ -422,9 +423,9 @@ step was run for the review.
        2.15%, VDD 2.09% among the MAC output buffers, against 2.0%), and the
        strap-less column is now 55.6 um tall.
      - medium
-     - An M5 strap pair at the east core edge over the band. Not in the
-       running flow yet.
-     - ``pcs_rx:ir``
+     - Measured first: sign-off reads 1.15% (7.2 mV) on the routed top, so
+       no strap was added.
+     - top-route-4 sign-off (ir)
    * - U11
      - doc/pin_order.rst still gives the 165.78 um die, and every MAC pin
        moves 14.04 um north.

@@ -405,8 +405,12 @@ lane-route-5's run had judged the older file::
 
 The stock flow writes the GDS again whenever its ``finish`` target runs,
 since the merge depends on a phony target. The partition's whole run was
-repeated on the new GDS (below), and the top's levels check then read again
-on its own.
+repeated on the new GDS and gave ``SIGNOFF PASS pcs_lane: 27 passed`` with
+the figures of runs/signoff.csv unchanged. The top's check then passed on its
+own (``signoff run signoff/pcs_rx.toml --only levels --out
+build/signoff/pcs_rx_levels``)::
+
+    PASS  levels       1 of 1 items passed, 7 s
 
 The open items, each a row of signoff/pending:
 

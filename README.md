@@ -41,7 +41,7 @@ estimates.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks | lane-route-5, 4825980 (runs/lane_route.rst) |
-| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass; slack, clocks, electrical and goals open; routing, drc, lvs and ir pass but fail on their old pending rows, and levels on a partition GDS written again after its run (see below) | top-route-4, ea33cb7 (runs/signoff.csv, runs/top_outline.rst) |
+| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass; slack, clocks, electrical and goals open; routing, drc, lvs and ir pass but fail on their old pending rows, now removed; levels failed on a partition GDS written again after the partition's run, and passed once that run was repeated (`--only levels`) | top-route-4, ea33cb7 (runs/signoff.csv, runs/top_outline.rst) |
 | function, 12 bench runs | every run passes | 12 of 12 pass on RTL (the all-lane marker drop test runs after `test=period`); 17 of 17 bench items and 24 gate-level runs pass in the partition's sign-off | lane-route-5; `signoff --only bench` on pcs_rx, 4825980 |
 | throughput | at least 62.4 rows per 100 core cycles | 62.5 | `test=workload`, lane-route-5 |
 | coverage | 90% of lines and branches | 100% lines, 99.2% branches | lane-route-5 sign-off |
@@ -161,8 +161,9 @@ Tools the project needs, all used where they are installed:
 - The flow rewrites a partition's GDS whenever its `finish` target runs, so
   a make that runs the partition's flow again after its `signoff run`
   leaves the top's `levels` check failing until the partition's run is
-  repeated. top-route-4's run met this, and the partition's run was
-  repeated on the new GDS (runs/top_outline.rst).
+  repeated. top-route-4's run met this. The partition's run, repeated on the
+  new GDS, gave SIGNOFF PASS with the same figures, and the top's levels
+  check then passed on its own (runs/top_outline.rst).
 - Placement alone moves the top's figures a long way: on one netlist the
   placed WNS read -180.7 and -80.7 ps with two placer step limits, and on the
   same RTL the global-route overflow without a tree read 65,127 and 175,738.

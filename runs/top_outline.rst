@@ -450,3 +450,25 @@ area), SLVT 8.46%, utilization 30.8% of the owned area (``make top-shares``);
 (``make top-clock-report``, doc/skew_schedule.rst); all 90 chains shift
 through the final netlists in 787 cycles (``make scan-shift-top``); flat
 timing as in signoff/pending (``make flat-timing``).
+
+A probe of that ECO, not a flow stage: a session of the flow's own (4
+threads) read top-route-4's 6_final.odb, its SDC and the flow's
+6_final.spef, and ran ``repair_design``, ``repair_timing -setup
+-setup_margin 5`` and ``repair_timing -hold -hold_margin 5``, without
+placing, routing or writing the result:
+
+=========================== ================== ==================
+Figure (flow's view)        before             after
+=========================== ================== ==================
+setup WNS / TNS             -54.0 / -1,324 ps  +5.2 / 0 ps
+hold WNS                    -11.6 ps           +5.0 ps
+=========================== ================== ==================
+
+``repair_design`` found 130 slew violations and added 133 buffers, hold
+repair added 305 buffers, and 288 cells were resized, most of them by a Vt
+swap. Some slew violations remained and were not counted.
+
+The new nets had no parasitics but the wire-load estimate (EST-0027), and
+the changed cells were never legalized or routed, so these figures only size
+the work. They say that an ECO of a few hundred cells closes the flow's view
+of setup and hold. Sign-off's own extraction per corner may differ.

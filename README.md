@@ -88,10 +88,11 @@ four-state reset check (`reset-x`). Flat timing's four sessions are targets
 of their own (`flat-top-func_slow` and so on), so `make -j4 flat-timing` runs
 them side by side, and `make top-picture` draws the routed top from its GDS.
 `make handoff` then writes the hand-off views of both levels into
-build/handoff (doc/integration.rst lists them). It all takes hours. The
-top's flow stops at a global route whose overflow is over
-`GLOBAL_ROUTE_OVERFLOW_LIMIT` (FLW-961), and the top's sign-off, its hand-off
-views and the checks that need its routed database then fail. Each own check is seen to fail on its bad inputs in `measures-bad`,
+build/handoff (doc/integration.rst lists them). It all takes hours (the top's
+flow alone 2 h 37 min in top-route-4). The top's flow stops at a global
+route whose overflow is over `GLOBAL_ROUTE_OVERFLOW_LIMIT` (FLW-961), and
+the top's sign-off, its hand-off views and the checks that need its routed
+database then fail. Each own check is seen to fail on its bad inputs in `measures-bad`,
 `flat-timing-bad`, `sims-bad`, `top-skew-bad` and `handoff-bad`. Each level's
 flow starts again when the content of one of its inputs changes.
 

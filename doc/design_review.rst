@@ -100,8 +100,9 @@ are.
        is judged at FF with the offsets as built.
      - skew schedule built on the top's tree, 96 of 96 offsets within 15 ps
        at the tree (top-cts-1, doc/skew_schedule.rst); hold-buffer share
-       9.79% at the tree (``make top-shares``); routed hold at FF in both
-       modes still open, since the top is not routed
+       9.79% at the tree (``make top-shares``); routed on top-route-4: 83 of
+       96 offsets within 15 ps, hold -10.7 ps at FF in both modes (62
+       endpoints, egress word to codeword register), hold cells 8.51%
    * - R9
      - The units do not add up to the planned sizes. A partition at 40
        offsets comes to about 11,000 to 15,000 cells, and the top to about

@@ -472,3 +472,25 @@ The new nets had no parasitics but the wire-load estimate (EST-0027), and
 the changed cells were never legalized or routed, so these figures only size
 the work. They say that an ECO of a few hundred cells closes the flow's view
 of setup and hold. Sign-off's own extraction per corner may differ.
+
+The same repair was then tried as a whole ECO in a scratch copy of
+top-route-4's results (not a flow stage, 10 threads): repair as above,
+``detailed_placement``, the wires of the 2,827 nets on moved, new or resized
+cells destroyed, an incremental global route and a detailed route, filler
+cells again, and the flow's final report on the result. The detailed route
+converged from the existing wiring in 31 minutes (7,155, 322, 162, 2, 1, 1,
+0 violations). The final report then read setup -324.5 ps (TNS -2,482 ps)
+and hold -15.8 ps, worse than before the ECO:
+
+======================================= ===================================
+Cause                                   Fix for the ECO stage
+======================================= ===================================
+``repair_design`` took HB1xp67 delay    set the flow's ``DONT_USE_CELLS``
+cells as wire buffers (98 of them), one in the ECO session, since the
+adding 291 ps on ``cw_data[942]``       database does not keep them
+the changed nets were sized on the      estimate them from the incremental
+wire-load estimate (EST-0027)           global route before repair
+======================================= ===================================
+
+So the routed ECO is feasible in time (about 45 minutes with the final
+report), and its repair session needs the flow's cell list and parasitics.

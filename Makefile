@@ -82,11 +82,11 @@ SIGNOFF_RUN_JOBS ?= 4
 lane-signoff: lane-final
 	signoff run signoff/pcs_lane.toml --record --out build/signoff/pcs_lane -j $(SIGNOFF_RUN_JOBS)
 
-top-signoff: top-final
+top-signoff: top-eco
 	signoff run signoff/pcs_rx.toml --record --out build/signoff/pcs_rx -j $(SIGNOFF_RUN_JOBS)
 
 lane-shares lane-clock-report scan-shift-lane: lane-final
-top-shares top-clock-report scan-shift-top flat-timing flat-spefs: top-final
+top-shares top-clock-report scan-shift-top flat-timing flat-spefs: top-eco
 top-clock-report: lane-clock-report
 
 own-checks: lane-shares lane-clock-report top-shares top-clock-report flat-timing \

@@ -7,7 +7,8 @@ FLAT_SCRIPT  = $(CURDIR)/scripts/flat_timing.tcl
 FLAT_PLATFORM = $(FLOW_HOME)/platforms/asap7
 
 FLAT_LANE_RESULTS = $(CURDIR)/build/pcs_lane/results/asap7/pcs_lane/base
-FLAT_TOP_RESULTS  = $(CURDIR)/build/pcs_rx/results/asap7/pcs_rx/base
+# The top's final results are those of its second ECO round.
+FLAT_TOP_RESULTS  = $(CURDIR)/build/pcs_rx/results/asap7/pcs_rx/eco2
 
 # Final views
 FLAT_LANE_NETLIST ?= $(FLAT_LANE_RESULTS)/6_final.v
@@ -20,9 +21,10 @@ FLAT_SRAM_LIB     ?= $(FLAT_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib
 # The flow writes one in its final report, and build/flat links to it. Where
 # the flow wrote none, it is extracted here from the final database. This
 # runs in the recipe, after any flow run that the target waits for.
+# $(call flat_spef,level,results folder)
 define flat_spef
 @mkdir -p $(FLAT_DIR); \
-results=$(CURDIR)/build/$(1)/results/asap7/$(1)/base; \
+results=$(2); \
 if [ -f $$results/6_final.spef ]; then \
   ln -sfn $$results/6_final.spef $(FLAT_DIR)/$(1).spef; \
 elif [ ! -f $(FLAT_DIR)/$(1).spef ] || [ $$results/6_final.odb -nt $(FLAT_DIR)/$(1).spef ]; then \
@@ -90,8 +92,8 @@ FLAT_TOP_TARGETS = $(FLAT_SESSIONS:%=flat-top-%)
 .PHONY: flat-spefs flat-timing-verdict $(FLAT_TOP_TARGETS)
 
 flat-spefs:
-	$(call flat_spef,pcs_lane)
-	$(call flat_spef,pcs_rx)
+	$(call flat_spef,pcs_lane,$(FLAT_LANE_RESULTS))
+	$(call flat_spef,pcs_rx,$(FLAT_TOP_RESULTS))
 
 $(FLAT_TOP_TARGETS): flat-top-%: flat-spefs
 	@-$(call flat_sta,pcs_rx,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)))
@@ -105,7 +107,7 @@ flat-timing-verdict:
 
 # The partition alone, with its own constraints
 flat-timing-lane:
-	$(call flat_spef,pcs_lane)
+	$(call flat_spef,pcs_lane,$(FLAT_LANE_RESULTS))
 	@-$(call flat_sta,pcs_lane,func,slow)
 	@-$(call flat_sta,pcs_lane,func,fast)
 	@-$(call flat_sta,pcs_lane,shift,slow)
@@ -117,7 +119,7 @@ flat-timing-lane:
 # databases and without parasitics. The script then ends in an error.
 FLAT_DEV_DIR      = $(CURDIR)/build/flat/dev
 FLAT_DEV_LANE_ODB ?= $(FLAT_LANE_RESULTS)/3_3_place_gp.odb
-FLAT_DEV_TOP_ODB  ?= $(FLAT_TOP_RESULTS)/3_place.odb
+FLAT_DEV_TOP_ODB  ?= $(CURDIR)/build/pcs_rx/results/asap7/pcs_rx/base/3_place.odb
 
 $(FLAT_DEV_DIR)/pcs_lane.v: $(FLAT_DEV_LANE_ODB)
 $(FLAT_DEV_DIR)/pcs_rx.v: $(FLAT_DEV_TOP_ODB)

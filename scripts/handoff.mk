@@ -7,10 +7,11 @@ HANDOFF_TOP   = $(HANDOFF_DIR)/pcs_rx
 
 # Databases
 # Any stage can be named, e.g. HANDOFF_TOP_ODB=build/pcs_rx/results/asap7/pcs_rx/base/3_place.odb.
+# The top's final database is its second ECO round's (TOP_FINAL).
 # The flow writes its SPEF and GDS only at 6_final. On an earlier stage the
 # top's models use placement parasitics, and its GDS and SPEF are missing.
 HANDOFF_LANE_ODB   ?= $(LANE_RESULTS)/6_final.odb
-HANDOFF_TOP_ODB    ?= $(TOP_RESULTS)/6_final.odb
+HANDOFF_TOP_ODB    ?= $(TOP_FINAL)/6_final.odb
 HANDOFF_LANE_VIEWS ?= $(LANE_RESULTS)
 HANDOFF_LANE_DB     = $(abspath $(HANDOFF_LANE_ODB))
 HANDOFF_TOP_DB      = $(abspath $(HANDOFF_TOP_ODB))

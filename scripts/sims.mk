@@ -3,6 +3,7 @@
 SIMS_DIR       = $(CURDIR)/build/sims
 SIMS_LANE_BASE = $(CURDIR)/build/pcs_lane/results/asap7/pcs_lane/base
 SIMS_TOP_BASE  = $(CURDIR)/build/pcs_rx/results/asap7/pcs_rx/base
+SIMS_TOP_FINAL = $(CURDIR)/build/pcs_rx/results/asap7/pcs_rx/eco2
 SIMS_LIBERTY   = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SIMS_MODELS    = $(CURDIR)/tb/ICGx1_ASAP7_75t_L.v $(CURDIR)/tb/ICGx4_ASAP7_75t_L.v $(CURDIR)/tb/fakeregfile_128x64.v
 SIMS_PYTHON   ?= python3
@@ -15,7 +16,7 @@ SIMS_PYTHON   ?= python3
 # here. SCAN_RENAME_PORT_NETS=1 writes it here with the port nets renamed
 # (scripts/scan_shift.tcl).
 SCAN_LANE_ODB ?= $(firstword $(wildcard $(SIMS_LANE_BASE)/6_final.odb) $(SIMS_LANE_BASE)/3_3_place_gp.odb)
-SCAN_TOP_ODB  ?= $(firstword $(wildcard $(SIMS_TOP_BASE)/6_final.odb) $(SIMS_TOP_BASE)/3_3_place_gp.odb)
+SCAN_TOP_ODB  ?= $(firstword $(wildcard $(SIMS_TOP_FINAL)/6_final.odb) $(SIMS_TOP_BASE)/3_3_place_gp.odb)
 SCAN_RENAME_PORT_NETS ?= 0
 SCAN_LANE_TIMEOUT ?= 900
 SCAN_TOP_TIMEOUT  ?= 5400

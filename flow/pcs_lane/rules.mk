@@ -6,9 +6,12 @@ LANE_LOGS    = $(LANE_WORK)/logs/asap7/pcs_lane/base
 # The flow's own make runs one job at a time. Under CI's -j 4 it stopped
 # with no rule for 2_1_floorplan.sdc.
 # Thread counts are pinned, since placement and routing follow them.
-LANE_FLOW    = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
+# The flow's GDS merge depends on a phony check, which would write the GDS
+# again at every make, and the top's sign-off compares the partition's GDS
+# with its own record; -o leaves a GDS alone that is newer than its inputs.
+LANE_FLOW    = $(MAKE) --no-print-directory -j 1 -o check-klayout -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(CURDIR)/flow/pcs_lane/config.mk WORK_HOME=$(LANE_WORK) NUM_CORES=6
-LANE_ROUTE_FLOW = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
+LANE_ROUTE_FLOW = $(MAKE) --no-print-directory -j 1 -o check-klayout -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(CURDIR)/flow/pcs_lane/config.mk WORK_HOME=$(LANE_WORK) NUM_CORES=8
 
 # Inputs by content

@@ -6,9 +6,11 @@ TOP_REPORTS = $(TOP_WORK)/reports/asap7/pcs_rx/base
 TOP_LOGS    = $(TOP_WORK)/logs/asap7/pcs_rx/base
 # The flow's own make runs one job at a time. Under CI's -j 4 it stopped
 # with no rule for 2_1_floorplan.sdc.
-TOP_FLOW    = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
+# The flow's GDS merge depends on a phony check, which would write the GDS
+# again at every make; -o leaves a GDS alone that is newer than its inputs.
+TOP_FLOW    = $(MAKE) --no-print-directory -j 1 -o check-klayout -f $(FLOW_HOME)/Makefile \
               DESIGN_CONFIG=$(CURDIR)/flow/pcs_rx/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=6
-TOP_ROUTE_FLOW = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
+TOP_ROUTE_FLOW = $(MAKE) --no-print-directory -j 1 -o check-klayout -f $(FLOW_HOME)/Makefile \
               DESIGN_CONFIG=$(CURDIR)/flow/pcs_rx/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=10
 
 # Partition views
@@ -55,6 +57,71 @@ top-place: $(TOP_WORK)/inputs.sha256
 .PHONY: top-final
 top-final: top-place
 	$(TOP_ROUTE_FLOW) finish
+
+# ECO on the routed top, in two rounds, each a flow variant of its own
+# flow/pcs_rx/eco.tcl repairs a routed database on its extraction and routes
+# again what it changed; the flow's final report and GDS steps then run on
+# its result. Round one (variant eco) starts from the base flow's result,
+# round two (eco2) from round one's, which mends what round one's own
+# changes left on the new extraction. TOP_FINAL holds the top's final
+# database, GDS, netlist and SPEF. A round is redone when the content of its
+# inputs changes. Both rounds run at 10 threads; a round beside a sign-off
+# run was stopped by the kernel for lack of memory (28 GB in its detailed
+# route).
+TOP_FINAL = $(TOP_WORK)/results/asap7/pcs_rx/eco2
+export ECO_SLEW_MARGIN  = 10
+export ECO_CAP_MARGIN   = 10
+export ECO_SETUP_MARGIN = 10
+export ECO_HOLD_MARGIN  = 8
+export ECO_CLOCK_SLEW   = 75
+export ECO_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+export ECO_CLOCK_BUFFERS_MAX = 20
+export ECO_BRANCH_BUFFER = BUFx16f_ASAP7_75t_L
+export ECO_PORT_SKEW_SHARE  = 0.05
+export ECO_PORT_SKEW_MARGIN = 5
+export ECO_PORT_SKEW_PASSES = 3
+export ECO_PORT_SKEW_SKIP   = scan_in* scan_en *rst_n*
+export ECO_ROUTE_ATTEMPTS   = 3
+export ECO_PAD_SITES        = 1
+TOP_ECO_SETTINGS = $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) \
+                   $(ECO_CLOCK_SLEW) $(ECO_CLOCK_BUFFER) $(ECO_CLOCK_BUFFERS_MAX) $(ECO_BRANCH_BUFFER) \
+                   $(ECO_PORT_SKEW_SHARE) $(ECO_PORT_SKEW_MARGIN) $(ECO_PORT_SKEW_PASSES) \
+                   $(ECO_PORT_SKEW_SKIP) $(ECO_ROUTE_ATTEMPTS) $(ECO_PAD_SITES)
+
+
+# $(call eco_round,target,variant,source results,prerequisite,threads)
+define eco_round
+.PHONY: $(1)
+$(1): $(4)
+	mkdir -p $(TOP_WORK)/results/asap7/pcs_rx/$(2)
+	( sha256sum $(3)/6_final.odb $(3)/6_final.spef $(3)/6_final.sdc flow/pcs_rx/eco.tcl; \
+	  echo "margins $(TOP_ECO_SETTINGS)" ) > $(TOP_WORK)/results/asap7/pcs_rx/$(2)/inputs.sha256.new
+	if cmp -s $(TOP_WORK)/results/asap7/pcs_rx/$(2)/inputs.sha256.new $(TOP_WORK)/results/asap7/pcs_rx/$(2)/inputs.sha256 \
+	   && [ -f $(TOP_WORK)/results/asap7/pcs_rx/$(2)/6_final.gds ]; then \
+	  rm $(TOP_WORK)/results/asap7/pcs_rx/$(2)/inputs.sha256.new; \
+	else \
+	  rm -rf $(addsuffix /asap7/pcs_rx/$(2),$(addprefix $(TOP_WORK)/,results logs reports objects)) && \
+	  mkdir -p $(TOP_WORK)/results/asap7/pcs_rx/$(2) && \
+	  ECO_SOURCE_DIR=$(3) ECO_LOG=$(TOP_WORK)/logs/asap7/pcs_rx/$(2)/6_0_eco.log \
+	  $(TOP_ROUTE_FLOW) FLOW_VARIANT=$(2) NUM_CORES=$(5) run RUN_SCRIPT=$(CURDIR)/flow/pcs_rx/eco.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco && \
+	  grep -q '^ECO done' $(TOP_WORK)/logs/asap7/pcs_rx/$(2)/6_0_eco.log && \
+	  cp $(3)/6_final.sdc $(TOP_WORK)/results/asap7/pcs_rx/$(2)/6_1_fill.sdc && \
+	  cp $(3)/6_final.sdc $(TOP_WORK)/results/asap7/pcs_rx/$(2)/6_final.sdc && \
+	  $(TOP_ROUTE_FLOW) FLOW_VARIANT=$(2) NUM_CORES=$(5) do-6_report && \
+	  $(TOP_ROUTE_FLOW) FLOW_VARIANT=$(2) NUM_CORES=$(5) do-gds && \
+	  ( sha256sum $(3)/6_final.odb $(3)/6_final.spef $(3)/6_final.sdc flow/pcs_rx/eco.tcl; \
+	    echo "margins $(TOP_ECO_SETTINGS)" ) > $(TOP_WORK)/results/asap7/pcs_rx/$(2)/inputs.sha256; \
+	fi
+endef
+$(eval $(call eco_round,top-eco1,eco,$(TOP_RESULTS),top-final,10))
+$(eval $(call eco_round,top-eco,eco2,$(TOP_WORK)/results/asap7/pcs_rx/eco,top-eco1,10))
+
+# The ECO's route check must count the violations of a report that has two,
+# and refuse a missing report and one with a line it does not understand.
+.PHONY: top-eco-bad
+top-eco-bad:
+	tclsh tests/cases/route_violations_bad.tcl
 
 # Worst slack of each clock on the placed top, from the partitions' views
 top-timing: top-place
@@ -105,9 +172,9 @@ top-pin-order: top-floorplan
 
 # Picture of the routed top from its GDS, for runs/
 .PHONY: top-picture
-top-picture: top-final
+top-picture: top-eco
 	QT_QPA_PLATFORM=offscreen klayout -b -r flow/pcs_rx/routed_picture.py \
-	  -rd gds=$(TOP_RESULTS)/6_final.gds -rd picture=$(TOP_WORK)/pcs_rx_routed.png
+	  -rd gds=$(TOP_FINAL)/6_final.gds -rd picture=$(TOP_WORK)/pcs_rx_routed.png
 
 # Wire plan: east-west demand across cuts against the tracks left there
 # Any placed or routed stage can be named, e.g. WIRE_PLAN_STAGE=5_1_grt.

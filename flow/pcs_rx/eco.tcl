@@ -1,0 +1,416 @@
+# ECO on the routed top
+# Brings the port registers' clock arrival within its limit, repairs slew,
+# clock-pin slew, setup and hold (the shift mode's chain outputs too) on the
+# flow's extracted parasitics, legalizes only the new and resized cells, and
+# routes again only the nets whose pins changed. Reads the base variant's final database and extraction
+# (ECO_SOURCE_DIR); writes 6_1_fill.odb of this variant, which the flow's
+# final report and GDS steps then take with the base flow's SDC.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [file normalize [info script]]] route_violations.tcl]
+set source_dir $::env(ECO_SOURCE_DIR)
+set relative [file join .. [file tail $source_dir]]
+load_design $relative/6_final.odb $relative/6_final.sdc
+set block [ord::get_db_block]
+source /opt/signoff/sdc.tcl
+
+# Extracted parasitics at both corners of the flow
+proc read_extraction { path } {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $path
+  }
+}
+read_extraction $source_dir/6_final.spef
+
+proc eco_report { label } {
+  puts "ECO $label"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  puts "ECO $label: slew violations [sta::max_slew_violation_count],\
+    capacitance violations [sta::max_capacitance_violation_count]"
+}
+eco_report "routed, extracted"
+
+# Placement and connectivity before the ECO, to find what it changed
+set before_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set before_cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+}
+proc net_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+proc destroy_wires { nets } {
+  foreach net $nets {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+set before_nets [dict create]
+foreach net [$block getNets] {
+  if { [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  dict set before_nets [$net getName] [net_pins $net]
+}
+
+# Port registers' clock arrival
+# Registers on port paths must lie within a share of the period of their
+# clock's mean arrival at every corner. A branch buffer of the tree whose
+# leaves carry port registers later than that, less a margin, is upsized
+# (clkbuf_7_58_0 of core_clk over cw_data[57]: 51.9 ps late against 47.1 ps
+# at SS on top-route-4), and in a later pass the buffer above it. The leaves
+# stay, since a larger leaf loads its branch more than it gains. Inputs held by case analysis in this mode and
+# the asynchronous resets, which carry bounds rather than port budgets, are
+# left out (ECO_PORT_SKEW_SKIP). A port register is the one at the far end of
+# the port's worst path. This runs on the extraction alone, before the
+# parasitic estimates below (after them, a cell swapped here left the
+# estimator inconsistent, EST-0104).
+proc port_registers { } {
+  # The register at the far end of each port's worst path in this mode
+  set skip [get_ports $::env(ECO_PORT_SKEW_SKIP)]
+  set inputs {}
+  foreach port [all_inputs] {
+    if { $port ni $skip } {
+      lappend inputs $port
+    }
+  }
+  set names [dict create]
+  # A search frees the paths of the one before, so each is read at once.
+  foreach {side option ports} [list endpoint -from $inputs startpoint -to [all_outputs]] {
+    foreach end [find_timing_paths $option $ports -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+      set cell [get_cells -quiet -of_objects [get_property $end $side]]
+      if { $cell ne "" } {
+        foreach clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock==1"] {
+          dict set names [get_full_name $clock_pin] 1
+        }
+      }
+    }
+  }
+  return $names
+}
+proc driver_cell { pin } {
+  return [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
+}
+# Buffers to upsize for the port registers later than the limit less the
+# margin: the first one above each such register's leaf that is not yet of
+# the branch cell.
+proc late_branches { label ports } {
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  set branches [dict create]
+  set over 0
+  dict for {clock pins} $latencies {
+    set limit [expr { $::env(ECO_PORT_SKEW_SHARE) * [[sta::find_clock $clock] period] }]
+    set margin [sta::time_ui_sta $::env(ECO_PORT_SKEW_MARGIN)]
+    set sums [dict create]
+    dict for {pin corners} $pins {
+      dict for {corner time} $corners {
+        dict lappend sums $corner $time
+      }
+    }
+    set means [dict map {corner times} $sums { expr { [tcl::mathop::+ {*}$times] / [llength $times] } }]
+    set worst 0.0
+    dict for {pin corners} $pins {
+      if { ![dict exists $ports [get_full_name $pin]] } {
+        continue
+      }
+      set late -1.0
+      dict for {corner time} $corners {
+        set late [expr { max($late, $time - [dict get $means $corner]) }]
+        set worst [expr { max($worst, abs($time - [dict get $means $corner])) }]
+      }
+      if { $late > $limit - $margin } {
+        incr over
+        set buffer [driver_cell [get_pins -of_objects [driver_cell $pin] -filter "direction==input"]]
+        for {set level 0} {$level < 8 && [get_property $buffer ref_name] eq $::env(ECO_BRANCH_BUFFER)} {incr level} {
+          set buffer [driver_cell [get_pins -of_objects $buffer -filter "direction==input"]]
+        }
+        dict incr branches [get_full_name $buffer]
+      }
+    }
+    puts [format "ECO %s: %s port registers within %.1f ps of the mean at worst (limit %.1f ps)" \
+      $label $clock [sta::time_sta_ui $worst] [sta::time_sta_ui $limit]]
+  }
+  puts "ECO $label: $over port registers late by more than the limit less $::env(ECO_PORT_SKEW_MARGIN) ps"
+  return $branches
+}
+set ports [port_registers]
+puts "ECO port registers: [dict size $ports]"
+for {set pass 1} {$pass <= $::env(ECO_PORT_SKEW_PASSES)} {incr pass} {
+  set branches [late_branches "port registers, pass $pass" $ports]
+  if { [dict size $branches] == 0 } {
+    break
+  }
+  if { [dict size $branches] > $::env(ECO_CLOCK_BUFFERS_MAX) } {
+    error "ECO would upsize [dict size $branches] clock buffers, more than $::env(ECO_CLOCK_BUFFERS_MAX)"
+  }
+  dict for {branch count} $branches {
+    puts "ECO upsizing $branch ([get_property [get_cells $branch] ref_name], $count late port registers below it)\
+      to $::env(ECO_BRANCH_BUFFER)"
+    replace_cell $branch $::env(ECO_BRANCH_BUFFER)
+  }
+}
+late_branches "port registers after" $ports
+
+# Repair on the routed parasitics
+# Nets that the repair makes or changes get global-route estimates: the
+# incremental global route tracks them, and the extraction, read again after
+# the estimate, stays in force for every net the repair does not touch.
+remove_fillers
+set_propagated_clock [all_clocks]
+global_route -start_incremental -allow_congestion
+estimate_parasitics -global_routing
+eco_report "global-route estimate"
+read_extraction $source_dir/6_final.spef
+eco_report "extraction read again"
+
+# The flow's dont-use list also bars the HB delay cells, which are slow as
+# wire buffers; they are freed only for hold repair.
+set_dont_use $::env(DONT_USE_CELLS)
+set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+eco_report "after repair_design"
+
+# Clock-pin slew
+# A register hung on an upper net of the tree far from its driver gets a
+# slow edge (u_ring_node.flit_out[4] at (4, 112) um on a ring_clk net that
+# spans 113 um). Each such group of clock pins gets a buffer of its own at
+# its centroid; the buffer's delay counts in the repairs that follow. (Placed
+# before any repair, insert_buffer crashed in the legalizer's grid.)
+set slow_nets {}
+set slow_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  # SRAMs keep their gated, scheduled clocks.
+  if { [[[sta::sta_to_db_pin $pin] getInst] isBlock] } {
+    continue
+  }
+  # The property is in the SDC's unit (ps), the worst over the corners.
+  set slew [get_property $pin slew_max]
+  if { $slew > $::env(ECO_CLOCK_SLEW) } {
+    set net [get_full_name [get_nets -of_objects $pin]]
+    if { $net ni $slow_nets } {
+      lappend slow_nets $net
+    }
+    dict lappend slow_pins $net $pin
+    puts [format "ECO clock pin %s: %.1f ps on %s" [get_full_name $pin] $slew $net]
+  }
+}
+if { [llength $slow_nets] > $::env(ECO_CLOCK_BUFFERS_MAX) } {
+  error "ECO would buffer [llength $slow_nets] clock nets, more than $::env(ECO_CLOCK_BUFFERS_MAX)"
+}
+set units [$block getDbUnitsPerMicron]
+set index 0
+foreach net $slow_nets {
+  set pins [dict get $slow_pins $net]
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found px py
+    set x [expr { $x + $px }]
+    set y [expr { $y + $py }]
+  }
+  set x [expr { $x / [llength $pins] / $units }]
+  set y [expr { $y / [llength $pins] / $units }]
+  insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -net $net -load_pins $pins \
+    -location [list $x $y] -buffer_name eco_clock_slew_$index -net_name eco_clock_slew_net_$index
+  incr index
+}
+puts "ECO clock-pin slew: $index buffers"
+
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+eco_report "after setup repair"
+
+# Shift-mode hold at the chain outputs, in this functional session
+# In shift mode one tester clock drives every clock port, and a chain output
+# is timed against the register nearest the mean arrival over all of the
+# top's registers (at_mean_arrival of the shift SDC), while a partition's
+# chain output launches on its lane clock, about 300 ps earlier. Here each
+# such output gets a second minimum output delay against core_clk at that
+# register, which lies on core_clk's tree: both clocks rise at time 0, so the
+# hold check is the shift mode's, at each corner.
+set all_latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+set sums [dict create]
+set counts [dict create]
+dict for {clock pins} $all_latencies {
+  dict for {pin corners} $pins {
+    dict for {corner time} $corners {
+      dict incr counts $corner
+      dict set sums $corner [expr { [dict exists $sums $corner] ? [dict get $sums $corner] + $time : $time }]
+    }
+  }
+}
+set shift_mean [dict create]
+dict for {corner count} $counts {
+  dict set shift_mean $corner [expr { [dict get $sums $corner] / $count }]
+}
+set nearest {}
+dict for {pin corners} [dict get $all_latencies core_clk] {
+  set off 0.0
+  dict for {corner time} $corners {
+    set off [expr { max($off, abs($time - [dict get $shift_mean $corner])) }]
+  }
+  if { $nearest eq {} || $off < [lindex $nearest 0] } {
+    set nearest [list $off $pin]
+  }
+}
+set shift_reference [lindex $nearest 1]
+puts [format "ECO shift-mode reference %s, %.1f ps from the mean over all registers" \
+  [get_full_name $shift_reference] [sta::time_sta_ui [lindex $nearest 0]]]
+set moved 0
+foreach port [get_ports {scan_out[*]}] {
+  set clocks {}
+  foreach start [get_fanin -to $port -startpoints_only -flat] {
+    lappend clocks {*}[get_property $start clocks]
+  }
+  set clocks [lsort -unique [lmap clock $clocks { get_name $clock }]]
+  if { [llength $clocks] != 1 || ![string match lane_clk_* [lindex $clocks 0]] } {
+    continue
+  }
+  set_output_delay -clock core_clk -reference_pin $shift_reference -min 0 -add_delay $port
+  incr moved
+}
+puts "ECO shift-mode hold added to $moved chain outputs"
+if { $moved == 0 } {
+  error "ECO found no chain output launched by a lane clock"
+}
+
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+set_dont_use $hold_cells
+eco_report "after hold repair"
+
+# Only new and resized cells move in legalization, each with a free site on
+# both sides, so that no cell the ECO leaves alone gets a new neighbour at
+# its pins (a pin of such a cell lost its access point, DRT-1231, in a trial
+# without the padding).
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $before_cells $name]
+       || [lindex [dict get $before_cells $name] 1] ne [[$inst getMaster] getName] } {
+    lappend changed $name
+  }
+}
+puts "ECO cells new or resized: [llength $changed]"
+set_placement_padding -instances [get_cells $changed] -left $::env(ECO_PAD_SITES) -right $::env(ECO_PAD_SITES)
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before_cells $name]
+       && [lindex [dict get $before_cells $name] 1] eq [[$inst getMaster] getName]
+       && [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+# Fill may close the gaps again once the cells stand.
+set_placement_padding -instances [get_cells $changed] -left 0 -right 0
+
+# Nets to route again: those whose pins changed, or that reach a cell that
+# was added, moved, resized or turned
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before_cells $name]
+       && [dict get $before_cells $name] eq [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if { [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  set name [$net getName]
+  if { ![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net] } {
+    dict set touched $name $net
+  }
+}
+puts "ECO nets to route again: [dict size $touched]"
+destroy_wires [dict values $touched]
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# Global-route estimates of every net, which read some 50 ps better than the
+# extraction on top-route-4, so a guide only
+estimate_parasitics -global_routing
+eco_report "after incremental global route, estimated"
+
+set_thread_count $::env(NUM_CORES)
+set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
+# The router can stop on a pin without an access point (DRT-1231) on a net
+# that was not touched, beside a changed cell. The nets of that pin's cell
+# then lose their wires too, and the route starts again. The pin's name is
+# only in the log (ECO_LOG), so a stop whose pin is not found there ends
+# the stage.
+set seen {}
+for {set attempt 1} {1} {incr attempt} {
+  file delete -force $drc_report
+  if { ![catch { detailed_route -output_drc $drc_report -verbose 1 } message] } {
+    break
+  }
+  if { ![string match *DRT-1231* $message] || $attempt > $::env(ECO_ROUTE_ATTEMPTS) } {
+    error "ECO route stopped: $message"
+  }
+  after 1000
+  set stream [open $::env(ECO_LOG)]
+  set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
+  close $stream
+  set nets {}
+  foreach {match pin} $pins {
+    set pin [string map {\\ {}} $pin]
+    if { $pin in $seen } {
+      continue
+    }
+    lappend seen $pin
+    set iterm [$block findITerm $pin]
+    if { $iterm eq "NULL" } {
+      error "ECO route stopped on $pin, which the database does not hold"
+    }
+    foreach other [[$iterm getInst] getITerms] {
+      set net [$other getNet]
+      if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
+        lappend nets $net
+      }
+    }
+  }
+  if { [llength $nets] == 0 } {
+    error "ECO route stopped with DRT-1231 on no new pin in $::env(ECO_LOG)"
+  }
+  puts "ECO route attempt $attempt stopped on a pin without access: [llength $nets] more nets lose their wires"
+  global_route -start_incremental -allow_congestion
+  destroy_wires $nets
+  global_route -end_incremental -allow_congestion
+}
+set violations [route_violations $drc_report]
+puts "ECO route: $violations violations"
+if { $violations > 0 } {
+  error "ECO route left $violations violations ($drc_report)"
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# The constraints stay the base flow's: the make rule copies its SDC, since
+# this session's holds the shift-mode output delays added above.
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+puts "ECO done"

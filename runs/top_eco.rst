@@ -1,0 +1,146 @@
+ECO on the routed top (top-eco-1 and top-eco-2)
+===============================================
+
+top-route-4 (ea33cb7) routed clean but missed sign-off on slack, clocks and
+electrical (runs/top_outline.rst). Its misses are small and local: codeword
+outputs -59.2 ps, ``fec_`` inputs -22.9 ps, hold -10.7 ps at FF, shift-mode
+chain outputs -103.9 ps, 427 slew misses at SS, 65 port registers 51.9 ps
+from the mean against 47.1 ps, and four register clock pins over 60 ps at
+TT. They are mended on the routed database by a scripted stage,
+``make top-eco`` (flow/pcs_rx/eco.tcl), whose result is the flow variant
+``eco``: its 6_1_fill.odb goes through the flow's own final report and GDS
+steps, and sign-off, the own checks and the hand-off read that variant
+(``TOP_FINAL``). The stage starts again when the content of the base
+variant's final database, SPEF or SDC, of eco.tcl or of its settings
+changes. Every run here is on top-route-4's base results, at 10 threads.
+
+What the stage does
+-------------------
+
+1. Load 6_final.odb with the flow's SDC and read the flow's extraction
+   (6_final.spef) for each of the flow's corners (``read_spef -corner``).
+   This reads setup -54.0 ps and hold -10.7 ps, where sign-off reads -59.2
+   and -10.7 ps.
+2. Port registers' clock arrival: the register at the far end of each
+   port's worst path (3,431 registers; sign-off counts 3,390), against the
+   mean arrival of its clock at each corner. For each one later than 5% of
+   the period less 5 ps, the first buffer above its leaf that is not yet a
+   BUFx16f is made one, for up to three passes.
+3. Remove fill, start an incremental global route, estimate every net from
+   it, and read the extraction again. Nets that the repairs then make or
+   change get global-route estimates, and every other net keeps its
+   extracted parasitics. Reading the extraction again restores the
+   extracted figures exactly (-54.0 and -10.7 ps), while the global route's
+   estimate alone reads -5.4 and +9.5 ps, some 49 ps too good.
+4. ``repair_design`` with slew and capacitance margins of 10%, under the
+   flow's dont-use list, which also bars the HB delay cells. A scratch ECO
+   without that list had used 98 HB1xp67 cells as wire buffers.
+5. Register clock pins with more than 75 ps of slew at either corner (the
+   limit is 60 ps at TT) get a BUFx4 at the centroid of their pins on that
+   net. SRAM clock pins are left alone.
+6. ``repair_timing -setup`` with a 10 ps margin.
+7. Shift-mode hold at the chain outputs in this functional session: each
+   chain output that a partition launches on its lane clock gets a second
+   minimum output delay of 0 against ``core_clk`` at the register nearest
+   the mean arrival over all of the top's registers. That is the shift
+   SDC's reference, and both clocks rise at 0. On top-route-4 this reads
+   -104.05 ps at ``scan_out[32]`` at SS, against sign-off's -103.9 ps.
+8. ``repair_timing -hold`` with an 8 ps margin, the HB delay cells freed.
+9. Legalize only new and resized cells, each padded by one site on both
+   sides, with every other cell locked.
+10. Destroy the wires of every net whose pins changed or that reaches a
+    changed cell, end the incremental global route, and detail-route. A
+    stop on a pin without an access point (DRT-1231) destroys the wires of
+    that pin's cell's nets and routes again, up to three times. The
+    stage fails on any violation left (flow/pcs_rx/route_violations.tcl,
+    seen to refuse a missing and a garbled report in ``make top-eco-bad``).
+11. Fill, connect supplies, write 6_1_fill.odb. The rule copies the base
+    flow's SDC beside it, since the session's SDC holds step 7's delays.
+
+Trials on the way (not kept)
+----------------------------
+
+Each stopped with an error, as the stage must, and each fix is in the
+script:
+
+- The clock-pin step read the slew property as seconds, so it flagged every
+  register. The property is in the SDC's unit (ps).
+- The first shift-mode step took the lane clock's reference register, which
+  does not exist at the top, since only the partitions hold lane-clock
+  registers.
+- top-eco-1 ran the whole repair and reached the detailed route:
+
+  =================================  =========  =========
+  after                              setup ps   hold ps
+  =================================  =========  =========
+  extraction                           -54.0      -10.7
+  ``repair_design`` (338 buffers)      -35.2      -36.6
+  setup repair                         +10.1      -36.6
+  hold repair                           +0.4       +7.5
+  =================================  =========  =========
+
+  Setup repair removed 159 buffers and resized 161 cells, 158 of them by
+  threshold voltage. Hold repair started from 667 endpoints, worst
+  ``scan_out[32]`` at -104.1 ps. 2,322 nets were routed again. The router
+  went from 8,611 to 416 violations and then stopped in its third pass on
+  ``u_block_rx.data_in[732]$_DFF_P_/SE``, which had no access point
+  (DRT-1231). The padding and the retry of step 10 came from this run.
+- ``insert_buffer`` before any repair crashed in the legalizer's grid, and
+  ``replace_cell`` after the estimates left the estimator inconsistent
+  (EST-0104). Step 5 now follows ``repair_design``, and step 2 comes before
+  the estimates.
+
+Port registers (probe, not a flow stage)
+----------------------------------------
+
+Step 2 alone, on top-route-4's extraction, picked clkbuf_7_58_0, 7_50_0,
+7_57_0 and 7_56_0 in its first pass (51.9 to 47.2 ps), then 7_51_0, 5_14_0
+and 7_59_0 (to 42.1 ps), and then 3_3_1 (to 35.5 ps). The late registers are
+the codeword registers along the north edge, whose branches of the tree are
+the longest. A larger leaf buffer, tried by hand, made cw_data[57] 2.4 ps
+later, because it loads its branch more than it gains.
+
+Round one (top-eco-2, variant eco)
+----------------------------------
+
+``make top-eco`` at the script of this record, 10 threads, from 05:22 to
+05:51 for the ECO session, then the flow's final report and GDS (12 min):
+
+- Step 2 upsized the eight branch buffers of the probe above.
+- ``repair_design`` inserted 338 buffers and resized 52 cells; 0 slew
+  misses were left at the flow's limits.
+- Step 5 buffered ``u_ring_node.flit_out[1]`` and ``[4]`` (140.2 and 171.5
+  ps at SS), and ``u_check.lane_code[131]`` and ``[86]`` (80.7 and 80.1 ps).
+- Setup repair removed 159 buffers and resized 160 cells (157 by threshold
+  voltage): setup +10.1 ps. Hold repair started from 628 endpoints: setup
+  +0.4, hold +7.5 ps, both on estimates for the changed nets.
+- 1,138 cells were new or resized and 2,255 nets were routed again. The
+  router went 8,828, 435, 268, 39, 18, 5, 5 and 0 violations in 20.6 min
+  (peak 30.5 GB), with no DRT-1231.
+- The flow's final report read setup -15.5 ps (TNS -35.7 ps) at
+  ``fec_data[723]``, whose input path now holds two HB4xp67 cells (124 ps
+  each), one of them added by this round's hold repair. Read on the flow's
+  extraction at both corners (the start of round two): setup -15.5 ps, hold
+  -2.2 ps, 3 slew misses, port registers within 41.3 ps of the mean.
+
+The script was edited (a comment at its head) while this session ran, and
+the session, which reads its script as it goes, stopped on the shifted text
+after it had written 6_1_fill.odb and printed "ECO done". The rule's
+remaining commands (the SDC copies, ``do-6_report``, ``do-gds`` and the
+input stamp) were then run by hand as the rule writes them. The stamp holds
+the edited script, which differs from the one that ran only in that
+comment.
+
+A whole ``signoff run`` on round one was started and then stopped after 20
+minutes, because round two, started beside it, was killed by the kernel for
+lack of memory. The items that had finished:
+
+- slack: setup -9.9 ps at SS (``fec_data[723]``, 2 endpoints), hold -2.2 ps
+  at FF (egress word to egress scan input, 8 endpoints), shift-mode chain
+  output hold -0.7 ps at FF (``scan_out[51]``, 1 output); every other item
+  of 36 passed, among them the codeword outputs and shift-mode hold at SS.
+- electrical: 3 pins over 320 ps at SS (``u_deskew.lane[16].u_write.
+  write_data[2]`` scan input at 366.7 ps, driven by the ECO's hold cell
+  hold34627); capacitance passed.
+- routing, lvs, ir, power, grid, crossings, equiv, gatesim, bench and
+  coverage passed.

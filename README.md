@@ -78,8 +78,15 @@ through global placement with its constraint, floorplan and scan checks, and
 `signoff run --early` on both levels.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
-whole `signoff run` on each (recording its figures in runs/signoff.csv), and
-then the project's own checks: hold-buffer and SLVT shares and utilization
+top's ECO stage on its routed database in two rounds (`top-eco1` into the
+flow variant `eco`, then `top-eco` into `eco2`, with flow/pcs_rx/eco.tcl:
+the port registers' clock arrival, slew, clock-pin slew, setup and hold
+repair on the flow's extraction, shift-mode chain-output hold included,
+legalization of the changed cells only, and an incremental route of the
+nets they touch; the flow's own steps then write each round's final report
+and GDS; runs/top_eco.rst), runs the whole `signoff run` on each level
+(recording its figures in runs/signoff.csv), and then the project's own
+checks: hold-buffer and SLVT shares and utilization
 (`lane-shares`, `top-shares`), clock insertion, skew and the skew schedule
 (`lane-clock-report`, `top-clock-report`, which writes
 doc/skew_schedule.rst), flat timing across the hierarchy (`flat-timing`),
@@ -93,8 +100,13 @@ flow alone 2 h 37 min in top-route-4). The top's flow stops at a global
 route whose overflow is over `GLOBAL_ROUTE_OVERFLOW_LIMIT` (FLW-961), and
 the top's sign-off, its hand-off views and the checks that need its routed
 database then fail. Each own check is seen to fail on its bad inputs in `measures-bad`,
-`flat-timing-bad`, `sims-bad`, `top-skew-bad` and `handoff-bad`. Each level's
-flow starts again when the content of one of its inputs changes.
+`flat-timing-bad`, `sims-bad`, `top-skew-bad`, `top-eco-bad` and
+`handoff-bad`. Each level's flow, and each of the top's ECO rounds, starts again when
+the content of one of its inputs changes. The flow's GDS merge depends on a
+phony check, which wrote each GDS again at every make (and so broke the
+top's `levels` check after any make that followed the partition's sign-off);
+the level rules now pass `-o check-klayout`, so a GDS newer than its inputs
+stays as it is.
 
 Tools the project needs, all used where they are installed:
 
@@ -105,6 +117,7 @@ Tools the project needs, all used where they are installed:
 | OpenROAD, OpenSTA, Yosys | flow steps and own checks |
 | Verilator 5 | testbench, scan shift simulation |
 | Icarus Verilog | four-state reset check |
+| Tcl 8.6 (`tclsh`) | the ECO's route-report check on its bad inputs (`top-eco-bad`) |
 | KLayout | layout pictures |
 | Python 3 with NumPy | reference model (`model/`) |
 
@@ -159,12 +172,12 @@ Tools the project needs, all used where they are installed:
   taller band, and the global route's estimate did not show the loss: +0.04
   ps there, -59.2 ps routed. Chain outputs in the shift mode miss hold by up
   to 103.9 ps. No ECO on the routed database has been run.
-- The flow rewrites a partition's GDS whenever its `finish` target runs, so
-  a make that runs the partition's flow again after its `signoff run`
-  leaves the top's `levels` check failing until the partition's run is
-  repeated. top-route-4's run met this. The partition's run, repeated on the
-  new GDS, gave SIGNOFF PASS with the same figures, and the top's levels
-  check then passed on its own (runs/top_outline.rst).
+- Until the level rules passed `-o check-klayout`, the flow rewrote a
+  partition's GDS whenever its `finish` target ran, and top-route-4's
+  sign-off met the failing `levels` check that follows. The partition's
+  run, repeated on the new GDS, gave SIGNOFF PASS with the same figures
+  (runs/top_outline.rst). With the option, a dry run of both levels'
+  `finish` plans no GDS step.
 - Placement alone moves the top's figures a long way: on one netlist the
   placed WNS read -180.7 and -80.7 ps with two placer step limits, and on the
   same RTL the global-route overflow without a tree read 65,127 and 175,738.

@@ -144,3 +144,22 @@ lack of memory. The items that had finished:
   hold34627); capacitance passed.
 - routing, lvs, ir, power, grid, crossings, equiv, gatesim, bench and
   coverage passed.
+
+Round two (top-eco-4, variant eco2)
+-----------------------------------
+
+``make top-eco`` at f688b57 with both rounds at 10 threads, from 06:15 to
+06:44, on round one's result (top-eco-3, the same round beside the sign-off
+run, was killed by the kernel in its detailed route for lack of memory):
+
+- Read on the flow's extraction: setup -15.5 ps, hold -2.2 ps, 3 slew
+  misses; port registers within 41.3 ps of the mean, so step 2 changed
+  nothing.
+- ``repair_design`` left 1 slew miss at the flow's limits. Step 5 buffered
+  ``u_check.lane_code[76]`` (83.2 ps).
+- Setup repair resized 13 cells by threshold voltage: setup +10.0 ps. Hold
+  repair started from 126 endpoints: setup +6.1, hold +2.3 ps on estimates
+  (RSZ-0064: not every endpoint reached the 8 ps margin).
+- 107 cells were new or resized and 222 nets were routed again. The router
+  went 522, 26, 29, 2, 2 and 0 violations in 17.1 min (peak 33.0 GB).
+- The flow's final report reads setup +5.38 ps, TNS 0.

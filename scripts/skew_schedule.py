@@ -55,7 +55,9 @@ def main():
 
     database = local(need(keys, "database", path))
     stage = need(keys, "stage", path)
-    parasitics = need(keys, "parasitics", path)
+    # The parasitics entry is a phrase that may end in a path.
+    parasitics = " ".join(local(word) if word.startswith("/") else word
+                          for word in need(keys, "parasitics", path).split(" "))
     partition = local(need(keys, "partition_database", path))
     reference = float(need(keys, "schedule.reference_ps", path))
     registers = need(keys, "schedule.reference_registers", path)

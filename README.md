@@ -48,21 +48,21 @@ estimates.
 | mutants | 26 of 30, 14 of 20 in control | partition 26 of 30, 14 of 20; top 26 of 30, 16 of 20 (c2718e4) | lane-route-5, c2718e4 |
 | setup, partition | no negative slack at SS | +67.5 ps (worst mode and corner) | lane-route-5 sign-off |
 | hold, partition | no negative slack at SS and FF, both modes | +9.0 ps (worst mode and corner) | lane-route-5 sign-off |
-| setup, top | no negative slack at SS | -22.9 ps (func, `fec_data[144]` to `block_rx`, 97 endpoints), codeword outputs -59.2 ps (5 outputs) | top-route-4 sign-off |
-| hold, top | no negative slack at SS and FF | -10.7 ps at FF (62 endpoints, egress word to codeword register); shift-mode chain outputs -103.9 ps at SS (20 outputs) | top-route-4 sign-off |
-| insertion, `core_clk` | 600 ps within 5% through the hierarchy | 679.8 ps routed | top-route-4 (`make top-clock-report`) |
+| setup, top | no negative slack at SS | met in both modes at SS (the ECO's two rounds; top-route-4 read -22.9 ps, codeword outputs -59.2 ps) | top-eco-4 sign-off (runs/top_eco.rst) |
+| hold, top | no negative slack at SS and FF | -2.7 ps at FF (3 endpoints, `fec_data[600]` to its `block_rx` register) and -3.1 ps in the shift mode at FF (4); shift-mode chain outputs met (-103.9 ps in top-route-4) | top-eco-4 sign-off |
+| insertion, `core_clk` | 600 ps within 5% through the hierarchy | 679.6 ps routed | top-eco-4 (`make top-clock-report`) |
 | insertion, `lane_clk` | 350 ps within 5% | partition 293.1 ps routed (270.5 ps without the SDC's pin driver); 382.8 to 384.5 ps through the hierarchy routed | lane-route-5 (`make lane-clock-report`), top-route-4 |
 | skew | 100 ps `core_clk`, 80 ps `lane_clk` | partition 4.2 and 8.6 ps; top `core_clk` 132.0 ps through the hierarchy routed (sign-off 211.9 ps over the top's own registers), `lane_clk` 8.6 ps | lane-route-5, top-route-4 |
-| scheduled offsets | at most 150 ps, within 15 ps of target after routing | 83 of 96 within 15 ps routed, 95 of 96 at the tree | top-route-4 (doc/skew_schedule.rst) |
-| hold-buffer share | under 8% partition, 10% top | partition 4.73% (1,282 buffers); top 8.51% routed (11,117 cells) | lane-route-5, top-route-4 (`make lane-shares top-shares`) |
-| SLVT share | at most 32% of cells | partition 11.15%; top 8.46% | lane-route-5, top-route-4 |
+| scheduled offsets | at most 150 ps, within 15 ps of target after routing | 85 of 96 within 15 ps routed, 95 of 96 at the tree | top-eco-4 (doc/skew_schedule.rst) |
+| hold-buffer share | under 8% partition, 10% top | partition 4.73% (1,282 buffers); top 8.83% routed (11,608 cells) | lane-route-5, top-eco-4 (`make lane-shares top-shares`) |
+| SLVT share | at most 32% of cells | partition 11.15%; top 8.57% | lane-route-5, top-eco-4 |
 | static IR drop | 1.0% partition, 2.0% top, per rail | partition 0.19%; top 1.15% (7.2 mV) at 158.4 mW | lane-route-5, top-route-4 sign-off |
-| scan chains | at most 600 flops, one root each | partition 8 chains, 257 to 467 flops; top 26 chains of 586 to 587 and 399; all 90 shifted through on the final netlists (787 cycles) | lane-route-5 (`make scan-shift-lane`), top-route-4 (`make scan-shift-top`) |
+| scan chains | at most 600 flops, one root each | partition 8 chains, 257 to 467 flops; top 26 chains of 586 to 587 and 399; all 90 shifted through on the final netlists (787 cycles) | lane-route-5 (`make scan-shift-lane`), top-eco-4 (`make scan-shift-top`) |
 | four-state reset | no control output unknown after reset | every control output known, top and partition (Icarus, RTL) | `make reset-x`, RTL of 1ebb28f |
-| flat timing | both modes, SS and FF, across the hierarchy | partition alone: all four sessions met; top, with each partition's exceptions: func SS setup -61.9 ps, hold +12.8 ps; func FF setup +196.0 ps, hold -10.7 ps; shift SS hold -250.7 ps, shift FF hold -52.5 ps | `make flat-timing-lane`, lane-route-5; `make flat-timing`, top-route-4 |
+| flat timing | both modes, SS and FF, across the hierarchy | partition alone: all four sessions met; top, with each partition's exceptions: func SS setup +12.9 ps, hold +19.1 ps; func FF setup +198.8 ps, hold -5.6 ps (12 endpoints); shift SS hold -267.0 ps (1,078 endpoints), shift FF hold -45.5 ps (880) | `make flat-timing-lane`, lane-route-5; `make flat-timing`, top-eco-4 |
 | outline | about 4.5:1 | 513.65 x 179.82 um, 2.86:1 | top-route-4, doc/top_floorplan.rst |
 | die area | at most 85,200 um2 (sign-off goal) | 92,364 um2 | top-route-4 sign-off (`pcs_rx:goals` pending) |
-| utilization | 58% partition, 52% top to start | partition 56.9% at floorplan, 61.9% routed (lane-route-5); top 24.0% of the area it owns at synthesis, 30.8% routed | lane-route-3, top-place-18, top-route-4 |
+| utilization | 58% partition, 52% top to start | partition 56.9% at floorplan, 61.9% routed (lane-route-5); top 24.0% of the area it owns at synthesis, 31.1% after the ECO | lane-route-3, top-place-18, top-eco-4 |
 | global route | no overflow | partition 0; top 3 on its tree by the congestion report (30 by the router's table), then 0 detailed-route violations | lane-route-5, top-route-4 (runs/top_outline.rst) |
 | latency, read enable to codeword | at most 5 core cycles | 3 by construction | RTL |
 
@@ -170,8 +170,22 @@ Tools the project needs, all used where they are installed:
   partition row the width.
 - The codeword output registers stand up to 154 um from their pins on the
   taller band, and the global route's estimate did not show the loss: +0.04
-  ps there, -59.2 ps routed. Chain outputs in the shift mode miss hold by up
-  to 103.9 ps. No ECO on the routed database has been run.
+  ps there, -59.2 ps routed (top-route-4). The ECO's two rounds close them
+  and every other setup path, but the global route's estimate of the nets
+  that an ECO round changes still reads some 15 ps too well: round one
+  ended at -9.9 ps by sign-off where its own estimate read +0.4 ps, and the
+  second round was needed (runs/top_eco.rst).
+- The ECO sessions time the port paths against the reference registers
+  that the base flow's SDC chose on the tree before the ECO. The ECO's
+  branch buffers move the mean, and sign-off chooses its reference on the
+  final tree, so three `fec_` inputs miss hold at FF by up to 2.7 ps at
+  sign-off while the ECO read them as met. Sourcing the level's SDC again
+  in the ECO session would choose them afresh; that is not done yet.
+- One scan input port buffer (`scan_in_buffer_55`) still has a 331.8 ps
+  edge at SS against 320 ps after both rounds; the ECO's `repair_design`
+  left it, and it was not read further.
+- An ECO session reads its script as it runs: an edit of eco.tcl during
+  round one stopped that session after its last write (runs/top_eco.rst).
 - Until the level rules passed `-o check-klayout`, the flow rewrote a
   partition's GDS whenever its `finish` target ran, and top-route-4's
   sign-off met the failing `levels` check that follows. The partition's
@@ -188,9 +202,10 @@ Tools the project needs, all used where they are installed:
 - The databases of top-place-9 to top-grt-8 were lost with the machine that
   held them. top-place-12, top-cts-8 and top-grt-12 rebuilt them and gave the
   same figures, so the top's flow repeats exactly at its thread counts.
-- Flat timing of the shift mode misses hold by up to 250.7 ps at SS (1,077
-  endpoints), far more than sign-off's hierarchical view (-103.9 ps). Its
-  worst paths start at a lane reset port and the scan inputs, and they have
-  not been read further.
-- The skew schedule held at the tree (95 of 96 offsets within 15 ps) and
-  for 83 of 96 after routing (top-route-4).
+- Flat timing of the shift mode misses hold by up to 267.0 ps at SS (1,078
+  endpoints) on the ECO's result, where sign-off's hierarchical view meets
+  at SS. top-route-4's worst flat paths started at a lane reset port and
+  the scan inputs; those of the ECO's result have not been read.
+- The skew schedule held at the tree (95 of 96 offsets within 15 ps), for
+  83 of 96 after routing (top-route-4) and for 85 of 96 after the ECO
+  (top-eco-4), which trims no offset.

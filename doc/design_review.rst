@@ -408,10 +408,12 @@ step was run for the review.
        24.4 um, worst 124.8 to 153.9 um), and ``cw_data[1182]`` is the worst
        placed path at -3.5 ps with ideal clocks.
      - medium
-     - Still negative routed: -59.2 ps at ``cw_data[942]`` (5 outputs),
-       +0.04 ps at global route. An ECO on the routed database, or a region
-       near the north edge for the de-interleave's output registers.
-     - top-route-4 sign-off (``pcs_rx:slack``)
+     - Negative routed: -59.2 ps at ``cw_data[942]`` (5 outputs) on
+       top-route-4, +0.04 ps at global route. Closed by the ECO on the
+       routed database: every codeword output meets after its first round,
+       and setup meets in both modes at SS after its second
+       (runs/top_eco.rst). No region was added.
+     - top-eco-2 and top-eco-4 sign-off (``pcs_rx:slack``)
    * - U9
      - The read-decision loop, ``fec_`` and MAC distances are the same or
        shorter. The clock pin is 14 um further from the read region.

@@ -210,18 +210,17 @@ Open items
 The block is not signed off. These open items (signoff/pending) affect
 integration:
 
-- The top is routed (top-route-4) but misses timing on the routed
-  database: codeword outputs by up to 59.2 ps at SS (the registers stand up
-  to 154 um from their pins), setup into ``block_rx`` from the ``fec_``
-  inputs by 22.9 ps, hold by 10.7 ps at FF, and chain outputs in the shift
-  mode by 103.9 ps. The ``cw_`` and ``fec_`` budgets above therefore hold
-  for the pins only once an ECO has closed these paths.
-- ``core_clk`` insertion through the hierarchy is 679.8 ps routed, with
-  132.0 ps of skew, against 600 ps, and ``lane_clk`` is 382.8 to 384.5 ps
+- The top is routed and mended by the ECO's two rounds (top-eco-4). Setup
+  meets in both modes at SS, the codeword outputs and the shift mode's
+  chain outputs included. Hold misses at FF by up to 2.7 ps on three
+  ``fec_`` inputs (3.1 ps in the shift mode), so the ``fec_`` minimum
+  budget above holds for those pins only with that much more delay outside.
+- ``core_clk`` insertion through the hierarchy is 679.6 ps routed, with
+  157.6 ps of skew, against 600 ps (top-eco-4), and ``lane_clk`` is 382.8 to 384.5 ps
   against 350 ps. The NIC should balance its trees to the routed figures,
   not to the targets.
-- The top's static drop is 1.15% (7.2 mV) at 158.4 mW, within its 2.0%
-  share.
+- The top's static drop is 1.34% (8.46 mV, VSS) at 214.6 mW at SS, within
+  its 2.0% share (top-eco-4; 1.15% at 158.4 mW on top-route-4).
 - The die is 92,364 um2, over the 85,200 um2 goal, because the strip's
   wiring needs the 56.58 um logic band.
 - The outline ratio is 2.86:1 against about 4.5:1, and the die is 55 um

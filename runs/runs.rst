@@ -609,6 +609,26 @@ names the commit it ran.
      - 0 router violations after 8 passes; sign-off routing, drc and lvs clean
      - 12,837 um2, hold cells 8.51%
      - runs/top_outline.rst
+   * - top-eco-2
+     - pcs_rx, eco.tcl of f688b57 but for its head comment, on top-route-4's base results (round one, variant eco)
+     - ECO: repair, 1,138 cells new or resized, 2,255 nets routed again; final report and GDS; sign-off stopped after 20 min
+     - -15.5 by the flow's extraction; -9.9 by sign-off (2 endpoints)
+     - -35.7
+     - -2.2 at FF by sign-off (8 endpoints); shift chain outputs -0.7 at FF
+     - not read (incremental route)
+     - 0 router violations after 8 passes, 20.6 min
+     - not read
+     - runs/top_eco.rst
+   * - top-eco-4
+     - pcs_rx, f688b57, make top-eco (round two, variant eco2, on top-eco-2)
+     - ECO: 107 cells new or resized, 222 nets routed again; final report, GDS and whole sign-off run
+     - met in both modes at SS by sign-off; +5.4 by the flow's report
+     - 0
+     - -2.7 at FF (3 endpoints); -3.1 in the shift mode at FF (4)
+     - not read (incremental route)
+     - 0 router violations after 6 passes, 17.1 min; sign-off routing, drc and lvs clean
+     - 12,947 um2, hold cells 8.83%
+     - runs/top_eco.rst
 
 Bench and function runs are recorded in runs/bench_first_runs.rst, and the
 first synthesis of both levels in runs/synthesis.rst.

@@ -103,7 +103,8 @@ later, because it loads its branch more than it gains.
 Round one (top-eco-2, variant eco)
 ----------------------------------
 
-``make top-eco`` at the script of this record, 10 threads, from 05:22 to
+``make top-eco`` with eco.tcl as committed in f688b57 but for its head
+comment, 10 threads, from 05:22 to
 05:51 for the ECO session, then the flow's final report and GDS (12 min):
 
 - Step 2 upsized the eight branch buffers of the probe above.
@@ -163,3 +164,45 @@ run, was killed by the kernel in its detailed route for lack of memory):
 - 107 cells were new or resized and 222 nets were routed again. The router
   went 522, 26, 29, 2, 2 and 0 violations in 17.1 min (peak 33.0 GB).
 - The flow's final report reads setup +5.38 ps, TNS 0.
+
+Sign-off of round two
+---------------------
+
+``signoff run signoff/pcs_rx.toml --record --out build/signoff/pcs_rx -j
+10`` on eco2's 6_final.odb and GDS, 38 minutes, beside the own checks below
+and, in its last minutes, a CI run::
+
+  SIGNOFF FAIL pcs_rx (not signed off): 25 passed; failed: clocks;
+  open: slack, electrical, goals
+
+- slack: setup and output items pass in both modes at every corner (worst
+  setup +10.6 ps). Hold misses at FF by 2.7 ps in func (``fec_data[600]``,
+  ``[723]`` and ``[708]`` into their ``block_rx`` registers) and by 3.1 ps
+  in shift (those and ``[606]``). The ECO read these as met, because its
+  session times the ``fec_`` inputs against the reference register of the
+  base flow's SDC (``u_reorder.ingress[2].output_port[0].word[0]``), while
+  sign-off chooses its reference on the final tree (``cw_data[843]`` at FF).
+- clocks: all 13 items pass, port skew among them (41.3 ps against
+  47.1 ps); the check fails only on its pending row, which is removed.
+- electrical: one pin over 320 ps at SS in both modes,
+  ``scan_in_buffer_55/Y`` at 331.8 ps.
+- goals: die area 92,364 um2 against at most 85,200.
+- routing, drc, lvs, ir (VSS 1.34%, 8.46 mV; VDD 1.2%) and levels pass.
+- power reads 214.6 mW at SS, 160.7 mW of it in the macros, against
+  158.4 mW on top-route-4, whose breakdown was not kept. The cause of the
+  rise has not been read.
+
+Own checks on round two
+-----------------------
+
+- ``make -f scripts/measures.mk top-shares``: hold cells 8.83% (11,608),
+  SLVT 8.57%, utilization 31.1%.
+- ``make -f scripts/measures.mk top-clock-report``: ``core_clk`` 679.6 ps
+  through the hierarchy with 157.6 ps of skew (679.8 and 132.0 ps on
+  top-route-4), ``lane_clk`` 382.8 to 384.5 ps, 85 of 96 scheduled offsets
+  within 15 ps (doc/skew_schedule.rst).
+- ``make -f scripts/sims.mk scan-shift-top``: 90 chains pass, 787 cycles.
+- ``make -k -j2 -f scripts/flat_timing.mk flat-timing``: func SS setup
+  +12.9 ps, hold +19.1 ps; func FF setup +198.8 ps, hold -5.6 ps (12
+  endpoints); shift SS hold -267.0 ps (1,078 endpoints); shift FF hold
+  -45.5 ps (880).

@@ -12,21 +12,21 @@ stream for the MAC on the east edge.
 
 ![pcs_lane routed](runs/pcs_lane_routed.png)
 
-![pcs_rx routed (top-route-4)](runs/pcs_rx_routed.png)
+![pcs_rx routed after the ECO (top-eco-4)](runs/pcs_rx_routed.png)
 
 The lane partition is **signed off**: `signoff run` gives SIGNOFF PASS, 27
 checks, on its routed database and GDS (lane-route-5, rebuilt from a clean
 work area at 4825980, with every figure of lane-route-4). The top is **not
-signed off**. Its present flow routes to GDS with no router violation on a
-taller logic band (top-route-4, ea33cb7), and its whole `signoff run` gives
-SIGNOFF FAIL: 20 checks pass, among them routing, drc, lvs and ir for the
-first time, and slack, clocks, electrical and goals stay open on pending rows
-(runs/top_outline.rst). The taller band that the strip's wiring needs makes
-the die 92,365 um2, over the goal of 85,200 um2, so the top cannot sign off
-on this reorder network until the goal or the architecture changes. The
-worst timing misses are codeword outputs whose registers stand far from
-their pins (-59.2 ps) and chain-output hold in the shift mode (-103.9 ps),
-which an ECO on the routed database is the next step for. Open items stand in
+signed off**. Its flow routes to GDS with no router violation on a
+taller logic band (top-route-4, ea33cb7), and a scripted ECO stage in two
+rounds then mends the routed database (top-eco-4, runs/top_eco.rst). Its
+whole `signoff run` gives SIGNOFF FAIL with 25 checks passing: setup meets
+in both modes, every item of the clocks check passes, and hold misses by up
+to 3.1 ps at FF on four `fec_` inputs and one scan input buffer's edge by
+11.8 ps. The
+taller band that the strip's wiring needs makes the die 92,364 um2, over
+the goal of 85,200 um2, so the top cannot sign off on this reorder network
+until the goal or the architecture changes. Open items stand in
 `signoff/pending` with their figures and the attempts made. The RTL is frozen
 at commit 1ebb28f; a later RTL change needs a reason from a report, a review
 finding or a failing test, given in its commit message.
@@ -41,7 +41,7 @@ estimates.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks | lane-route-5, 4825980 (runs/lane_route.rst) |
-| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass; slack, clocks, electrical and goals open; routing, drc, lvs and ir pass but fail on their old pending rows, now removed; levels failed on a partition GDS written again after the partition's run, and passed once that run was repeated (`--only levels`) | top-route-4, ea33cb7 (runs/signoff.csv, runs/top_outline.rst) |
+| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass, among them routing, drc, lvs, ir and levels; clocks passed every item and failed only on its pending row, now removed; slack (hold -2.7 ps at FF), electrical (one pin at 331.8 ps) and goals (die area) open | top-eco-4 (runs/top_eco.rst, runs/signoff.csv) |
 | function, 12 bench runs | every run passes | 12 of 12 pass on RTL (the all-lane marker drop test runs after `test=period`); 17 of 17 bench items and 24 gate-level runs pass in the partition's sign-off | lane-route-5; `signoff --only bench` on pcs_rx, 4825980 |
 | throughput | at least 62.4 rows per 100 core cycles | 62.5 | `test=workload`, lane-route-5 |
 | coverage | 90% of lines and branches | 100% lines, 99.2% branches | lane-route-5 sign-off |
@@ -52,11 +52,11 @@ estimates.
 | hold, top | no negative slack at SS and FF | -2.7 ps at FF (3 endpoints, `fec_data[600]` to its `block_rx` register) and -3.1 ps in the shift mode at FF (4); shift-mode chain outputs met (-103.9 ps in top-route-4) | top-eco-4 sign-off |
 | insertion, `core_clk` | 600 ps within 5% through the hierarchy | 679.6 ps routed | top-eco-4 (`make top-clock-report`) |
 | insertion, `lane_clk` | 350 ps within 5% | partition 293.1 ps routed (270.5 ps without the SDC's pin driver); 382.8 to 384.5 ps through the hierarchy routed | lane-route-5 (`make lane-clock-report`), top-route-4 |
-| skew | 100 ps `core_clk`, 80 ps `lane_clk` | partition 4.2 and 8.6 ps; top `core_clk` 132.0 ps through the hierarchy routed (sign-off 211.9 ps over the top's own registers), `lane_clk` 8.6 ps | lane-route-5, top-route-4 |
+| skew | 100 ps `core_clk`, 80 ps `lane_clk` | partition 4.2 and 8.6 ps; top `core_clk` 157.6 ps through the hierarchy routed (132.0 ps before the ECO); sign-off's port-register skew 41.3 ps against 47.1 ps, `lane_clk` 8.6 ps | lane-route-5, top-eco-4 |
 | scheduled offsets | at most 150 ps, within 15 ps of target after routing | 85 of 96 within 15 ps routed, 95 of 96 at the tree | top-eco-4 (doc/skew_schedule.rst) |
 | hold-buffer share | under 8% partition, 10% top | partition 4.73% (1,282 buffers); top 8.83% routed (11,608 cells) | lane-route-5, top-eco-4 (`make lane-shares top-shares`) |
 | SLVT share | at most 32% of cells | partition 11.15%; top 8.57% | lane-route-5, top-eco-4 |
-| static IR drop | 1.0% partition, 2.0% top, per rail | partition 0.19%; top 1.15% (7.2 mV) at 158.4 mW | lane-route-5, top-route-4 sign-off |
+| static IR drop | 1.0% partition, 2.0% top, per rail | partition 0.19%; top 1.34% VSS (8.46 mV), 1.2% VDD, at 214.6 mW at SS | lane-route-5, top-eco-4 sign-off |
 | scan chains | at most 600 flops, one root each | partition 8 chains, 257 to 467 flops; top 26 chains of 586 to 587 and 399; all 90 shifted through on the final netlists (787 cycles) | lane-route-5 (`make scan-shift-lane`), top-eco-4 (`make scan-shift-top`) |
 | four-state reset | no control output unknown after reset | every control output known, top and partition (Icarus, RTL) | `make reset-x`, RTL of 1ebb28f |
 | flat timing | both modes, SS and FF, across the hierarchy | partition alone: all four sessions met; top, with each partition's exceptions: func SS setup +12.9 ps, hold +19.1 ps; func FF setup +198.8 ps, hold -5.6 ps (12 endpoints); shift SS hold -267.0 ps (1,078 endpoints), shift FF hold -45.5 ps (880) | `make flat-timing-lane`, lane-route-5; `make flat-timing`, top-eco-4 |
@@ -96,7 +96,8 @@ of their own (`flat-top-func_slow` and so on), so `make -j4 flat-timing` runs
 them side by side, and `make top-picture` draws the routed top from its GDS.
 `make handoff` then writes the hand-off views of both levels into
 build/handoff (doc/integration.rst lists them). It all takes hours (the top's
-flow alone 2 h 37 min in top-route-4). The top's flow stops at a global
+flow alone 2 h 37 min in top-route-4, and its two ECO rounds 41 and 30 min
+in top-eco-2 and top-eco-4). The top's flow stops at a global
 route whose overflow is over `GLOBAL_ROUTE_OVERFLOW_LIMIT` (FLW-961), and
 the top's sign-off, its hand-off views and the checks that need its routed
 database then fail. Each own check is seen to fail on its bad inputs in `measures-bad`,

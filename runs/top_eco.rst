@@ -185,7 +185,10 @@ and, in its last minutes, a CI run::
 - clocks: all 13 items pass, port skew among them (41.3 ps against
   47.1 ps); the check fails only on its pending row, which is removed.
 - electrical: one pin over 320 ps at SS in both modes,
-  ``scan_in_buffer_55/Y`` at 331.8 ps.
+  ``scan_in_buffer_55/Y`` at 331.8 ps. A probe of eco2's database (not a
+  flow stage) shows a BUFx3 at the west edge (2, 120 um) driving 58.6 fF of
+  wire, some 250 um, to ``u_lane_3/scan_in[5]`` at (196, 61 um). Why
+  ``repair_design`` left that net in both rounds was not read.
 - goals: die area 92,364 um2 against at most 85,200.
 - routing, drc, lvs, ir (VSS 1.34%, 8.46 mV; VDD 1.2%) and levels pass.
 - power reads 214.6 mW at SS, 160.7 mW of it in the macros, against

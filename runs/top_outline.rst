@@ -212,7 +212,7 @@ into the file that the flow names for it, so the limit now reads both. In
 top-route-3 it read only the main route, since that change came after the
 run, and the main report held 20 after the last incremental route.
 
-The gate that milestone work set for a detailed route was no overflow at
+The project's gate for a detailed route was no overflow at
 all, so this route starts against it, with 21 edges of one or two tracks
 each. The limit was seen to stop a route: top-place-15 with the older
 adjustments (0.30, 0.20 and 0.10) gave::

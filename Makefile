@@ -54,7 +54,7 @@ ci-rx-early: lane-placed-views
 # middle steps stay in one make, so that their shared flow steps run once.
 CI_FIRST  ?= model-test
 CI_MIDDLE ?= ci-rx-function ci-lane-function ci-lane-early ci-rx-early
-CI_LAST   ?= lane-check-bad
+CI_LAST   ?= lane-check-bad top-eco-bad
 
 ci-passed-%: %
 	@touch $(CI_MARKS)/$*

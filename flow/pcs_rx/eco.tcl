@@ -2,17 +2,19 @@
 # Brings the port registers' clock arrival within its limit, repairs slew,
 # clock-pin slew, setup and hold (the shift mode's chain outputs too) on the
 # flow's extracted parasitics, legalizes only the new and resized cells, and
-# routes again only the nets whose pins changed. Reads the base variant's final database and extraction
-# (ECO_SOURCE_DIR); writes 6_1_fill.odb of this variant, which the flow's
-# final report and GDS steps then take with the base flow's SDC.
+# routes again only the nets whose pins changed. Reads the source variant's
+# final database and extraction (ECO_SOURCE_DIR) and the level's SDC; writes
+# 6_1_fill.odb of this variant, which the flow's final report and GDS steps
+# then take with the base flow's SDC.
 
-source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/util.tcl
 source [file join [file dirname [file normalize [info script]]] route_violations.tcl]
+source [file join [file dirname [file normalize [info script]]] slew_violators.tcl]
 set source_dir $::env(ECO_SOURCE_DIR)
-set relative [file join .. [file tail $source_dir]]
-load_design $relative/6_final.odb $relative/6_final.sdc
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $source_dir/6_final.odb
 set block [ord::get_db_block]
-source /opt/signoff/sdc.tcl
 
 # Extracted parasitics at both corners of the flow
 proc read_extraction { path } {
@@ -21,6 +23,24 @@ proc read_extraction { path } {
   }
 }
 read_extraction $source_dir/6_final.spef
+
+# Constraints on this tree
+# The port budgets count from the mean clock arrival of the tree that stands
+# (at_mean_arrival), so the level's SDC is read here on the extracted
+# tree, as sign-off reads it. The base flow's written SDC holds the reference
+# register that was chosen at the tree step: on top-eco-4 it timed
+# fec_data[600] against u_reorder.ingress[2].output_port[0].word[0] and read
+# its FF hold as +0.7 ps, where this reading gives -2.6 ps and sign-off -2.7.
+# As in the flow's repair after the tree, the chains are left free, so that
+# hold repair covers the shift paths.
+set ::clock_tree_built 1
+source $::env(LEVEL_SDC)
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_in[*]}]
+if { [file exists $::env(PLATFORM_DIR)/derate.tcl] } {
+  source $::env(PLATFORM_DIR)/derate.tcl
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
 
 proc eco_report { label } {
   puts "ECO $label"
@@ -180,6 +200,42 @@ set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_A
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 eco_report "after repair_design"
+
+# Slew that repair_design leaves
+# On top-eco-4 it left scan_in_buffer_55, a BUFx3 port buffer whose 58.6 fF
+# of wire to u_lane_3 gave 331.8 ps against 320, in both rounds. Each driver
+# still over its limit gets a buffer of ECO_SLEW_BUFFER beside it that takes
+# over all its loads. (A cell swapped here, after the parasitic estimates,
+# would leave the estimator inconsistent, EST-0104.)
+proc slew_violators { } {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -format end
+  set report [sta::redirect_string_end]
+  return [slew_report_pins $report [sta::max_slew_violation_count]]
+}
+set violators [slew_violators]
+if { [llength $violators] > $::env(ECO_CLOCK_BUFFERS_MAX) } {
+  error "ECO would buffer [llength $violators] slew violators, more than $::env(ECO_CLOCK_BUFFERS_MAX)"
+}
+set index 0
+foreach pin_name $violators {
+  set pin [get_pins -quiet $pin_name]
+  if { $pin eq "" || [get_property $pin direction] ne "output" } {
+    puts "ECO slew at $pin_name left: not a cell's output"
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  set loads [get_pins -of_objects $net -filter "direction==input"]
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  set units [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -net [get_full_name $net] -load_pins $loads \
+    -location [list [expr { double($x) / $units }] [expr { double($y) / $units }]] \
+    -buffer_name eco_slew_$index -net_name eco_slew_net_$index
+  puts "ECO slew at $pin_name: eco_slew_$index ($::env(ECO_SLEW_BUFFER)) takes its [llength $loads] loads"
+  incr index
+}
+puts "ECO slew buffers: $index"
+eco_report "after slew buffers"
 
 # Clock-pin slew
 # A register hung on an upper net of the tree far from its driver gets a

@@ -77,6 +77,7 @@ export ECO_CLOCK_SLEW   = 75
 export ECO_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export ECO_CLOCK_BUFFERS_MAX = 20
 export ECO_BRANCH_BUFFER = BUFx16f_ASAP7_75t_L
+export ECO_SLEW_BUFFER  = BUFx12f_ASAP7_75t_R
 export ECO_PORT_SKEW_SHARE  = 0.05
 export ECO_PORT_SKEW_MARGIN = 5
 export ECO_PORT_SKEW_PASSES = 3
@@ -84,7 +85,7 @@ export ECO_PORT_SKEW_SKIP   = scan_in* scan_en *rst_n*
 export ECO_ROUTE_ATTEMPTS   = 3
 export ECO_PAD_SITES        = 1
 TOP_ECO_SETTINGS = $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) \
-                   $(ECO_CLOCK_SLEW) $(ECO_CLOCK_BUFFER) $(ECO_CLOCK_BUFFERS_MAX) $(ECO_BRANCH_BUFFER) \
+                   $(ECO_CLOCK_SLEW) $(ECO_CLOCK_BUFFER) $(ECO_CLOCK_BUFFERS_MAX) $(ECO_BRANCH_BUFFER) $(ECO_SLEW_BUFFER) \
                    $(ECO_PORT_SKEW_SHARE) $(ECO_PORT_SKEW_MARGIN) $(ECO_PORT_SKEW_PASSES) \
                    $(ECO_PORT_SKEW_SKIP) $(ECO_ROUTE_ATTEMPTS) $(ECO_PAD_SITES)
 
@@ -94,7 +95,7 @@ define eco_round
 .PHONY: $(1)
 $(1): $(4)
 	mkdir -p $(TOP_WORK)/results/asap7/pcs_rx/$(2)
-	( sha256sum $(3)/6_final.odb $(3)/6_final.spef $(3)/6_final.sdc flow/pcs_rx/eco.tcl; \
+	( sha256sum $(3)/6_final.odb $(3)/6_final.spef $(3)/6_final.sdc flow/pcs_rx/eco.tcl flow/pcs_rx/route_violations.tcl flow/pcs_rx/slew_violators.tcl constraints/pcs_rx/func.sdc constraints/environment.sdc; \
 	  echo "margins $(TOP_ECO_SETTINGS)" ) > $(TOP_WORK)/results/asap7/pcs_rx/$(2)/inputs.sha256.new
 	if cmp -s $(TOP_WORK)/results/asap7/pcs_rx/$(2)/inputs.sha256.new $(TOP_WORK)/results/asap7/pcs_rx/$(2)/inputs.sha256 \
 	   && [ -f $(TOP_WORK)/results/asap7/pcs_rx/$(2)/6_final.gds ]; then \
@@ -110,7 +111,7 @@ $(1): $(4)
 	  cp $(3)/6_final.sdc $(TOP_WORK)/results/asap7/pcs_rx/$(2)/6_final.sdc && \
 	  $(TOP_ROUTE_FLOW) FLOW_VARIANT=$(2) NUM_CORES=$(5) do-6_report && \
 	  $(TOP_ROUTE_FLOW) FLOW_VARIANT=$(2) NUM_CORES=$(5) do-gds && \
-	  ( sha256sum $(3)/6_final.odb $(3)/6_final.spef $(3)/6_final.sdc flow/pcs_rx/eco.tcl; \
+	  ( sha256sum $(3)/6_final.odb $(3)/6_final.spef $(3)/6_final.sdc flow/pcs_rx/eco.tcl flow/pcs_rx/route_violations.tcl flow/pcs_rx/slew_violators.tcl constraints/pcs_rx/func.sdc constraints/environment.sdc; \
 	    echo "margins $(TOP_ECO_SETTINGS)" ) > $(TOP_WORK)/results/asap7/pcs_rx/$(2)/inputs.sha256; \
 	fi
 endef
@@ -118,10 +119,13 @@ $(eval $(call eco_round,top-eco1,eco,$(TOP_RESULTS),top-final,10))
 $(eval $(call eco_round,top-eco,eco2,$(TOP_WORK)/results/asap7/pcs_rx/eco,top-eco1,10))
 
 # The ECO's route check must count the violations of a report that has two,
-# and refuse a missing report and one with a line it does not understand.
+# and refuse a missing report and one with a line it does not understand;
+# its slew report reader likewise lists two pins and refuses a garbled row
+# and an empty report beside a count of violations.
 .PHONY: top-eco-bad
 top-eco-bad:
 	tclsh tests/cases/route_violations_bad.tcl
+	tclsh tests/cases/slew_report_bad.tcl
 
 # Worst slack of each clock on the placed top, from the partitions' views
 top-timing: top-place

@@ -74,8 +74,9 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the reference model's self-test, `signoff run --only
 lock,design,bench,coverage,mutants` on both levels, the partition's flow
-through global placement with its constraint, floorplan and scan checks, and
-`signoff run --early` on both levels.
+through global placement with its constraint, floorplan and scan checks,
+`signoff run --early` on both levels, and the bad-input cases of the ECO's
+route and slew report readers (`top-eco-bad`).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 top's ECO stage on its routed database in two rounds (`top-eco1` into the

@@ -629,6 +629,36 @@ names the commit it ran.
      - 0 router violations after 6 passes, 17.1 min; sign-off routing, drc and lvs clean
      - 12,947 um2, hold cells 8.83%
      - runs/top_eco.rst
+   * - top-route-5
+     - pcs_rx, b02cebf, make top-eco on an empty build folder (a new machine)
+     - GDS of the base flow, then the ECO rounds below
+     - -54.0 by the flow's report (as top-route-4); placed -3.54 ideal
+     - -1,324.2
+     - not read by sign-off
+     - 3 (FLW-960)
+     - 0 router violations after 8 passes, 59 min
+     - not read
+     - runs/top_eco.rst
+   * - top-eco-5
+     - pcs_rx, b02cebf (round one, variant eco, on top-route-5; level's SDC in the session)
+     - ECO: 1,095 cells new or resized, 2,145 nets routed again; final report and GDS
+     - -58.8 at its start on the level's SDC; -14.5 by the flow's report
+     - -140.7
+     - -10.7 at its start, +5.7 after its repair
+     - not read (incremental route)
+     - 0 router violations after 7 passes, 25.7 min
+     - not read
+     - runs/top_eco.rst
+   * - top-eco-6
+     - pcs_rx, b02cebf, make top-eco (round two, variant eco2, on top-eco-5)
+     - ECO: 114 cells new or resized, 242 nets routed again; final report, GDS and whole sign-off run (SIGNOFF FAIL: 26 pass; slack and goals open)
+     - -3.1 by sign-off (func SS, 1 endpoint, fec_data[366])
+     - -3.1
+     - -2.8 at FF in both modes (2 endpoints each)
+     - not read (incremental route)
+     - 0 router violations after 12 passes, 23.5 min; sign-off routing, drc and lvs clean
+     - 12,952 um2, hold cells 8.85%
+     - runs/top_eco.rst
 
 Bench and function runs are recorded in runs/bench_first_runs.rst, and the
 first synthesis of both levels in runs/synthesis.rst.

@@ -1,5 +1,5 @@
-ECO on the routed top (top-eco-1 and top-eco-2)
-===============================================
+ECO on the routed top (top-eco-1 to top-eco-6)
+==============================================
 
 top-route-4 (ea33cb7) routed clean but missed sign-off on slack, clocks and
 electrical (runs/top_outline.rst). Its misses are small and local: codeword
@@ -17,10 +17,17 @@ changes. Every run here is on top-route-4's base results, at 10 threads.
 What the stage does
 -------------------
 
-1. Load 6_final.odb with the flow's SDC and read the flow's extraction
-   (6_final.spef) for each of the flow's corners (``read_spef -corner``).
-   This reads setup -54.0 ps and hold -10.7 ps, where sign-off reads -59.2
-   and -10.7 ps.
+1. Read the source variant's 6_final.odb and the flow's extraction
+   (6_final.spef) for each of the flow's corners (``read_spef -corner``),
+   then the level's func SDC with the tree built, so that the port budgets
+   count from the mean arrival of the tree that stands, as sign-off chooses
+   them; the chain inputs and shift enable are left free, as in the flow's
+   repair after the tree. Up to top-eco-4 the stage loaded the base flow's
+   written SDC, whose reference registers were chosen at the tree step: on
+   top-eco-4 that read ``fec_data[600]``'s FF hold as +0.7 ps where
+   sign-off read -2.7 ps. On top-route-4's database the flow's SDC reads
+   setup -54.0 ps and hold -10.7 ps, the level's SDC -58.8 and -10.7 ps
+   (top-eco-5), and sign-off -59.2 and -10.7 ps.
 2. Port registers' clock arrival: the register at the far end of each
    port's worst path (3,431 registers; sign-off counts 3,390), against the
    mean arrival of its clock at each corner. For each one later than 5% of
@@ -35,27 +42,35 @@ What the stage does
 4. ``repair_design`` with slew and capacitance margins of 10%, under the
    flow's dont-use list, which also bars the HB delay cells. A scratch ECO
    without that list had used 98 HB1xp67 cells as wire buffers.
-5. Register clock pins with more than 75 ps of slew at either corner (the
+5. Slew that ``repair_design`` leaves: each output pin still over its
+   limit, read from ``report_check_types -max_slew -violators`` by
+   flow/pcs_rx/slew_violators.tcl (seen to refuse a garbled row and an
+   empty report beside a count of violations in ``make top-eco-bad``), gets
+   a BUFx12f beside it that takes all its loads. This was written for
+   ``scan_in_buffer_55``, which both rounds of top-eco-2 and top-eco-4 left
+   at 331.8 ps by sign-off. In top-eco-5 and top-eco-6 ``repair_design``
+   left no pin over its limit, so the step added nothing.
+6. Register clock pins with more than 75 ps of slew at either corner (the
    limit is 60 ps at TT) get a BUFx4 at the centroid of their pins on that
    net. SRAM clock pins are left alone.
-6. ``repair_timing -setup`` with a 10 ps margin.
-7. Shift-mode hold at the chain outputs in this functional session: each
+7. ``repair_timing -setup`` with a 10 ps margin.
+8. Shift-mode hold at the chain outputs in this functional session: each
    chain output that a partition launches on its lane clock gets a second
    minimum output delay of 0 against ``core_clk`` at the register nearest
    the mean arrival over all of the top's registers. That is the shift
    SDC's reference, and both clocks rise at 0. On top-route-4 this reads
    -104.05 ps at ``scan_out[32]`` at SS, against sign-off's -103.9 ps.
-8. ``repair_timing -hold`` with an 8 ps margin, the HB delay cells freed.
-9. Legalize only new and resized cells, each padded by one site on both
-   sides, with every other cell locked.
-10. Destroy the wires of every net whose pins changed or that reaches a
+9. ``repair_timing -hold`` with an 8 ps margin, the HB delay cells freed.
+10. Legalize only new and resized cells, each padded by one site on both
+    sides, with every other cell locked.
+11. Destroy the wires of every net whose pins changed or that reaches a
     changed cell, end the incremental global route, and detail-route. A
     stop on a pin without an access point (DRT-1231) destroys the wires of
     that pin's cell's nets and routes again, up to three times. The
     stage fails on any violation left (flow/pcs_rx/route_violations.tcl,
     seen to refuse a missing and a garbled report in ``make top-eco-bad``).
-11. Fill, connect supplies, write 6_1_fill.odb. The rule copies the base
-    flow's SDC beside it, since the session's SDC holds step 7's delays.
+12. Fill, connect supplies, write 6_1_fill.odb. The rule copies the base
+    flow's SDC beside it, since the session's SDC holds step 8's delays.
 
 Trials on the way (not kept)
 ----------------------------
@@ -84,11 +99,11 @@ script:
   ``scan_out[32]`` at -104.1 ps. 2,322 nets were routed again. The router
   went from 8,611 to 416 violations and then stopped in its third pass on
   ``u_block_rx.data_in[732]$_DFF_P_/SE``, which had no access point
-  (DRT-1231). The padding and the retry of step 10 came from this run.
+  (DRT-1231). The padding and the retry of step 11 came from this run.
 - ``insert_buffer`` before any repair crashed in the legalizer's grid, and
   ``replace_cell`` after the estimates left the estimator inconsistent
-  (EST-0104). Step 5 now follows ``repair_design``, and step 2 comes before
-  the estimates.
+  (EST-0104). The clock-pin step (6) now follows ``repair_design``, and
+  step 2 comes before the estimates.
 
 Port registers (probe, not a flow stage)
 ----------------------------------------
@@ -110,7 +125,7 @@ comment, 10 threads, from 05:22 to
 - Step 2 upsized the eight branch buffers of the probe above.
 - ``repair_design`` inserted 338 buffers and resized 52 cells; 0 slew
   misses were left at the flow's limits.
-- Step 5 buffered ``u_ring_node.flit_out[1]`` and ``[4]`` (140.2 and 171.5
+- The clock-pin step buffered ``u_ring_node.flit_out[1]`` and ``[4]`` (140.2 and 171.5
   ps at SS), and ``u_check.lane_code[131]`` and ``[86]`` (80.7 and 80.1 ps).
 - Setup repair removed 159 buffers and resized 160 cells (157 by threshold
   voltage): setup +10.1 ps. Hold repair started from 628 endpoints: setup
@@ -156,7 +171,7 @@ run, was killed by the kernel in its detailed route for lack of memory):
 - Read on the flow's extraction: setup -15.5 ps, hold -2.2 ps, 3 slew
   misses; port registers within 41.3 ps of the mean, so step 2 changed
   nothing.
-- ``repair_design`` left 1 slew miss at the flow's limits. Step 5 buffered
+- ``repair_design`` left 1 slew miss at the flow's limits. The clock-pin step buffered
   ``u_check.lane_code[76]`` (83.2 ps).
 - Setup repair resized 13 cells by threshold voltage: setup +10.0 ps. Hold
   repair started from 126 endpoints: setup +6.1, hold +2.3 ps on estimates
@@ -209,3 +224,120 @@ Own checks on round two
   +12.9 ps, hold +19.1 ps; func FF setup +198.8 ps, hold -5.6 ps (12
   endpoints); shift SS hold -267.0 ps (1,078 endpoints); shift FF hold
   -45.5 ps (880).
+
+Rebuild on an empty build folder (top-route-5)
+----------------------------------------------
+
+``make top-eco`` at b02cebf on a new machine with build/ empty, then the
+sign-off runs and own checks below. The partition's flow took 22 min and
+its sign-off (``signoff run signoff/pcs_lane.toml --record -j 4``, 19.5 min)
+gave SIGNOFF PASS with 27 checks and the figures of lane-route-5 (setup
++67.5 ps, hold +9.0 ps). The top's base flow repeated top-route-4 exactly,
+as its pinned thread counts should: placed WNS -3.54 ps, 1,432 hold buffers
+in the repair after global route, overflow 3 (FLW-960), the detailed route
+at 35,528, 7,926, 6,983, 384, 34, 1, 1 and 0 violations (59 min, 28.5 GB
+peak), and the flow's final report at setup -54.00 ps, TNS -1,324.17 ps.
+The whole make, from the partition's synthesis to round two's GDS, took
+4 h 26 min.
+
+Round one on the level's SDC (top-eco-5)
+----------------------------------------
+
+Round one (variant ``eco``) with eco.tcl of b02cebf, 10 threads, from 18:05
+to 18:49 for the session and 8 min for the final report and GDS:
+
+=========================================  =========  =========  ==========
+after                                      setup ps   hold ps    TNS ps
+=========================================  =========  =========  ==========
+extraction, level's SDC                      -58.8      -10.7      -784.8
+``repair_design`` (338 buffers, 52 sized)    -35.2      -34.0      -664.3
+setup repair                                 +10.0      -34.0         0.0
+hold repair (639 endpoints at its start)      +0.3       +5.7         0.0
+incremental global route, estimated          -21.2       -0.8      -263.3
+=========================================  =========  =========  ==========
+
+- Port registers: 51.9 ps from the mean against 47.1 ps; the eight branch
+  buffers of top-eco-2 were upsized in three passes, to 35.5 ps.
+- ``repair_design`` left no slew or capacitance miss, so the new slew step
+  buffered nothing. The clock-pin step buffered the four pins of top-eco-2
+  (three buffers).
+- Setup repair removed 125 buffers and resized 106 cells (103 by threshold
+  voltage); hold repair ended at +5.65 ps with RSZ-0064.
+- 1,095 cells were new or resized and 2,145 nets were routed again; the
+  router went 8,794, 413, 227, 9, 3, 3 and 0 violations in 25.7 min (peak
+  30.7 GB).
+- The flow's final report (on the base flow's SDC) read setup -14.45 ps,
+  TNS -140.65 ps.
+
+Round two (top-eco-6)
+---------------------
+
+Round two (variant ``eco2``) on round one's result, from 18:57 to 19:37 for
+the session and 7 min for the final report and GDS:
+
+=========================================  =========  =========  ==========
+after                                      setup ps   hold ps    TNS ps
+=========================================  =========  =========  ==========
+extraction, level's SDC                       -9.4       -2.3       -50.2
+``repair_design`` (10 buffers, 2 sized)       -9.4       -2.3       -50.2
+setup repair (34 endpoints)                  +10.2       -2.3         0.0
+hold repair (136 endpoints at its start)      +8.2       -1.3         0.0
+incremental global route, estimated           -6.6       -5.9        -6.6
+=========================================  =========  =========  ==========
+
+- Port registers within 41.3 ps of the mean, so no buffer was upsized.
+- ``repair_design`` cleared the two slew misses of the extraction; the slew
+  step again had nothing to buffer. The clock-pin step buffered
+  ``u_check.lane_code[76]`` (83.2 ps).
+- Setup repair removed 15 buffers and resized 19 cells by threshold
+  voltage. Hold repair stopped at -1.26 ps at ``u_block_rx.data_in[723]``
+  (``fec_data[723]``) with RSZ-0064: that input path holds the hold cells
+  of the earlier rounds and its setup slack leaves no room for more delay.
+- 114 cells were new or resized and 242 nets were routed again; the router
+  went 564, 29, 15, 7, 7, 1, 1, 1, 1, 1, 1 and 0 violations in 23.5 min
+  (peak 30.3 GB).
+- The flow's final report (on the base flow's SDC) reads setup -8.82 ps,
+  TNS -8.82 ps.
+
+Sign-off of round two (top-eco-6)
+---------------------------------
+
+``signoff run signoff/pcs_rx.toml --record --out build/signoff/pcs_rx -j
+10`` on eco2's 6_final.odb and GDS, 59 minutes, beside the own checks
+below::
+
+  SIGNOFF FAIL pcs_rx (not signed off): 26 passed; failed: electrical;
+  open: slack, goals
+
+- electrical: every item passes; the check failed only because its pending
+  row had nothing left to cover, so the row is removed. ``scan_in_buffer_55``
+  no longer misses.
+- slack: 33 of 36 items pass. Setup -3.1 ps in func at SS (``fec_data[366]``
+  to ``u_block_rx.data_in[366]``, 1 endpoint); hold -2.8 ps at FF in func
+  and in shift (``fec_data[600]`` to ``u_block_rx.data_in[600]``, 2
+  endpoints). Round two's session read its worst hold as -1.3 ps at
+  ``fec_data[723]`` after repair and setup as met, so reading the level's
+  SDC in the session narrowed the gap to sign-off (top-eco-4's session read
+  these paths as met with margin) but did not close it; the rest of the gap
+  has not been read.
+- clocks, routing, drc, lvs, ir, power (214.5 mW at SS), levels, gatesim,
+  equiv, bench, coverage and mutants pass.
+- goals: die area 92,364 um2 against at most 85,200.
+
+Own checks on round two (top-eco-6)
+-----------------------------------
+
+- ``make -f scripts/measures.mk top-shares``: hold cells 8.85% (11,648),
+  SLVT 8.51%, utilization 31.11%.
+- ``make -f scripts/measures.mk top-clock-report``: ``core_clk`` 679.6 ps
+  through the hierarchy with 154.6 ps of skew, ``lane_clk`` 382.8 to 384.5
+  ps, 85 of 96 scheduled offsets within 15 ps (doc/skew_schedule.rst).
+- ``make -f scripts/sims.mk scan-shift-top``: 90 chains pass, 787 cycles.
+- ``make -k -j2 -f scripts/flat_timing.mk flat-timing``: func SS setup
+  -1.3 ps (1 endpoint), hold +19.1 ps; func FF setup +203.9 ps, hold -6.0 ps
+  (6 endpoints); shift SS hold -267.2 ps (1,078 endpoints); shift FF hold
+  -45.6 ps (803).
+- On the partition (lane-route-5 rebuilt): ``lane-shares``,
+  ``lane-clock-report``, ``scan-shift-lane``, ``reset-x`` and
+  ``flat-timing-lane`` pass (SLVT 11.15%, ``lane_clk`` skew 8.6 ps, 8
+  chains, all four flat sessions met).

@@ -19,11 +19,13 @@ checks, on its routed database and GDS (lane-route-5, rebuilt from a clean
 work area at 4825980, with every figure of lane-route-4). The top is **not
 signed off**. Its flow routes to GDS with no router violation on a
 taller logic band (top-route-4, ea33cb7), and a scripted ECO stage in two
-rounds then mends the routed database (top-eco-4, runs/top_eco.rst). Its
-whole `signoff run` gives SIGNOFF FAIL with 25 checks passing: setup meets
-in both modes, every item of the clocks check passes, and hold misses by up
-to 3.1 ps at FF on four `fec_` inputs and one scan input buffer's edge by
-11.8 ps. The
+rounds then mends the routed database. The latest record is a rebuild from
+an empty build folder at b02cebf (top-route-5, which repeats top-route-4,
+then the ECO rounds top-eco-5 and top-eco-6, runs/top_eco.rst). Its whole
+`signoff run` gives SIGNOFF FAIL with 26 checks passing: clocks and every
+electrical item pass (the electrical check failed only on its pending row,
+now removed), and slack misses by 3.1 ps of setup at SS on one `fec_`
+input and by 2.8 ps of hold at FF on two, in both modes. The
 taller band that the strip's wiring needs makes the die 92,364 um2, over
 the goal of 85,200 um2, so the top cannot sign off on this reorder network
 until the goal or the architecture changes. Open items stand in
@@ -41,25 +43,25 @@ estimates.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks | lane-route-5, 4825980 (runs/lane_route.rst) |
-| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass, among them routing, drc, lvs, ir and levels; clocks passed every item and failed only on its pending row, now removed; slack (hold -2.7 ps at FF), electrical (one pin at 331.8 ps) and goals (die area) open | top-eco-4 (runs/top_eco.rst, runs/signoff.csv) |
+| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass, among them routing, drc, lvs, ir, clocks and levels; electrical passed every item and failed only on its pending row, now removed; slack (setup -3.1 ps at SS, hold -2.8 ps at FF, on `fec_` inputs) and goals (die area) open | top-eco-6, b02cebf (runs/top_eco.rst, runs/signoff.csv) |
 | function, 12 bench runs | every run passes | 12 of 12 pass on RTL (the all-lane marker drop test runs after `test=period`); 17 of 17 bench items and 24 gate-level runs pass in the partition's sign-off | lane-route-5; `signoff --only bench` on pcs_rx, 4825980 |
 | throughput | at least 62.4 rows per 100 core cycles | 62.5 | `test=workload`, lane-route-5 |
 | coverage | 90% of lines and branches | 100% lines, 99.2% branches | lane-route-5 sign-off |
 | mutants | 26 of 30, 14 of 20 in control | partition 26 of 30, 14 of 20; top 26 of 30, 16 of 20 (c2718e4) | lane-route-5, c2718e4 |
 | setup, partition | no negative slack at SS | +67.5 ps (worst mode and corner) | lane-route-5 sign-off |
 | hold, partition | no negative slack at SS and FF, both modes | +9.0 ps (worst mode and corner) | lane-route-5 sign-off |
-| setup, top | no negative slack at SS | met in both modes at SS (the ECO's two rounds; top-route-4 read -22.9 ps, codeword outputs -59.2 ps) | top-eco-4 sign-off (runs/top_eco.rst) |
-| hold, top | no negative slack at SS and FF | -2.7 ps at FF (3 endpoints, `fec_data[600]` to its `block_rx` register) and -3.1 ps in the shift mode at FF (4); shift-mode chain outputs met (-103.9 ps in top-route-4) | top-eco-4 sign-off |
-| insertion, `core_clk` | 600 ps within 5% through the hierarchy | 679.6 ps routed | top-eco-4 (`make top-clock-report`) |
+| setup, top | no negative slack at SS | -3.1 ps in func at SS (1 endpoint, `fec_data[366]` to its `block_rx` register); met on top-eco-4 (+10.6 ps); top-route-4 and top-route-5 read -22.9 ps, codeword outputs -59.2 ps | top-eco-6 sign-off (runs/top_eco.rst) |
+| hold, top | no negative slack at SS and FF | -2.8 ps at FF in both modes (2 endpoints, `fec_data[600]` to its `block_rx` register); shift-mode chain outputs met (-103.9 ps in top-route-4); top-eco-4 read -2.7 and -3.1 ps | top-eco-6 sign-off |
+| insertion, `core_clk` | 600 ps within 5% through the hierarchy | 679.6 ps routed | top-eco-6 (`make top-clock-report`) |
 | insertion, `lane_clk` | 350 ps within 5% | partition 293.1 ps routed (270.5 ps without the SDC's pin driver); 382.8 to 384.5 ps through the hierarchy routed | lane-route-5 (`make lane-clock-report`), top-route-4 |
-| skew | 100 ps `core_clk`, 80 ps `lane_clk` | partition 4.2 and 8.6 ps; top `core_clk` 157.6 ps through the hierarchy routed (132.0 ps before the ECO); sign-off's port-register skew 41.3 ps against 47.1 ps, `lane_clk` 8.6 ps | lane-route-5, top-eco-4 |
-| scheduled offsets | at most 150 ps, within 15 ps of target after routing | 85 of 96 within 15 ps routed, 95 of 96 at the tree | top-eco-4 (doc/skew_schedule.rst) |
-| hold-buffer share | under 8% partition, 10% top | partition 4.73% (1,282 buffers); top 8.83% routed (11,608 cells) | lane-route-5, top-eco-4 (`make lane-shares top-shares`) |
-| SLVT share | at most 32% of cells | partition 11.15%; top 8.57% | lane-route-5, top-eco-4 |
-| static IR drop | 1.0% partition, 2.0% top, per rail | partition 0.19%; top 1.34% VSS (8.46 mV), 1.2% VDD, at 214.6 mW at SS | lane-route-5, top-eco-4 sign-off |
-| scan chains | at most 600 flops, one root each | partition 8 chains, 257 to 467 flops; top 26 chains of 586 to 587 and 399; all 90 shifted through on the final netlists (787 cycles) | lane-route-5 (`make scan-shift-lane`), top-eco-4 (`make scan-shift-top`) |
+| skew | 100 ps `core_clk`, 80 ps `lane_clk` | partition 4.2 and 8.6 ps; top `core_clk` 154.6 ps through the hierarchy routed (132.0 ps before the ECO); sign-off's clocks check passes (port-register skew within 47.1 ps), `lane_clk` 8.6 ps | lane-route-5, top-eco-6 |
+| scheduled offsets | at most 150 ps, within 15 ps of target after routing | 85 of 96 within 15 ps routed, 95 of 96 at the tree | top-eco-6 (doc/skew_schedule.rst) |
+| hold-buffer share | under 8% partition, 10% top | partition 4.73% (1,282 buffers); top 8.85% routed (11,648 cells) | lane-route-5, top-eco-6 (`make lane-shares top-shares`) |
+| SLVT share | at most 32% of cells | partition 11.15%; top 8.51% | lane-route-5, top-eco-6 |
+| static IR drop | 1.0% partition, 2.0% top, per rail | partition 0.19%; top 1.34% VSS (8.46 mV), 1.2% VDD, at 214.6 mW at SS (top-eco-6's ir check passes too, figures not copied here) | lane-route-5, top-eco-4 sign-off |
+| scan chains | at most 600 flops, one root each | partition 8 chains, 257 to 467 flops; top 26 chains of 586 to 587 and 399; all 90 shifted through on the final netlists (787 cycles) | lane-route-5 (`make scan-shift-lane`), top-eco-6 (`make scan-shift-top`) |
 | four-state reset | no control output unknown after reset | every control output known, top and partition (Icarus, RTL) | `make reset-x`, RTL of 1ebb28f |
-| flat timing | both modes, SS and FF, across the hierarchy | partition alone: all four sessions met; top, with each partition's exceptions: func SS setup +12.9 ps, hold +19.1 ps; func FF setup +198.8 ps, hold -5.6 ps (12 endpoints); shift SS hold -267.0 ps (1,078 endpoints), shift FF hold -45.5 ps (880) | `make flat-timing-lane`, lane-route-5; `make flat-timing`, top-eco-4 |
+| flat timing | both modes, SS and FF, across the hierarchy | partition alone: all four sessions met; top, with each partition's exceptions: func SS setup -1.3 ps (1 endpoint), hold +19.1 ps; func FF setup +203.9 ps, hold -6.0 ps (6 endpoints); shift SS hold -267.2 ps (1,078 endpoints), shift FF hold -45.6 ps (803) | `make flat-timing-lane`, lane-route-5; `make flat-timing`, top-eco-6 |
 | outline | about 4.5:1 | 513.65 x 179.82 um, 2.86:1 | top-route-4, doc/top_floorplan.rst |
 | die area | at most 85,200 um2 (sign-off goal) | 92,364 um2 | top-route-4 sign-off (`pcs_rx:goals` pending) |
 | utilization | 58% partition, 52% top to start | partition 56.9% at floorplan, 61.9% routed (lane-route-5); top 24.0% of the area it owns at synthesis, 31.1% after the ECO | lane-route-3, top-place-18, top-eco-4 |
@@ -119,7 +121,7 @@ Tools the project needs, all used where they are installed:
 | OpenROAD, OpenSTA, Yosys | flow steps and own checks |
 | Verilator 5 | testbench, scan shift simulation |
 | Icarus Verilog | four-state reset check |
-| Tcl 8.6 (`tclsh`) | the ECO's route-report check on its bad inputs (`top-eco-bad`) |
+| Tcl 8.6 (`tclsh`) | the ECO's route- and slew-report readers on their bad inputs (`top-eco-bad`) |
 | KLayout | layout pictures |
 | Python 3 with NumPy | reference model (`model/`) |
 
@@ -177,15 +179,21 @@ Tools the project needs, all used where they are installed:
   that an ECO round changes still reads some 15 ps too well: round one
   ended at -9.9 ps by sign-off where its own estimate read +0.4 ps, and the
   second round was needed (runs/top_eco.rst).
-- The ECO sessions time the port paths against the reference registers
-  that the base flow's SDC chose on the tree before the ECO. The ECO's
-  branch buffers move the mean, and sign-off chooses its reference on the
-  final tree, so three `fec_` inputs miss hold at FF by up to 2.7 ps at
-  sign-off while the ECO read them as met. Sourcing the level's SDC again
-  in the ECO session would choose them afresh; that is not done yet.
-- One scan input port buffer (`scan_in_buffer_55`) still has a 331.8 ps
-  edge at SS against 320 ps after both rounds; the ECO's `repair_design`
-  left it, and it was not read further.
+- The ECO sessions now read the level's SDC on the extracted tree
+  (b02cebf), so they choose the port budgets' reference registers as
+  sign-off does, but only once, before the ECO's branch buffers and
+  repairs move the mean. Round two of top-eco-6 read its worst hold as
+  -1.3 ps at `fec_data[723]` and stopped there (RSZ-0064), while sign-off
+  read -2.8 ps at `fec_data[600]` and setup -3.1 ps at `fec_data[366]`.
+  These `fec_` input paths have little room between setup at SS and hold
+  at FF; the ECO's hold cells on them take setup slack. Why the session and
+  sign-off differ by some 2 to 4 ps on them has not been read.
+- The slew miss of `scan_in_buffer_55` (331.8 ps in top-eco-4) did not
+  recur: on the rebuild, `repair_design` left no pin over its limit in
+  either round (round two cleared the two misses of its extraction, where
+  top-eco-4's left one), so the ECO's new slew step, written for it, added
+  no buffer and has not yet been seen to act on a real miss. Why
+  `repair_design` now clears it was not read.
 - An ECO session reads its script as it runs: an edit of eco.tcl during
   round one stopped that session after its last write (runs/top_eco.rst).
 - Until the level rules passed `-o check-klayout`, the flow rewrote a

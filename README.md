@@ -12,7 +12,7 @@ stream for the MAC on the east edge.
 
 ![pcs_lane routed](runs/pcs_lane_routed.png)
 
-![pcs_rx routed after the ECO (top-eco-4)](runs/pcs_rx_routed.png)
+![pcs_rx routed after the ECO (top-eco-6)](runs/pcs_rx_routed.png)
 
 The lane partition is **signed off**: `signoff run` gives SIGNOFF PASS, 27
 checks, on its routed database and GDS (lane-route-5, rebuilt from a clean

@@ -341,3 +341,45 @@ Own checks on round two (top-eco-6)
   ``lane-clock-report``, ``scan-shift-lane``, ``reset-x`` and
   ``flat-timing-lane`` pass (SLVT 11.15%, ``lane_clk`` skew 8.6 ps, 8
   chains, all four flat sessions met).
+
+The gap between round two's session and sign-off
+------------------------------------------------
+
+Read on top-eco-6 with OpenROAD sessions of our own on sign-off's database
+(layout/final.odb), its extraction (parasitics/SS.spef and FF.spef) and
+the level's func SDC, one corner a session as sign-off reads them, and both
+corners in one session as the ECO reads them. The sessions are scratch
+work and not part of the stage.
+
+- Sign-off times the ``fec_`` inputs at SS against
+  ``u_deskew.lane[27].u_write.write_data[40]`` (682.6 ps, the mean) and at
+  FF against ``u_deinterleave.cw_data[843]`` (393.1 ps, the mean): each
+  corner takes the register nearest its own mean. The session with both
+  corners takes ``u_block_rx.g_flow[0].u_flow.u_compact.pair_blocks[130]``,
+  within 0.02 ps of both means. On the same database it reads every ``fec_``
+  endpoint within 0.6 ps of sign-off for setup and 0.01 ps for hold. The
+  reference register is not the cause.
+- Every ``fec_`` endpoint has room: its setup slack at SS and its hold slack
+  at FF add up to 49 ps or more. Each miss has slack to spare on its other
+  side. ``fec_data[366]`` misses setup by 3.1 ps with hold +52.5 ps.
+  ``fec_data[600]`` misses hold by 2.8 ps with setup +133.2 ps.
+  ``fec_data[723]`` misses hold by 1.1 ps with setup +127.0 ps.
+- The gap came from the stage's own order of work:
+
+  - Hold repair was given no setup margin. It could take a path's setup
+    slack down to the estimate's zero. ``fec_data[366]`` carries two
+    HB4xp67 cells, one of them added by round two (121 ps at SS).
+  - Legalization then moved the new cells by up to 26.9 um, after every
+    slack had been read.
+  - The estimate after the incremental global route read setup -6.6 ps and
+    hold -5.9 ps, and the route went ahead all the same.
+
+The stage now works in repair passes (top-eco-7 on):
+
+- Hold repair keeps the setup margin (``-setup_margin``).
+- Register inputs still short of hold get a delay cell of their own
+  (``ECO_MEND_CELLS``, at most ``ECO_MEND_MAX`` a pass).
+- Each pass legalizes the cells it changed and estimates their nets again
+  from the legal placement. A further pass runs while that estimate misses
+  setup or hold (``ECO_REPAIR_PASSES``).
+- A round that finds nothing to change routes nothing.

@@ -82,12 +82,13 @@ route and slew report readers (`top-eco-bad`).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 top's ECO stage on its routed database in two rounds (`top-eco1` into the
-flow variant `eco`, then `top-eco` into `eco2`, with flow/pcs_rx/eco.tcl:
-the port registers' clock arrival, slew, clock-pin slew, setup and hold
-repair on the flow's extraction, shift-mode chain-output hold included,
-legalization of the changed cells only, and an incremental route of the
-nets they touch; the flow's own steps then write each round's final report
-and GDS; runs/top_eco.rst), runs the whole `signoff run` on each level
+flow variant `eco`, then `top-eco` into `eco2`, with flow/pcs_rx/eco.tcl: the port registers' clock arrival, slew and
+clock-pin slew repair on the flow's extraction, then passes of setup and
+hold repair, shift-mode chain-output hold included, with a delay cell for
+each register input that hold repair leaves short, legalization of the
+changed cells only and a new estimate of their nets, and an incremental
+route of the nets they touch; the flow's own steps then write each round's
+final report and GDS; runs/top_eco.rst), runs the whole `signoff run` on each level
 (recording its figures in runs/signoff.csv), and then the project's own
 checks: hold-buffer and SLVT shares and utilization
 (`lane-shares`, `top-shares`), clock insertion, skew and the skew schedule

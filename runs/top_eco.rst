@@ -383,3 +383,54 @@ The stage now works in repair passes (top-eco-7 on):
   from the legal placement. A further pass runs while that estimate misses
   setup or hold (``ECO_REPAIR_PASSES``).
 - A round that finds nothing to change routes nothing.
+
+Round one in passes (top-eco-7)
+-------------------------------
+
+``make top-eco`` at 5d7f294 (round one, variant ``eco``, on top-route-5's
+base results, 14 threads), from 23:51 to 01:22. Two earlier starts on the
+same day stopped on the new code before routing: the first pass legalized
+only its own cells and left ``repair_design``'s buffers off the rows
+(DPL-0033), and ``sta::db_net_to_sta`` does not exist in this OpenROAD.
+A third was stopped by hand after a minute: a trial of the delay-cell step
+on the partition's database had shown that ``insert_buffer`` takes the
+given name only as a stem, so the step now keeps the cell that it returns.
+A fourth start routed, but after a stop on a pin without access (DRT-1231 on
+``u_deinterleave.cw_data[1101]$_DFF_P_/SI``, in the router's third
+iteration) its retry failed to find that pin, because it stripped the
+database's escaped brackets from the name. Its passes read the same
+slack after legalization as before it. A probe on the partition's
+database showed why: ``est::estimate_parasitic_net`` leaves the delays
+already computed in place. A driver moved by 40 um read the same slack
+until ``sta::delays_invalid``, and then 66 ps less.
+
+=========================================  =========  =========  ==========
+after                                      setup ps   hold ps    TNS ps
+=========================================  =========  =========  ==========
+extraction, level's SDC                      -58.8      -10.7      -784.8
+``repair_design`` (338 buffers, 52 sized)    -35.2      -34.0      -664.3
+pass 1, setup repair (221 endpoints)         +10.0     -103.5         0.0
+pass 1, hold repair (639 endpoints)          +10.0       +1.5         0.0
+pass 1, legalized (1,067 cells, 30.5 um)      -0.2      -17.9        -0.2
+pass 2, setup and hold repair                +10.0       +1.5         0.0
+pass 2, legalized (106 cells, 1.1 um)        +10.0       +1.5         0.0
+incremental global route, estimated           -3.4       +1.6        -4.7
+=========================================  =========  =========  ==========
+
+- The hold column after setup repair includes the shift-mode chain
+  outputs, whose output delays are now set before the passes.
+- Hold repair now keeps the 10 ps setup margin. It stopped at +1.45 ps at
+  ``u_block_rx.data_in[708]`` (RSZ-0064), so no input was left short and
+  no delay cell was mended in either pass.
+- Legalization moved pass one's cells by up to 30.5 um. The new estimate
+  of their 1,969 nets read setup -0.2 ps and hold -17.9 ps. Pass two
+  repaired 11 setup and 123 hold endpoints and moved its 106 cells by at
+  most 1.1 um.
+- The route stopped again with DRT-1231 on
+  ``u_deinterleave.cw_data[1101]$_DFF_P_/SI``, this time in the router's
+  third iteration. The retry found the pin and took the wires of its
+  cell's 5 nets. The route began again at 37,910 violations, fell to
+  8,948, and stalled at 330, so the stage stopped as it must. The stopped
+  route had left its partial wires on the other touched nets.
+- The retry now takes the wires of every touched net again, together with
+  the new ones (top-eco-8).

@@ -575,9 +575,16 @@ if { [dict size $touched] == 0 } {
     if { [llength $nets] == 0 } {
       error "ECO route stopped with DRT-1231 on no new pin in $::env(ECO_LOG)"
     }
-    puts "ECO route attempt $attempt stopped on a pin without access: [llength $nets] more nets lose their wires"
+    # The stopped route leaves its partial wires: on top-eco-7 a retry that
+    # lost only the new nets' wires began at 37,910 violations and stalled
+    # at 330. Every touched net loses its wires again, with the new ones.
+    foreach net $nets {
+      dict set touched [$net getName] $net
+    }
+    puts "ECO route attempt $attempt stopped on a pin without access: [llength $nets] more nets,\
+      [dict size $touched] in all, lose their wires"
     global_route -start_incremental -allow_congestion
-    destroy_wires $nets
+    destroy_wires [dict values $touched]
     global_route -end_incremental -allow_congestion
   }
   set violations [route_violations $drc_report]

@@ -213,10 +213,14 @@ Tools the project needs, all used where they are installed:
 - The databases of top-place-9 to top-grt-8 were lost with the machine that
   held them. top-place-12, top-cts-8 and top-grt-12 rebuilt them and gave the
   same figures, so the top's flow repeats exactly at its thread counts.
-- Flat timing of the shift mode misses hold by up to 267.0 ps at SS (1,078
-  endpoints) on the ECO's result, where sign-off's hierarchical view meets
-  at SS. top-route-4's worst flat paths started at a lane reset port and
-  the scan inputs; those of the ECO's result have not been read.
+- Flat timing of the shift mode misses hold by up to 267.2 ps at SS (1,078
+  endpoints) on top-eco-6, where sign-off's hierarchical view meets at SS.
+  top-route-4's worst flat paths started at a lane reset port and the scan
+  inputs. On top-eco-6 the worst runs from `fec_data[600]` to its
+  `block_rx` register: the flat session's scan-clock reference register is
+  a partition's (344.0 ps), since the partitions hold most of the registers
+  it sees, while the top's registers stand near 730 ps. The other endpoints
+  were not read one by one.
 - The skew schedule held at the tree (95 of 96 offsets within 15 ps), for
   83 of 96 after routing (top-route-4) and for 85 of 96 after the ECO
   (top-eco-4), which trims no offset.

@@ -659,6 +659,26 @@ names the commit it ran.
      - 0 router violations after 12 passes, 23.5 min; sign-off routing, drc and lvs clean
      - 12,952 um2, hold cells 8.85%
      - runs/top_eco.rst
+   * - top-eco-7
+     - pcs_rx, 5d7f294 (round one in repair passes, variant eco, on top-route-5; 14 threads)
+     - ECO: two passes, 1,067 and 106 cells changed, 2,279 nets to route; route stopped (DRT-1231), its retry stalled at 330 violations; no GDS
+     - -0.2 after legalization by the session's new estimate, +10.0 after pass two; -3.4 by the global route's estimate
+     - -4.7 (global route's estimate)
+     - -17.9 after legalization, +1.5 after pass two
+     - not read (incremental route)
+     - stopped: 9,038, 421, DRT-1231; retry 37,910 to 330
+     - not read
+     - runs/top_eco.rst
+   * - top-eco-8
+     - pcs_rx, 61486ff (as top-eco-7, the retry taking every touched net's wires)
+     - ECO: the session repeated top-eco-7; route stopped (DRT-1231), its retry stalled at 330 violations; no GDS
+     - as top-eco-7
+     - as top-eco-7
+     - as top-eco-7
+     - not read (incremental route)
+     - stopped: 9,038, 421, DRT-1231; retry 37,910, 8,948, 7,841, 779, 350, then 330 for 60 iterations
+     - not read
+     - runs/top_eco.rst
 
 Bench and function runs are recorded in runs/bench_first_runs.rst, and the
 first synthesis of both levels in runs/synthesis.rst.

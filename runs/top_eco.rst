@@ -1,4 +1,4 @@
-ECO on the routed top (top-eco-1 to top-eco-6)
+ECO on the routed top (top-eco-1 to top-eco-8)
 ==============================================
 
 top-route-4 (ea33cb7) routed clean but missed sign-off on slack, clocks and
@@ -374,7 +374,8 @@ work and not part of the stage.
   - The estimate after the incremental global route read setup -6.6 ps and
     hold -5.9 ps, and the route went ahead all the same.
 
-The stage now works in repair passes (top-eco-7 on):
+The stage was then reworked in repair passes (5d7f294 and 61486ff,
+top-eco-7 and top-eco-8):
 
 - Hold repair keeps the setup margin (``-setup_margin``).
 - Register inputs still short of hold get a delay cell of their own
@@ -432,5 +433,43 @@ incremental global route, estimated           -3.4       +1.6        -4.7
   cell's 5 nets. The route began again at 37,910 violations, fell to
   8,948, and stalled at 330, so the stage stopped as it must. The stopped
   route had left its partial wires on the other touched nets.
-- The retry now takes the wires of every touched net again, together with
-  the new ones (top-eco-8).
+- The retry was then changed to take the wires of every touched net again,
+  together with the new ones (61486ff, top-eco-8).
+
+Round one again (top-eco-8)
+---------------------------
+
+``make top-eco1`` at 61486ff, 14 threads, from 01:23. The session
+repeated top-eco-7 to the last figure: both passes, 2,279 nets to route
+again, and the router at 9,038 and 421 violations before it stopped on
+``u_deinterleave.cw_data[1101]$_DFF_P_/SI`` (DRT-1231) in its third
+iteration. The retry took the wires of all 2,284 touched nets. It began at
+37,910 violations, the same count as top-eco-7's retry, which had taken
+only five nets' wires, and went on to 8,948, 7,841, 779 and 350. It then
+stalled at 332 to 330 through 60 more iterations, and the stage stopped at
+02:41, as it must (``ECO route left 330 violations``). The last report
+lists 149 shorts, 132 LEF, 41 metal spacing, 6 recheck and 2 cut shorts;
+among the shorts are ``u_deskew.lane[2].u_ram.write_data[22]`` against
+VSS on M3 near an SRAM's pins. The report was not read further.
+
+Where the stage stands
+----------------------
+
+No round of the reworked stage reached a GDS, so ``make signoff`` would
+stop in its first round. The stage is back to eco.tcl and rules.mk of
+b02cebf, which made top-eco-5 and top-eco-6 on this machine, with one
+change: the retry's lookup of a pin named in DRT-1231 keeps the
+database's escaped name. The rounds of b02cebf never stopped on
+DRT-1231, so that change does not touch them. top-eco-6 stays the top's
+latest result and sign-off record.
+
+The rework's first pass read a real loss. Its routes stop, and the cause
+has not been read: a pin of an untouched register, with no access point,
+next to the new cells. A route that begins again in the same session
+starts at four times the first route's violations. The next steps:
+
+- Read which new cell stands beside that register, and why the one-site
+  padding leaves its pin without access.
+- Run the retry in a new session on the legalized database, or give the
+  new cells more room.
+- Then take the passes back into the stage.

@@ -53,14 +53,10 @@ proc eco_report { label } {
 eco_report "routed, extracted"
 
 # Placement and connectivity before the ECO, to find what it changed
-proc snapshot { } {
-  set cells [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
-  }
-  return $cells
+set before_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set before_cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
 }
-set before_cells [snapshot]
 proc net_pins { net } {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -287,6 +283,9 @@ foreach net $slow_nets {
 }
 puts "ECO clock-pin slew: $index buffers"
 
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+eco_report "after setup repair"
+
 # Shift-mode hold at the chain outputs, in this functional session
 # In shift mode one tester clock drives every clock port, and a chain output
 # is timed against the register nearest the mean arrival over all of the
@@ -341,172 +340,59 @@ if { $moved == 0 } {
   error "ECO found no chain output launched by a lane clock"
 }
 
-# Repair passes
-# A pass repairs setup, then hold, mends the hold misses that repair_timing
-# leaves, legalizes the cells that it changed and estimates again the nets of
-# every cell that it added, resized or moved. Hold repair keeps the setup
-# margin too: without it (top-eco-6) it took the fec_ input paths' setup
-# slack down to the estimate's zero, legalization then moved its cells up to
-# 26.9 um, and sign-off read setup -3.1 ps at fec_data[366] where the
-# session had read the margin. A further pass runs while the estimate after
-# legalization misses setup or hold, up to ECO_REPAIR_PASSES.
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+set_dont_use $hold_cells
+eco_report "after hold repair"
 
-# Hold misses that repair_timing leaves (RSZ-0064; u_block_rx.data_in[723]
-# at -1.3 ps on top-eco-6): each register input still short of hold gets a
-# delay cell of its own just ahead of it, the first of ECO_MEND_CELLS (fast
-# to slow) that meets the hold margin, or else the slowest that keeps the
-# setup margin; where none keeps it, the input is left and counted. At most
-# ECO_MEND_MAX inputs a pass; slacks are the session's, in ps.
-proc hold_misses { } {
-  set pins {}
-  foreach end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
-    lappend pins [get_property $end endpoint]
-  }
-  return $pins
-}
-proc mend_hold { pass } {
-  set block [ord::get_db_block]
-  set units [$block getDbUnitsPerMicron]
-  set mended 0
-  set left 0
-  foreach pin [hold_misses] {
-    set name [get_full_name $pin]
-    if { [get_ports -quiet $name] ne "" || $mended >= $::env(ECO_MEND_MAX) } {
-      puts "ECO mend at $name left: [expr { $mended >= $::env(ECO_MEND_MAX) ? {over ECO_MEND_MAX} : {a port} }]"
-      incr left
-      continue
-    }
-    set net [get_full_name [get_nets -of_objects $pin]]
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    # insert_buffer returns the cell; the name it is given is only a stem.
-    set inserted [insert_buffer -buffer_cell [lindex $::env(ECO_MEND_CELLS) 0] -net $net -load_pins $pin \
-      -location [list [expr { double($x) / $units }] [expr { double($y) / $units }]] \
-      -buffer_name eco_mend_${pass}_$mended -net_name eco_mend_${pass}_${mended}_net]
-    if { $inserted in {NULL {}} } {
-      error "ECO mend at $name made no cell"
-    }
-    set cell_name [get_full_name $inserted]
-    set kept {}
-    foreach cell $::env(ECO_MEND_CELLS) {
-      replace_cell $inserted $cell
-      if { [get_property $pin slack_max] < $::env(ECO_SETUP_MARGIN) } {
-        break
-      }
-      set kept $cell
-      if { [get_property $pin slack_min] >= $::env(ECO_HOLD_MARGIN) } {
-        break
-      }
-    }
-    if { $kept eq {} } {
-      remove_buffers $inserted
-      puts "ECO mend at $name left: no delay cell keeps the setup margin"
-      incr left
-      continue
-    }
-    replace_cell $inserted $kept
-    puts [format "ECO mend at %s: %s (%s), hold %.1f ps, setup %.1f ps" $name $cell_name $kept \
-      [get_property $pin slack_min] [get_property $pin slack_max]]
-    incr mended
-  }
-  puts "ECO mend, pass $pass: $mended delay cells, $left inputs left"
-}
-
-# Only the cells that a pass added or resized move in legalization, each with
-# a free site on both sides, so that no cell the ECO leaves alone gets a new
-# neighbour at its pins (a pin of such a cell lost its access point,
-# DRT-1231, in a trial without the padding).
-proc legalize { label cells } {
-  set changed {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if { ![dict exists $cells $name]
-         || [lindex [dict get $cells $name] 1] ne [[$inst getMaster] getName] } {
-      lappend changed $name
-    }
-  }
-  puts "ECO $label: cells new or resized: [llength $changed]"
-  if { [llength $changed] == 0 } {
-    return
-  }
-  set_placement_padding -instances [get_cells $changed] -left $::env(ECO_PAD_SITES) -right $::env(ECO_PAD_SITES)
-  set changed_names [dict create]
-  foreach name $changed {
-    dict set changed_names $name 1
-  }
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if { ![dict exists $changed_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-  # Fill may close the gaps again once the cells stand.
-  set_placement_padding -instances [get_cells $changed] -left 0 -right 0
-}
-# Cells added, resized, moved or turned since a snapshot, and their nets
-proc changed_nets { cells } {
-  set nets [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if { [dict exists $cells $name]
-         && [dict get $cells $name] eq [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]] } {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  return $nets
-}
-
-for {set pass 1} {$pass <= $::env(ECO_REPAIR_PASSES)} {incr pass} {
-  # The first pass legalizes the cells of the steps above too.
-  if { $pass == 1 } {
-    set pass_cells $before_cells
-  } else {
-    set pass_cells [snapshot]
-  }
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-  eco_report "pass $pass, after setup repair"
-  unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-  eco_report "pass $pass, after hold repair"
-  mend_hold $pass
-  set_dont_use $hold_cells
-  eco_report "pass $pass, after mending"
-  legalize "pass $pass" $pass_cells
-  # Legalization moves cells outside the repair's own tracking, so the nets
-  # of the cells that moved are estimated here, from their placement.
-  set moved_nets [changed_nets $pass_cells]
-  foreach net [dict values $moved_nets] {
-    set sta_net [sta::find_net [$net getName]]
-    if { $sta_net in {NULL {}} } {
-      error "ECO found no timing net for [$net getName]"
-    }
-    est::estimate_parasitic_net $sta_net
-  }
-  # The estimate leaves the delays already computed in place (on the
-  # partition's database a driver moved by 40 um read the same slack until
-  # they were invalidated, then 66 ps less), so they are computed again.
-  sta::delays_invalid
-  puts "ECO pass $pass: [dict size $moved_nets] nets estimated again after legalization"
-  eco_report "pass $pass, legalized"
-  if { [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 } {
-    break
+# Only new and resized cells move in legalization, each with a free site on
+# both sides, so that no cell the ECO leaves alone gets a new neighbour at
+# its pins (a pin of such a cell lost its access point, DRT-1231, in a trial
+# without the padding).
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $before_cells $name]
+       || [lindex [dict get $before_cells $name] 1] ne [[$inst getMaster] getName] } {
+    lappend changed $name
   }
 }
+puts "ECO cells new or resized: [llength $changed]"
+set_placement_padding -instances [get_cells $changed] -left $::env(ECO_PAD_SITES) -right $::env(ECO_PAD_SITES)
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before_cells $name]
+       && [lindex [dict get $before_cells $name] 1] eq [[$inst getMaster] getName]
+       && [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+# Fill may close the gaps again once the cells stand.
+set_placement_padding -instances [get_cells $changed] -left 0 -right 0
 
 # Nets to route again: those whose pins changed, or that reach a cell that
 # was added, moved, resized or turned
-set touched [changed_nets $before_cells]
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before_cells $name]
+       && [dict get $before_cells $name] eq [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
 foreach net [$block getNets] {
   if { [$net getSigType] in {POWER GROUND} } {
     continue
@@ -517,81 +403,68 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO nets to route again: [dict size $touched]"
-# A round that changes nothing keeps the routing as it stands.
-if { [dict size $touched] == 0 } {
-  global_route -end_incremental -allow_congestion
-  puts "ECO route: nothing changed, nothing routed"
-} else {
-  destroy_wires [dict values $touched]
-  global_route -end_incremental -allow_congestion \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-  # Global-route estimates of every net, which read some 50 ps better than the
-  # extraction on top-route-4, so a guide only
-  estimate_parasitics -global_routing
-  eco_report "after incremental global route, estimated"
+destroy_wires [dict values $touched]
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# Global-route estimates of every net, which read some 50 ps better than the
+# extraction on top-route-4, so a guide only
+estimate_parasitics -global_routing
+eco_report "after incremental global route, estimated"
 
-  set_thread_count $::env(NUM_CORES)
-  set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
-  # The router can stop on a pin without an access point (DRT-1231) on a net
-  # that was not touched, beside a changed cell. The nets of that pin's cell
-  # then lose their wires too, and the route starts again. The pin's name is
-  # only in the log (ECO_LOG), so a stop whose pin is not found there ends
-  # the stage.
-  set seen {}
-  for {set attempt 1} {1} {incr attempt} {
-    file delete -force $drc_report
-    if { ![catch { detailed_route -output_drc $drc_report -verbose 1 } message] } {
-      break
-    }
-    if { ![string match *DRT-1231* $message] || $attempt > $::env(ECO_ROUTE_ATTEMPTS) } {
-      error "ECO route stopped: $message"
-    }
-    after 1000
-    set stream [open $::env(ECO_LOG)]
-    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
-    close $stream
-    set nets {}
-    foreach {match pin} $pins {
-      if { $pin in $seen } {
-        continue
-      }
-      lappend seen $pin
-      # The log gives the database's own name, whose brackets are escaped
-      # (u_deinterleave.cw_data\[1101\]$_DFF_P_/SI in top-eco-7).
-      set iterm [$block findITerm $pin]
-      if { $iterm eq "NULL" } {
-        set iterm [$block findITerm [string map {\\ {}} $pin]]
-      }
-      if { $iterm eq "NULL" } {
-        error "ECO route stopped on $pin, which the database does not hold"
-      }
-      foreach other [[$iterm getInst] getITerms] {
-        set net [$other getNet]
-        if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
-          lappend nets $net
-        }
-      }
-    }
-    if { [llength $nets] == 0 } {
-      error "ECO route stopped with DRT-1231 on no new pin in $::env(ECO_LOG)"
-    }
-    # The stopped route leaves its partial wires: on top-eco-7 a retry that
-    # lost only the new nets' wires began at 37,910 violations and stalled
-    # at 330. Every touched net loses its wires again, with the new ones.
-    foreach net $nets {
-      dict set touched [$net getName] $net
-    }
-    puts "ECO route attempt $attempt stopped on a pin without access: [llength $nets] more nets,\
-      [dict size $touched] in all, lose their wires"
-    global_route -start_incremental -allow_congestion
-    destroy_wires [dict values $touched]
-    global_route -end_incremental -allow_congestion
+set_thread_count $::env(NUM_CORES)
+set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
+# The router can stop on a pin without an access point (DRT-1231) on a net
+# that was not touched, beside a changed cell. The nets of that pin's cell
+# then lose their wires too, and the route starts again. The pin's name is
+# only in the log (ECO_LOG), so a stop whose pin is not found there ends
+# the stage.
+set seen {}
+for {set attempt 1} {1} {incr attempt} {
+  file delete -force $drc_report
+  if { ![catch { detailed_route -output_drc $drc_report -verbose 1 } message] } {
+    break
   }
-  set violations [route_violations $drc_report]
-  puts "ECO route: $violations violations"
-  if { $violations > 0 } {
-    error "ECO route left $violations violations ($drc_report)"
+  if { ![string match *DRT-1231* $message] || $attempt > $::env(ECO_ROUTE_ATTEMPTS) } {
+    error "ECO route stopped: $message"
   }
+  after 1000
+  set stream [open $::env(ECO_LOG)]
+  set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
+  close $stream
+  set nets {}
+  foreach {match pin} $pins {
+    if { $pin in $seen } {
+      continue
+    }
+    lappend seen $pin
+    # The log gives the database's own name, whose brackets are escaped
+    # (u_deinterleave.cw_data\[1101\]$_DFF_P_/SI in top-eco-7).
+    set iterm [$block findITerm $pin]
+    if { $iterm eq "NULL" } {
+      set iterm [$block findITerm [string map {\\ {}} $pin]]
+    }
+    if { $iterm eq "NULL" } {
+      error "ECO route stopped on $pin, which the database does not hold"
+    }
+    foreach other [[$iterm getInst] getITerms] {
+      set net [$other getNet]
+      if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
+        lappend nets $net
+      }
+    }
+  }
+  if { [llength $nets] == 0 } {
+    error "ECO route stopped with DRT-1231 on no new pin in $::env(ECO_LOG)"
+  }
+  puts "ECO route attempt $attempt stopped on a pin without access: [llength $nets] more nets lose their wires"
+  global_route -start_incremental -allow_congestion
+  destroy_wires $nets
+  global_route -end_incremental -allow_congestion
+}
+set violations [route_violations $drc_report]
+puts "ECO route: $violations violations"
+if { $violations > 0 } {
+  error "ECO route left $violations violations ($drc_report)"
 }
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -63,11 +63,9 @@ top-final: top-place
 # again what it changed; the flow's final report and GDS steps then run on
 # its result. Round one (variant eco) starts from the base flow's result,
 # round two (eco2) from round one's, which mends what round one's own
-# changes left on the new extraction; a round that finds nothing to change
-# routes nothing. TOP_FINAL holds the top's final
+# changes left on the new extraction. TOP_FINAL holds the top's final
 # database, GDS, netlist and SPEF. A round is redone when the content of its
-# inputs changes. Both rounds run at 14 threads (10 before top-eco-7), with
-# nothing beside them; a round beside a sign-off
+# inputs changes. Both rounds run at 10 threads; a round beside a sign-off
 # run was stopped by the kernel for lack of memory (28 GB in its detailed
 # route).
 TOP_FINAL = $(TOP_WORK)/results/asap7/pcs_rx/eco2
@@ -86,14 +84,10 @@ export ECO_PORT_SKEW_PASSES = 3
 export ECO_PORT_SKEW_SKIP   = scan_in* scan_en *rst_n*
 export ECO_ROUTE_ATTEMPTS   = 3
 export ECO_PAD_SITES        = 1
-export ECO_REPAIR_PASSES    = 3
-export ECO_MEND_MAX         = 40
-export ECO_MEND_CELLS       = BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 TOP_ECO_SETTINGS = $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) \
                    $(ECO_CLOCK_SLEW) $(ECO_CLOCK_BUFFER) $(ECO_CLOCK_BUFFERS_MAX) $(ECO_BRANCH_BUFFER) $(ECO_SLEW_BUFFER) \
                    $(ECO_PORT_SKEW_SHARE) $(ECO_PORT_SKEW_MARGIN) $(ECO_PORT_SKEW_PASSES) \
-                   $(ECO_PORT_SKEW_SKIP) $(ECO_ROUTE_ATTEMPTS) $(ECO_PAD_SITES) \
-                   $(ECO_REPAIR_PASSES) $(ECO_MEND_MAX) $(ECO_MEND_CELLS)
+                   $(ECO_PORT_SKEW_SKIP) $(ECO_ROUTE_ATTEMPTS) $(ECO_PAD_SITES)
 
 
 # $(call eco_round,target,variant,source results,prerequisite,threads)
@@ -121,8 +115,8 @@ $(1): $(4)
 	    echo "margins $(TOP_ECO_SETTINGS)" ) > $(TOP_WORK)/results/asap7/pcs_rx/$(2)/inputs.sha256; \
 	fi
 endef
-$(eval $(call eco_round,top-eco1,eco,$(TOP_RESULTS),top-final,14))
-$(eval $(call eco_round,top-eco,eco2,$(TOP_WORK)/results/asap7/pcs_rx/eco,top-eco1,14))
+$(eval $(call eco_round,top-eco1,eco,$(TOP_RESULTS),top-final,10))
+$(eval $(call eco_round,top-eco,eco2,$(TOP_WORK)/results/asap7/pcs_rx/eco,top-eco1,10))
 
 # The ECO's route check must count the violations of a report that has two,
 # and refuse a missing report and one with a line it does not understand;

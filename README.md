@@ -29,7 +29,14 @@ input and by 2.8 ps of hold at FF on two, in both modes. The
 taller band that the strip's wiring needs makes the die 92,364 um2, over
 the goal of 85,200 um2, so the top cannot sign off on this reorder network
 until the goal or the architecture changes. Open items stand in
-`signoff/pending` with their figures and the attempts made. The RTL is frozen
+`signoff/pending` with their figures and the attempts made. The gap
+between the ECO's own reading and sign-off on those `fec_` inputs has been
+read on top-eco-6: hold repair had no setup margin, and legalization moved
+its cells after the last reading. A reworked stage in repair passes read
+and repaired that loss (top-eco-7, top-eco-8), but its route stopped on a
+pin without access (DRT-1231) and then stalled at 330 violations. The
+stage is therefore back to its logic of b02cebf, which made top-eco-5 and
+top-eco-6, with only the retry's pin lookup mended (runs/top_eco.rst). The RTL is frozen
 at commit 1ebb28f; a later RTL change needs a reason from a report, a review
 finding or a failing test, given in its commit message.
 
@@ -82,13 +89,12 @@ route and slew report readers (`top-eco-bad`).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 top's ECO stage on its routed database in two rounds (`top-eco1` into the
-flow variant `eco`, then `top-eco` into `eco2`, with flow/pcs_rx/eco.tcl: the port registers' clock arrival, slew and
-clock-pin slew repair on the flow's extraction, then passes of setup and
-hold repair, shift-mode chain-output hold included, with a delay cell for
-each register input that hold repair leaves short, legalization of the
-changed cells only and a new estimate of their nets, and an incremental
-route of the nets they touch; the flow's own steps then write each round's
-final report and GDS; runs/top_eco.rst), runs the whole `signoff run` on each level
+flow variant `eco`, then `top-eco` into `eco2`, with flow/pcs_rx/eco.tcl:
+the port registers' clock arrival, slew, clock-pin slew, setup and hold
+repair on the flow's extraction, shift-mode chain-output hold included,
+legalization of the changed cells only, and an incremental route of the
+nets they touch; the flow's own steps then write each round's final report
+and GDS; runs/top_eco.rst), runs the whole `signoff run` on each level
 (recording its figures in runs/signoff.csv), and then the project's own
 checks: hold-buffer and SLVT shares and utilization
 (`lane-shares`, `top-shares`), clock insertion, skew and the skew schedule
@@ -180,15 +186,30 @@ Tools the project needs, all used where they are installed:
   that an ECO round changes still reads some 15 ps too well: round one
   ended at -9.9 ps by sign-off where its own estimate read +0.4 ps, and the
   second round was needed (runs/top_eco.rst).
-- The ECO sessions now read the level's SDC on the extracted tree
-  (b02cebf), so they choose the port budgets' reference registers as
-  sign-off does, but only once, before the ECO's branch buffers and
-  repairs move the mean. Round two of top-eco-6 read its worst hold as
-  -1.3 ps at `fec_data[723]` and stopped there (RSZ-0064), while sign-off
-  read -2.8 ps at `fec_data[600]` and setup -3.1 ps at `fec_data[366]`.
-  These `fec_` input paths have little room between setup at SS and hold
-  at FF; the ECO's hold cells on them take setup slack. Why the session and
-  sign-off differ by some 2 to 4 ps on them has not been read.
+- The ECO sessions read the level's SDC on the extracted tree (b02cebf).
+  Round two of top-eco-6 read its worst hold as -1.3 ps at
+  `fec_data[723]` and stopped there (RSZ-0064), while sign-off read -2.8
+  ps at `fec_data[600]` and setup -3.1 ps at `fec_data[366]`. Sessions of
+  our own on sign-off's database and extraction showed the cause
+  (runs/top_eco.rst). With both corners loaded, the session reads every
+  `fec_` endpoint within 0.6 ps of sign-off. Each miss has 52 to 133 ps to
+  spare on its other side. The stage's hold repair has no setup margin,
+  and its legalization moves the new cells (up to 26.9 um) after the last
+  reading.
+- The stage's rework in repair passes (5d7f294, 61486ff) did two things.
+  It gave hold repair the setup margin, and it estimated the legalized
+  cells' nets and repaired them in a further pass. Its first round read
+  -0.2 ps of setup and -17.9 ps of hold after legalization and mended them
+  to the margins, with 1.1 um of movement. Its route then stopped twice on
+  a pin without access, `u_deinterleave.cw_data[1101]$_DFF_P_/SI`, in the
+  router's third iteration. Both retries began at 37,910 violations and
+  stalled at 330, whether they took the wires of that cell's 5 nets or of
+  all 2,284 touched nets. Those two rounds are top-eco-7 and top-eco-8.
+  The stage is back to b02cebf's logic until that stop is mended. Its
+  rounds never met the stop on top-route-5.
+- The lookup of a pin named in DRT-1231 stripped the escaped brackets from
+  the database's name and so could not find any bracketed pin. It is
+  mended; top-eco-7 was the first round to stop there.
 - The slew miss of `scan_in_buffer_55` (331.8 ps in top-eco-4) did not
   recur: on the rebuild, `repair_design` left no pin over its limit in
   either round (round two cleared the two misses of its extraction, where

@@ -670,7 +670,7 @@ names the commit it ran.
      - not read
      - runs/top_eco.rst
    * - top-eco-8
-     - pcs_rx, 61486ff (as top-eco-7, the retry taking every touched net's wires)
+     - pcs_rx, 1eb5a73 (as top-eco-7, the retry taking every touched net's wires)
      - ECO: the session repeated top-eco-7; route stopped (DRT-1231), its retry stalled at 330 violations; no GDS
      - as top-eco-7
      - as top-eco-7

@@ -374,7 +374,7 @@ work and not part of the stage.
   - The estimate after the incremental global route read setup -6.6 ps and
     hold -5.9 ps, and the route went ahead all the same.
 
-The stage was then reworked in repair passes (5d7f294 and 61486ff,
+The stage was then reworked in repair passes (5d7f294 and 1eb5a73,
 top-eco-7 and top-eco-8):
 
 - Hold repair keeps the setup margin (``-setup_margin``).
@@ -434,12 +434,12 @@ incremental global route, estimated           -3.4       +1.6        -4.7
   8,948, and stalled at 330, so the stage stopped as it must. The stopped
   route had left its partial wires on the other touched nets.
 - The retry was then changed to take the wires of every touched net again,
-  together with the new ones (61486ff, top-eco-8).
+  together with the new ones (1eb5a73, top-eco-8).
 
 Round one again (top-eco-8)
 ---------------------------
 
-``make top-eco1`` at 61486ff, 14 threads, from 01:23. The session
+``make top-eco1`` at 1eb5a73, 14 threads, from 01:23. The session
 repeated top-eco-7 to the last figure: both passes, 2,279 nets to route
 again, and the router at 9,038 and 421 violations before it stopped on
 ``u_deinterleave.cw_data[1101]$_DFF_P_/SI`` (DRT-1231) in its third
@@ -460,8 +460,11 @@ stop in its first round. The stage is back to eco.tcl and rules.mk of
 b02cebf, which made top-eco-5 and top-eco-6 on this machine, with one
 change: the retry's lookup of a pin named in DRT-1231 keeps the
 database's escaped name. The rounds of b02cebf never stopped on
-DRT-1231, so that change does not touch them. top-eco-6 stays the top's
-latest result and sign-off record.
+DRT-1231, so that change does not touch them. A second change names the
+congestion report of the retry's global route. Without a name, each retry
+of top-eco-7 and top-eco-8 wrote that report into the repository's folder,
+under a name of unprintable bytes. top-eco-6 stays the top's latest
+result and sign-off record.
 
 The rework's first pass read a real loss. Its routes stop, and the cause
 has not been read: a pin of an untouched register, with no access point,

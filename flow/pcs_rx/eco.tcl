@@ -459,7 +459,11 @@ for {set attempt 1} {1} {incr attempt} {
   puts "ECO route attempt $attempt stopped on a pin without access: [llength $nets] more nets lose their wires"
   global_route -start_incremental -allow_congestion
   destroy_wires $nets
-  global_route -end_incremental -allow_congestion
+  # Without a report file named, this global route wrote its congestion
+  # report to a file of an unreadable name in the working folder
+  # (top-eco-7 and top-eco-8).
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_retry_$attempt.rpt
 }
 set violations [route_violations $drc_report]
 puts "ECO route: $violations violations"

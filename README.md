@@ -196,7 +196,7 @@ Tools the project needs, all used where they are installed:
   spare on its other side. The stage's hold repair has no setup margin,
   and its legalization moves the new cells (up to 26.9 um) after the last
   reading.
-- The stage's rework in repair passes (5d7f294, 61486ff) did two things.
+- The stage's rework in repair passes (5d7f294, 1eb5a73) did two things.
   It gave hold repair the setup margin, and it estimated the legalized
   cells' nets and repaired them in a further pass. Its first round read
   -0.2 ps of setup and -17.9 ps of hold after legalization and mended them

@@ -36,7 +36,7 @@ its cells after the last reading. A reworked stage in repair passes read
 and repaired that loss (top-eco-7, top-eco-8), but its route stopped on a
 pin without access (DRT-1231) and then stalled at 330 violations. The
 stage is therefore back to its logic of b02cebf, which made top-eco-5 and
-top-eco-6, with only the retry's pin lookup mended (runs/top_eco.rst). The RTL is frozen
+top-eco-6, with only the retry's pin lookup and report name mended (runs/top_eco.rst). The RTL is frozen
 at commit 1ebb28f; a later RTL change needs a reason from a report, a review
 finding or a failing test, given in its commit message.
 

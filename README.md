@@ -199,8 +199,8 @@ Tools the project needs, all used where they are installed:
 - The stage's rework in repair passes (5d7f294, 1eb5a73) did two things.
   It gave hold repair the setup margin, and it estimated the legalized
   cells' nets and repaired them in a further pass. Its first round read
-  -0.2 ps of setup and -17.9 ps of hold after legalization and mended them
-  to the margins, with 1.1 um of movement. Its route then stopped twice on
+  -0.2 ps of setup and -17.9 ps of hold after legalization, and a second
+  pass brought them to +10.0 and +1.5 ps, with 1.1 um of movement. Its route then stopped twice on
   a pin without access, `u_deinterleave.cw_data[1101]$_DFF_P_/SI`, in the
   router's third iteration. Both retries began at 37,910 violations and
   stalled at 330, whether they took the wires of that cell's 5 nets or of

@@ -209,7 +209,8 @@ Tools the project needs, all used where they are installed:
   rounds never met the stop on top-route-5.
 - The lookup of a pin named in DRT-1231 stripped the escaped brackets from
   the database's name and so could not find any bracketed pin. It is
-  mended; top-eco-7 was the first round to stop there.
+  mended; a start of the rework just before top-eco-7 was the first to
+  stop there (runs/top_eco.rst).
 - The slew miss of `scan_in_buffer_55` (331.8 ps in top-eco-4) did not
   recur: on the rebuild, `repair_design` left no pin over its limit in
   either round (round two cleared the two misses of its extraction, where

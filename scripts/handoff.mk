@@ -7,7 +7,7 @@ HANDOFF_TOP   = $(HANDOFF_DIR)/pcs_rx
 
 # Databases
 # Any stage can be named, e.g. HANDOFF_TOP_ODB=build/pcs_rx/results/asap7/pcs_rx/base/3_place.odb.
-# The top's final database is its second ECO round's (TOP_FINAL).
+# The top's final database is its last ECO round's (TOP_FINAL).
 # The flow writes its SPEF and GDS only at 6_final. On an earlier stage the
 # top's models use placement parasitics, and its GDS and SPEF are missing.
 HANDOFF_LANE_ODB   ?= $(LANE_RESULTS)/6_final.odb

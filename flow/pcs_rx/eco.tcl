@@ -10,78 +10,16 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source [file join [file dirname [file normalize [info script]]] route_violations.tcl]
 source [file join [file dirname [file normalize [info script]]] slew_violators.tcl]
+source [file join [file dirname [file normalize [info script]]] eco_lib.tcl]
 set source_dir $::env(ECO_SOURCE_DIR)
 source_env_var_if_exists PLATFORM_TCL
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $source_dir/6_final.odb
+eco_open $source_dir
 set block [ord::get_db_block]
-
-# Extracted parasitics at both corners of the flow
-proc read_extraction { path } {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $path
-  }
-}
-read_extraction $source_dir/6_final.spef
-
-# Constraints on this tree
-# The port budgets count from the mean clock arrival of the tree that stands
-# (at_mean_arrival), so the level's SDC is read here on the extracted
-# tree, as sign-off reads it. The base flow's written SDC holds the reference
-# register that was chosen at the tree step: on top-eco-4 it timed
-# fec_data[600] against u_reorder.ingress[2].output_port[0].word[0] and read
-# its FF hold as +0.7 ps, where this reading gives -2.6 ps and sign-off -2.7.
-# As in the flow's repair after the tree, the chains are left free, so that
-# hold repair covers the shift paths.
-set ::clock_tree_built 1
-source $::env(LEVEL_SDC)
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports {scan_in[*]}]
-if { [file exists $::env(PLATFORM_DIR)/derate.tcl] } {
-  source $::env(PLATFORM_DIR)/derate.tcl
-}
-source $::env(PLATFORM_DIR)/setRC.tcl
-
-proc eco_report { label } {
-  puts "ECO $label"
-  report_worst_slack -max -digits 1
-  report_worst_slack -min -digits 1
-  report_tns -digits 1
-  puts "ECO $label: slew violations [sta::max_slew_violation_count],\
-    capacitance violations [sta::max_capacitance_violation_count]"
-}
 eco_report "routed, extracted"
 
 # Placement and connectivity before the ECO, to find what it changed
-set before_cells [dict create]
-foreach inst [$block getInsts] {
-  dict set before_cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
-}
-proc net_pins { net } {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-proc destroy_wires { nets } {
-  foreach net $nets {
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-  }
-}
-set before_nets [dict create]
-foreach net [$block getNets] {
-  if { [$net getSigType] in {POWER GROUND} } {
-    continue
-  }
-  dict set before_nets [$net getName] [net_pins $net]
-}
+set before_cells [cell_snapshot]
+set before_nets [net_snapshot]
 
 # Port registers' clock arrival
 # Registers on port paths must lie within a share of the period of their
@@ -286,195 +224,19 @@ puts "ECO clock-pin slew: $index buffers"
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 eco_report "after setup repair"
 
-# Shift-mode hold at the chain outputs, in this functional session
-# In shift mode one tester clock drives every clock port, and a chain output
-# is timed against the register nearest the mean arrival over all of the
-# top's registers (at_mean_arrival of the shift SDC), while a partition's
-# chain output launches on its lane clock, about 300 ps earlier. Here each
-# such output gets a second minimum output delay against core_clk at that
-# register, which lies on core_clk's tree: both clocks rise at time 0, so the
-# hold check is the shift mode's, at each corner.
-set all_latencies [::clock_arrival::latencies [::clock_arrival::macros]]
-set sums [dict create]
-set counts [dict create]
-dict for {clock pins} $all_latencies {
-  dict for {pin corners} $pins {
-    dict for {corner time} $corners {
-      dict incr counts $corner
-      dict set sums $corner [expr { [dict exists $sums $corner] ? [dict get $sums $corner] + $time : $time }]
-    }
-  }
-}
-set shift_mean [dict create]
-dict for {corner count} $counts {
-  dict set shift_mean $corner [expr { [dict get $sums $corner] / $count }]
-}
-set nearest {}
-dict for {pin corners} [dict get $all_latencies core_clk] {
-  set off 0.0
-  dict for {corner time} $corners {
-    set off [expr { max($off, abs($time - [dict get $shift_mean $corner])) }]
-  }
-  if { $nearest eq {} || $off < [lindex $nearest 0] } {
-    set nearest [list $off $pin]
-  }
-}
-set shift_reference [lindex $nearest 1]
-puts [format "ECO shift-mode reference %s, %.1f ps from the mean over all registers" \
-  [get_full_name $shift_reference] [sta::time_sta_ui [lindex $nearest 0]]]
-set moved 0
-foreach port [get_ports {scan_out[*]}] {
-  set clocks {}
-  foreach start [get_fanin -to $port -startpoints_only -flat] {
-    lappend clocks {*}[get_property $start clocks]
-  }
-  set clocks [lsort -unique [lmap clock $clocks { get_name $clock }]]
-  if { [llength $clocks] != 1 || ![string match lane_clk_* [lindex $clocks 0]] } {
-    continue
-  }
-  set_output_delay -clock core_clk -reference_pin $shift_reference -min 0 -add_delay $port
-  incr moved
-}
-puts "ECO shift-mode hold added to $moved chain outputs"
-if { $moved == 0 } {
-  error "ECO found no chain output launched by a lane clock"
-}
+# Shift-mode hold at the chain outputs (eco_lib.tcl)
+shift_hold_outputs
 
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 set_dont_use $hold_cells
 eco_report "after hold repair"
 
-# Only new and resized cells move in legalization, each with a free site on
-# both sides, so that no cell the ECO leaves alone gets a new neighbour at
-# its pins (a pin of such a cell lost its access point, DRT-1231, in a trial
-# without the padding).
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![dict exists $before_cells $name]
-       || [lindex [dict get $before_cells $name] 1] ne [[$inst getMaster] getName] } {
-    lappend changed $name
-  }
-}
-puts "ECO cells new or resized: [llength $changed]"
-set_placement_padding -instances [get_cells $changed] -left $::env(ECO_PAD_SITES) -right $::env(ECO_PAD_SITES)
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $before_cells $name]
-       && [lindex [dict get $before_cells $name] 1] eq [[$inst getMaster] getName]
-       && [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-# Fill may close the gaps again once the cells stand.
-set_placement_padding -instances [get_cells $changed] -left 0 -right 0
+legalize_changed "after hold repair" $before_cells
 
 # Nets to route again: those whose pins changed, or that reach a cell that
 # was added, moved, resized or turned
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $before_cells $name]
-       && [dict get $before_cells $name] eq [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]] } {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  if { [$net getSigType] in {POWER GROUND} } {
-    continue
-  }
-  set name [$net getName]
-  if { ![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net] } {
-    dict set touched $name $net
-  }
-}
+set touched [touched_nets $before_cells $before_nets]
 puts "ECO nets to route again: [dict size $touched]"
-destroy_wires [dict values $touched]
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-# Global-route estimates of every net, which read some 50 ps better than the
-# extraction on top-route-4, so a guide only
-estimate_parasitics -global_routing
-eco_report "after incremental global route, estimated"
-
-set_thread_count $::env(NUM_CORES)
-set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
-# The router can stop on a pin without an access point (DRT-1231) on a net
-# that was not touched, beside a changed cell. The nets of that pin's cell
-# then lose their wires too, and the route starts again. The pin's name is
-# only in the log (ECO_LOG), so a stop whose pin is not found there ends
-# the stage.
-set seen {}
-for {set attempt 1} {1} {incr attempt} {
-  file delete -force $drc_report
-  if { ![catch { detailed_route -output_drc $drc_report -verbose 1 } message] } {
-    break
-  }
-  if { ![string match *DRT-1231* $message] || $attempt > $::env(ECO_ROUTE_ATTEMPTS) } {
-    error "ECO route stopped: $message"
-  }
-  after 1000
-  set stream [open $::env(ECO_LOG)]
-  set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
-  close $stream
-  set nets {}
-  foreach {match pin} $pins {
-    if { $pin in $seen } {
-      continue
-    }
-    lappend seen $pin
-    # The log gives the database's own name, whose brackets are escaped
-    # (u_deinterleave.cw_data\[1101\]$_DFF_P_/SI in top-eco-7).
-    set iterm [$block findITerm $pin]
-    if { $iterm eq "NULL" } {
-      set iterm [$block findITerm [string map {\\ {}} $pin]]
-    }
-    if { $iterm eq "NULL" } {
-      error "ECO route stopped on $pin, which the database does not hold"
-    }
-    foreach other [[$iterm getInst] getITerms] {
-      set net [$other getNet]
-      if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
-        lappend nets $net
-      }
-    }
-  }
-  if { [llength $nets] == 0 } {
-    error "ECO route stopped with DRT-1231 on no new pin in $::env(ECO_LOG)"
-  }
-  puts "ECO route attempt $attempt stopped on a pin without access: [llength $nets] more nets lose their wires"
-  global_route -start_incremental -allow_congestion
-  destroy_wires $nets
-  # Without a report file named, this global route wrote its congestion
-  # report to a file of an unreadable name in the working folder
-  # (top-eco-7 and top-eco-8).
-  global_route -end_incremental -allow_congestion \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_retry_$attempt.rpt
-}
-set violations [route_violations $drc_report]
-puts "ECO route: $violations violations"
-if { $violations > 0 } {
-  error "ECO route left $violations violations ($drc_report)"
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-# The constraints stay the base flow's: the make rule copies its SDC, since
-# this session's holds the shift-mode output delays added above.
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-puts "ECO done"
+eco_route $touched
+eco_finish

@@ -58,17 +58,19 @@ top-place: $(TOP_WORK)/inputs.sha256
 top-final: top-place
 	$(TOP_ROUTE_FLOW) finish
 
-# ECO on the routed top, in two rounds, each a flow variant of its own
+# ECO on the routed top, in three rounds, each a flow variant of its own
 # flow/pcs_rx/eco.tcl repairs a routed database on its extraction and routes
 # again what it changed; the flow's final report and GDS steps then run on
 # its result. Round one (variant eco) starts from the base flow's result,
 # round two (eco2) from round one's, which mends what round one's own
-# changes left on the new extraction. TOP_FINAL holds the top's final
-# database, GDS, netlist and SPEF. A round is redone when the content of its
-# inputs changes. Both rounds run at 10 threads; a round beside a sign-off
-# run was stopped by the kernel for lack of memory (28 GB in its detailed
-# route).
-TOP_FINAL = $(TOP_WORK)/results/asap7/pcs_rx/eco2
+# changes left on the new extraction. Round three (eco3,
+# flow/pcs_rx/eco_trim.tcl) repairs only setup and hold, in passes that keep
+# the setup margin in hold repair and read the slack again after
+# legalization. TOP_FINAL holds the top's final database, GDS, netlist and
+# SPEF. A round is redone when the content of its inputs changes. Each round
+# runs at 10 threads; a round beside a sign-off run was stopped by the
+# kernel for lack of memory (28 GB in its detailed route).
+TOP_FINAL = $(TOP_WORK)/results/asap7/pcs_rx/eco3
 export ECO_SLEW_MARGIN  = 10
 export ECO_CAP_MARGIN   = 10
 export ECO_SETUP_MARGIN = 10
@@ -88,15 +90,30 @@ TOP_ECO_SETTINGS = $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_SETUP_MARGIN) $(EC
                    $(ECO_CLOCK_SLEW) $(ECO_CLOCK_BUFFER) $(ECO_CLOCK_BUFFERS_MAX) $(ECO_BRANCH_BUFFER) $(ECO_SLEW_BUFFER) \
                    $(ECO_PORT_SKEW_SHARE) $(ECO_PORT_SKEW_MARGIN) $(ECO_PORT_SKEW_PASSES) \
                    $(ECO_PORT_SKEW_SKIP) $(ECO_ROUTE_ATTEMPTS) $(ECO_PAD_SITES)
+# Round three: sign-off read one setup endpoint under 10 ps at SS and 17 hold
+# endpoints under 5 ps at FF on top-eco-6, so these margins keep the round
+# small. The delay cells for a hold miss that repair leaves run fast to slow.
+export ECO_TRIM_SETUP_MARGIN = 10
+export ECO_TRIM_HOLD_MARGIN  = 5
+export ECO_REPAIR_PASSES     = 3
+export ECO_MEND_MAX          = 40
+export ECO_MEND_CELLS        = BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+TOP_TRIM_SETTINGS = $(ECO_PAD_SITES) $(ECO_ROUTE_ATTEMPTS) $(ECO_TRIM_SETUP_MARGIN) $(ECO_TRIM_HOLD_MARGIN) \
+                    $(ECO_REPAIR_PASSES) $(ECO_MEND_MAX) $(ECO_MEND_CELLS)
 
+# The content that decides a round: its source's results, its script, the
+# shared procedures, the constraints and its settings
+# $(call eco_inputs,source results,script,settings)
+eco_inputs = ( sha256sum $(1)/6_final.odb $(1)/6_final.spef $(1)/6_final.sdc flow/pcs_rx/$(2) flow/pcs_rx/eco_lib.tcl \
+                 flow/pcs_rx/route_violations.tcl flow/pcs_rx/slew_violators.tcl constraints/pcs_rx/func.sdc constraints/environment.sdc; \
+               echo "margins $(3)" )
 
-# $(call eco_round,target,variant,source results,prerequisite,threads)
+# $(call eco_round,target,variant,source results,prerequisite,threads,script,settings)
 define eco_round
 .PHONY: $(1)
 $(1): $(4)
 	mkdir -p $(TOP_WORK)/results/asap7/pcs_rx/$(2)
-	( sha256sum $(3)/6_final.odb $(3)/6_final.spef $(3)/6_final.sdc flow/pcs_rx/eco.tcl flow/pcs_rx/route_violations.tcl flow/pcs_rx/slew_violators.tcl constraints/pcs_rx/func.sdc constraints/environment.sdc; \
-	  echo "margins $(TOP_ECO_SETTINGS)" ) > $(TOP_WORK)/results/asap7/pcs_rx/$(2)/inputs.sha256.new
+	$(call eco_inputs,$(3),$(6),$(7)) > $(TOP_WORK)/results/asap7/pcs_rx/$(2)/inputs.sha256.new
 	if cmp -s $(TOP_WORK)/results/asap7/pcs_rx/$(2)/inputs.sha256.new $(TOP_WORK)/results/asap7/pcs_rx/$(2)/inputs.sha256 \
 	   && [ -f $(TOP_WORK)/results/asap7/pcs_rx/$(2)/6_final.gds ]; then \
 	  rm $(TOP_WORK)/results/asap7/pcs_rx/$(2)/inputs.sha256.new; \
@@ -104,19 +121,19 @@ $(1): $(4)
 	  rm -rf $(addsuffix /asap7/pcs_rx/$(2),$(addprefix $(TOP_WORK)/,results logs reports objects)) && \
 	  mkdir -p $(TOP_WORK)/results/asap7/pcs_rx/$(2) && \
 	  ECO_SOURCE_DIR=$(3) ECO_LOG=$(TOP_WORK)/logs/asap7/pcs_rx/$(2)/6_0_eco.log \
-	  $(TOP_ROUTE_FLOW) FLOW_VARIANT=$(2) NUM_CORES=$(5) run RUN_SCRIPT=$(CURDIR)/flow/pcs_rx/eco.tcl \
+	  $(TOP_ROUTE_FLOW) FLOW_VARIANT=$(2) NUM_CORES=$(5) run RUN_SCRIPT=$(CURDIR)/flow/pcs_rx/$(6) \
 	    RUN_LOG_NAME_STEM=6_0_eco && \
 	  grep -q '^ECO done' $(TOP_WORK)/logs/asap7/pcs_rx/$(2)/6_0_eco.log && \
 	  cp $(3)/6_final.sdc $(TOP_WORK)/results/asap7/pcs_rx/$(2)/6_1_fill.sdc && \
 	  cp $(3)/6_final.sdc $(TOP_WORK)/results/asap7/pcs_rx/$(2)/6_final.sdc && \
 	  $(TOP_ROUTE_FLOW) FLOW_VARIANT=$(2) NUM_CORES=$(5) do-6_report && \
 	  $(TOP_ROUTE_FLOW) FLOW_VARIANT=$(2) NUM_CORES=$(5) do-gds && \
-	  ( sha256sum $(3)/6_final.odb $(3)/6_final.spef $(3)/6_final.sdc flow/pcs_rx/eco.tcl flow/pcs_rx/route_violations.tcl flow/pcs_rx/slew_violators.tcl constraints/pcs_rx/func.sdc constraints/environment.sdc; \
-	    echo "margins $(TOP_ECO_SETTINGS)" ) > $(TOP_WORK)/results/asap7/pcs_rx/$(2)/inputs.sha256; \
+	  $(call eco_inputs,$(3),$(6),$(7)) > $(TOP_WORK)/results/asap7/pcs_rx/$(2)/inputs.sha256; \
 	fi
 endef
-$(eval $(call eco_round,top-eco1,eco,$(TOP_RESULTS),top-final,10))
-$(eval $(call eco_round,top-eco,eco2,$(TOP_WORK)/results/asap7/pcs_rx/eco,top-eco1,10))
+$(eval $(call eco_round,top-eco1,eco,$(TOP_RESULTS),top-final,10,eco.tcl,$(TOP_ECO_SETTINGS)))
+$(eval $(call eco_round,top-eco2,eco2,$(TOP_WORK)/results/asap7/pcs_rx/eco,top-eco1,10,eco.tcl,$(TOP_ECO_SETTINGS)))
+$(eval $(call eco_round,top-eco,eco3,$(TOP_WORK)/results/asap7/pcs_rx/eco2,top-eco2,10,eco_trim.tcl,$(TOP_TRIM_SETTINGS)))
 
 # The ECO's route check must count the violations of a report that has two,
 # and refuse a missing report and one with a line it does not understand;

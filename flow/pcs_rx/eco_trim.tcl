@@ -57,16 +57,19 @@ set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_A
 
 shift_hold_outputs
 
-# Hold misses that repair_timing leaves (RSZ-0064; u_block_rx.data_in[723]
-# at -1.3 ps in round two of top-eco-6): each register input still short of
-# hold gets a delay cell of its own just ahead of it, the first of
-# ECO_MEND_CELLS (fast to slow) that meets the hold margin, or else the
-# slowest that keeps the setup margin; where none keeps it, the input is
-# left and counted. At most ECO_MEND_MAX inputs a pass; slacks are the
-# session's, in ps.
+# Hold that repair_timing leaves short (RSZ-0064): on top-eco-6 it made no
+# change on the 17 fec_ inputs under the hold margin, though each has over
+# 116 ps of setup at SS. Each register input still under the hold margin
+# gets a delay cell of its own just ahead of it, the first of
+# ECO_MEND_CELLS (fast to slow) that meets the margin, or else the slowest
+# that keeps the setup margin; where none keeps it, the input is left and
+# counted. At most ECO_MEND_MAX inputs a pass; slacks are the session's, in
+# ps. (Mending only inputs below zero left fec_data[729] at +0.7 ps by
+# sign-off, top-eco-9.)
 proc hold_misses { } {
   set pins {}
-  foreach end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+  foreach end [find_timing_paths -path_delay min -slack_max $::env(ECO_TRIM_HOLD_MARGIN) \
+                 -group_path_count 100000 -endpoint_path_count 1] {
     lappend pins [get_property $end endpoint]
   }
   return $pins

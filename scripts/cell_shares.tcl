@@ -89,8 +89,9 @@ foreach inst [$block getInsts] {
   set cell_area [expr { $cell_area + $cell }]
 
   # Repair names every hold buffer it inserts hold<N>, in the hierarchy of
-  # the pin it buffers.
-  if { [regexp {(^|/)hold\d+$} [$inst getName]] } {
+  # the pin it buffers. The top's last ECO round names its delay cells for
+  # hold eco_mend_<pass>_<N>.
+  if { [regexp {(^|/)(hold\d+|eco_mend_\d+_\d+)$} [$inst getName]] } {
     incr hold_count
     set hold_area [expr { $hold_area + $cell }]
   }

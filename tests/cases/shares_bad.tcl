@@ -19,10 +19,16 @@ foreach inst [$block getInsts] {
   }
 }
 
-# 5,000 unplaced hold buffers, about 360 um2 or 12% of the partition's cells
+# 5,000 unplaced hold buffers, about 360 um2 or 12% of the partition's cells.
+# Half carry the ECO's delay-cell names, so that the share misses only if
+# those are counted too.
 set buffer [$db findMaster BUFx2_ASAP7_75t_R]
 for { set n 0 } { $n < 5000 } { incr n } {
-  odb::dbInst_create $block $buffer hold[expr { 900000 + $n }]
+  if { $n % 2 } {
+    odb::dbInst_create $block $buffer hold[expr { 900000 + $n }]
+  } else {
+    odb::dbInst_create $block $buffer eco_mend_1_$n
+  }
 }
 puts "$swapped cells swapped to SLVT, 5000 hold buffers added"
 write_db $::env(CASE_ODB)

@@ -413,7 +413,8 @@ step was run for the review.
        routed database: every codeword output meets after its first round,
        and setup meets in both modes at SS after its second
        (runs/top_eco.rst). No region was added.
-     - top-eco-2 and top-eco-4 sign-off (``pcs_rx:slack``)
+     - top-eco-2 and top-eco-4 sign-off; top-eco-10 sign-off (output setup
+       +24.9 ps at SS)
    * - U9
      - The read-decision loop, ``fec_`` and MAC distances are the same or
        shorter. The clock pin is 14 um further from the read region.

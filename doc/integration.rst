@@ -148,19 +148,20 @@ when a view can't be written, comes out empty or fails its check.
 ============= ====================================================================== ======================
 View          Files                                                                  From a routed database
 ============= ====================================================================== ======================
-GDS           ``<level>.gds``                                                        partition only
-LEF           ``<level>.lef``                                                        partition only
-Liberty       ``<level>_slow.lib``, ``<level>_fast.lib``, ``<level>_typical.lib``    partition only
-netlist       ``<level>.v``, and ``<level>_pwr.v`` with supply pins                  partition only
-SPEF          ``<level>_slow.spef``, ``<level>_fast.spef``, ``<level>_typical.spef`` partition only
-SDC           ``<level>_func.sdc``, ``<level>_shift.sdc``                            partition only
-skew schedule ``pcs_rx/skew_schedule.rst``                                           not yet
-pin order     ``pcs_rx/pin_order.rst``, also written to doc/pin_order.rst            not yet
+GDS           ``<level>.gds``                                                        both levels
+LEF           ``<level>.lef``                                                        both levels
+Liberty       ``<level>_slow.lib``, ``<level>_fast.lib``, ``<level>_typical.lib``    both levels
+netlist       ``<level>.v``, and ``<level>_pwr.v`` with supply pins                  both levels
+SPEF          ``<level>_slow.spef``, ``<level>_fast.spef``, ``<level>_typical.spef`` both levels
+SDC           ``<level>_func.sdc``, ``<level>_shift.sdc``                            both levels
+skew schedule ``pcs_rx/skew_schedule.rst``                                           yes
+pin order     ``pcs_rx/pin_order.rst``, also written to doc/pin_order.rst            yes
 ============= ====================================================================== ======================
 
-No view of ``pcs_rx`` has been produced from a routed database yet. The top's
-views have been tried on a placed top only, where its GDS and SPEF do not
-exist and the target fails for them.
+``make handoff`` wrote all 26 files from the routed databases of
+top-eco-10 and lane-route-5 in 34 minutes, two threads a session, and
+every check of its own passed. The views are not released, since the top
+is not signed off.
 
 The GDS is the flow's own. In ``pcs_rx.gds`` the flow has merged the
 partition's GDS, and each of the eight ``pcs_lane`` copies must hold the same
@@ -207,20 +208,21 @@ its typical-only timing view with a 10% derate, and are estimates.
 Open items
 ----------
 
-The block is not signed off. These open items (signoff/pending) affect
-integration:
+The block is not signed off: its sign-off fails only on the die-area goal.
+These open items (signoff/pending) affect integration:
 
-- The top is routed and mended by the ECO's two rounds (top-eco-4). Setup
-  meets in both modes at SS, the codeword outputs and the shift mode's
-  chain outputs included. Hold misses at FF by up to 2.7 ps on three
-  ``fec_`` inputs (3.1 ps in the shift mode), so the ``fec_`` minimum
-  budget above holds for those pins only with that much more delay outside.
+- The top is routed and mended by the ECO's three rounds (top-eco-10).
+  Setup and hold meet in both modes at every corner, the codeword outputs
+  and the shift mode's chain outputs included. The ``fec_`` inputs hold the
+  least margin: setup +11.1 ps at SS and hold +4.8 ps at FF, so the
+  block meets the ``fec_`` budgets above with little to spare, and the
+  NIC should not count on more.
 - ``core_clk`` insertion through the hierarchy is 679.6 ps routed, with
-  157.6 ps of skew, against 600 ps (top-eco-4), and ``lane_clk`` is 382.8 to 384.5 ps
+  154.6 ps of skew, against 600 ps (top-eco-10), and ``lane_clk`` is 382.8 to 384.5 ps
   against 350 ps. The NIC should balance its trees to the routed figures,
   not to the targets.
-- The top's static drop is 1.34% (8.46 mV, VSS) at 214.6 mW at SS, within
-  its 2.0% share (top-eco-4; 1.15% at 158.4 mW on top-route-4).
+- The top's static drop is 1.34% (8.46 mV, VSS) at 214.5 mW at SS, within
+  its 2.0% share (top-eco-10; 1.15% at 158.4 mW on top-route-4).
 - The die is 92,364 um2, over the 85,200 um2 goal, because the strip's
   wiring needs the 56.58 um logic band.
 - The outline ratio is 2.86:1 against about 4.5:1, and the die is 55 um

@@ -679,6 +679,26 @@ names the commit it ran.
      - stopped: 9,038, 421, DRT-1231; retry 37,910, 8,948, 7,841, 779, 350, then 330 for 60 iterations
      - not read
      - runs/top_eco.rst
+   * - top-eco-9
+     - pcs_rx, 238440f (round three, variant eco3, flow/pcs_rx/eco_trim.tcl, on top-eco-6; 10 threads)
+     - ECO: 1 buffer removed, 2 delay cells added, 5 nets routed again; final report, GDS and whole sign-off run (SIGNOFF FAIL: 27 pass; slack failed only on its pending row; goals open)
+     - +10.9 by sign-off (func SS, fec_data[598])
+     - 0
+     - +0.7 at FF (fec_data[729]), +19.1 at SS
+     - not read (incremental route)
+     - 0 router violations after 3 passes, 22.0 min; sign-off routing, drc and lvs clean
+     - 12,952 um2, hold cells 8.85%
+     - runs/top_eco.rst
+   * - top-eco-10
+     - pcs_rx, 437f2f4 (round three, variant eco3, delay cells for every input under the hold margin, on top-eco-6; 10 threads)
+     - ECO: 1 buffer removed, 17 delay cells added, 35 nets routed again; final report, GDS and whole sign-off run (SIGNOFF OPEN: 28 pass; goals open)
+     - +11.1 by sign-off (func SS, fec_data[598])
+     - 0
+     - +4.8 at FF in shift, +5.1 in func (fec_data[686]); +19.1 at SS
+     - not read (incremental route)
+     - 0 router violations after 4 passes, 23.0 min; sign-off routing, drc and lvs clean
+     - 12,953 um2, hold cells 8.86% (delay cells counted)
+     - runs/top_eco.rst
 
 Bench and function runs are recorded in runs/bench_first_runs.rst, and the
 first synthesis of both levels in runs/synthesis.rst.

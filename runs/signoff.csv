@@ -16,16 +16,16 @@ pcs_lane,timed_endpoints,13644
 pcs_lane,wire_length_um,75415
 pcs_rx,bench_cycles,17129
 pcs_rx,bench_row_rate_pct,62.5
-pcs_rx,cell_area_um2,12951.5
+pcs_rx,cell_area_um2,12952.6
 pcs_rx,core_area_um2,90871
 pcs_rx,die_area_um2,92364.2
 pcs_rx,excepted_endpoints,879
 pcs_rx,exceptions,13
-pcs_rx,hold_slack_ns,-0.002812
+pcs_rx,hold_slack_ns,0.004829
 pcs_rx,max_delays_ns,0.94
 pcs_rx,period_ns,0.94118
-pcs_rx,power_mw,214.536
-pcs_rx,setup_slack_ns,-0.003106
+pcs_rx,power_mw,214.54
+pcs_rx,setup_slack_ns,0.011085
 pcs_rx,synth_cells,64061
 pcs_rx,timed_endpoints,71698
 pcs_rx,wire_length_um,1.15337e+06

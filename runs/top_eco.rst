@@ -1,5 +1,5 @@
-ECO on the routed top (top-eco-1 to top-eco-8)
-==============================================
+ECO on the routed top (top-eco-1 to top-eco-10)
+===============================================
 
 top-route-4 (ea33cb7) routed clean but missed sign-off on slack, clocks and
 electrical (runs/top_outline.rst). Its misses are small and local: codeword
@@ -291,8 +291,9 @@ incremental global route, estimated           -6.6       -5.9        -6.6
   ``u_check.lane_code[76]`` (83.2 ps).
 - Setup repair removed 15 buffers and resized 19 cells by threshold
   voltage. Hold repair stopped at -1.26 ps at ``u_block_rx.data_in[723]``
-  (``fec_data[723]``) with RSZ-0064: that input path holds the hold cells
-  of the earlier rounds and its setup slack leaves no room for more delay.
+  (``fec_data[723]``) with RSZ-0064. This record first put that down to
+  the input path's setup slack, but sign-off later read +127.0 ps of setup
+  there (see the gap below), so the cause is not known.
 - 114 cells were new or resized and 242 nets were routed again; the router
   went 564, 29, 15, 7, 7, 1, 1, 1, 1, 1, 1 and 0 violations in 23.5 min
   (peak 30.3 GB).
@@ -452,27 +453,159 @@ lists 149 shorts, 132 LEF, 41 metal spacing, 6 recheck and 2 cut shorts;
 among the shorts are ``u_deskew.lane[2].u_ram.write_data[22]`` against
 VSS on M3 near an SRAM's pins. The report was not read further.
 
+Round three (top-eco-9)
+-----------------------
+
+The passes did not route as round one, where they changed over a thousand
+cells. Round two already leaves only a few inputs near their limits: on
+top-eco-6, sign-off read one setup endpoint under 10 ps at SS and 17 hold
+endpoints under 5 ps at FF, all of them ``fec_`` inputs into
+``u_block_rx``. So the passes now run as a round of their own after round
+two (flow/pcs_rx/eco_trim.tcl, variant ``eco3``, ``make top-eco``), with a
+setup margin of 10 ps and a hold margin of 5 ps. Rounds one and two keep
+the logic of b02cebf; their procedures and the route now live in
+flow/pcs_rx/eco_lib.tcl, which both scripts read, and the rule names the
+script of each round.
+
+``make -o top-eco2 top-eco`` with the code of 238440f (committed after the
+run, unchanged), 10 threads, on top-eco-6's results, from 03:16 to 03:54 for
+the session and 9 min for the final report and GDS:
+
+=========================================  =========  =========  ==========
+after                                      setup ps   hold ps    TNS ps
+=========================================  =========  =========  ==========
+extraction, level's SDC                       -3.7       -2.8        -3.7
+setup repair (1 endpoint)                    +10.3       -2.8         0.0
+hold repair (17 endpoints at its start)      +10.3       -2.8         0.0
+delay cells (2 inputs)                       +10.3       +0.8         0.0
+legalized (2 cells, 0.7 um)                  +10.3       +0.8         0.0
+incremental global route, estimated           +2.0       -0.8         0.0
+=========================================  =========  =========  ==========
+
+- The session read the same endpoints as sign-off on top-eco-6, within
+  0.6 ps: setup -3.7 ps at ``fec_data[366]`` (sign-off -3.1), hold
+  -2.79 ps at ``fec_data[600]`` and -1.13 ps at ``fec_data[723]``
+  (sign-off -2.80 and -1.14).
+- Setup repair removed one buffer on ``fec_data[366]``'s path.
+- Hold repair changed nothing in ten iterations (RSZ-0064).
+- The delay-cell step gave ``fec_data[600]`` an HB1xp67 (hold +5.9 ps,
+  setup +109.0 ps) and ``fec_data[723]`` an HB2xp67 (+12.0 and +87.4 ps).
+  It had never acted on the top before.
+- Legalization moved the two cells by 0.7 um at most, and one pass was
+  enough.
+- 5 nets were routed again. The router went 16, 2 and 0 violations in 22.0
+  min (peak 30.3 GB).
+- The estimate after the incremental global route (every net estimated,
+  which reads the untouched nets differently from their extraction) read
+  hold -0.8 ps. As before, it is a guide only, and the route went ahead.
+
+Sign-off of round three (top-eco-9)
+-----------------------------------
+
+``signoff run signoff/pcs_rx.toml --record --out build/signoff/pcs_rx -j
+10`` on eco3's 6_final.odb and GDS, 61 minutes, beside the own checks
+below::
+
+  SIGNOFF FAIL pcs_rx (not signed off): 27 passed; failed: slack; open: goals
+
+- slack: all 36 timing items pass. Setup +10.9 ps in func at SS
+  (``fec_data[598]``), hold +0.68 ps at FF in shift and +0.69 ps in func
+  (``fec_data[729]``), +19.1 ps at SS. The check failed only on its
+  pending row, which had nothing left to cover and is removed.
+- clocks (port registers within 41.5 ps of the mean, against 47.1 ps),
+  electrical, routing, drc, lvs, ir (1.34% on VSS), power (214.5 mW at
+  SS), levels, gatesim, equiv, bench, coverage and mutants pass.
+- goals: die area 92,364 um2 against at most 85,200.
+
+Own checks on top-eco-9:
+
+- ``make -f scripts/measures.mk top-shares``: hold cells 8.85% (11,647),
+  SLVT 8.51%, utilization 31.11%.
+- ``make -f scripts/measures.mk top-clock-report``: ``core_clk`` 679.6 ps
+  through the hierarchy with 154.6 ps of skew, 85 of 96 scheduled offsets
+  within 15 ps, as on top-eco-6.
+- ``make -f scripts/sims.mk scan-shift-top``: 90 chains pass, 787 cycles.
+- ``make -k -j2 -f scripts/flat_timing.mk flat-timing``: func SS setup
+  +12.7 ps, hold +19.1 ps; func FF setup +205.2 ps, hold -2.5 ps (4
+  endpoints, ``fec_`` inputs such as ``fec_data[729]``, timed against a
+  gated ``u_block_rx`` register at 365.9 ps); shift SS hold -262.3 ps
+  (1,078 endpoints); shift FF hold -42.1 ps (804).
+
+Hold repair's silence is not what round two's record guessed. Sign-off's
+figures on top-eco-6 give each of the 17 ``fec_`` inputs under 5 ps of
+hold at FF over 116 ps of setup at SS, so the setup margin did not stop
+it. Why it changed nothing was not read. The delay-cell step mended only
+inputs below zero, which left ``fec_data[729]`` at +0.7 ps.
+
+Round three again (top-eco-10)
+------------------------------
+
+The delay-cell step now takes every register input under the hold margin
+(437f2f4). ``make -o top-eco2 top-eco`` at 437f2f4, 10 threads, on
+top-eco-6's results, from 05:12 to 05:52 for the session and 8 min for the
+final report and GDS. Up to hold repair it repeated top-eco-9 exactly.
+
+=========================================  =========  =========  ==========
+after                                      setup ps   hold ps    TNS ps
+=========================================  =========  =========  ==========
+extraction, level's SDC                       -3.7       -2.8        -3.7
+setup repair (1 endpoint)                    +10.3       -2.8         0.0
+hold repair (17 endpoints at its start)      +10.3       -2.8         0.0
+delay cells (17 inputs)                      +10.3       +5.0         0.0
+legalized (17 cells, 0.7 um)                 +10.3       +5.0         0.0
+incremental global route, estimated           +2.0       -0.8         0.0
+=========================================  =========  =========  ==========
+
+- The 17 delay cells are 12 BUFx2, 4 HB1xp67 and one HB2xp67, each the
+  fastest that gave its input 5 ps of hold. The session read their inputs
+  at +5.5 to +12.0 ps of hold and +87.4 to +120.6 ps of setup.
+- 35 nets were routed again. The router went 83, 3, 1 and 0 violations in
+  23.0 min (peak 30.6 GB).
+
+``signoff run signoff/pcs_rx.toml --record --out build/signoff/pcs_rx -j
+10`` on eco3's 6_final.odb and GDS, 64 minutes, beside the own checks and
+``make handoff``::
+
+  SIGNOFF OPEN pcs_rx (not signed off): 28 passed; open: goals
+
+- slack: all 36 timing items pass, with no pending row. Setup +11.1 ps in
+  func at SS (``fec_data[598]``); hold +4.8 ps at FF in shift and +5.1 ps
+  in func (``fec_data[686]``), +19.1 ps at SS, +13.0 ps at TT.
+- clocks (port registers within 41.4 ps of the mean, against 47.1 ps),
+  electrical, routing, drc, lvs, ir (1.34% on VSS), power (214.5 mW at
+  SS), levels, gatesim, equiv, bench, coverage and mutants pass.
+- goals: die area 92,364 um2 against at most 85,200, the only check left.
+
+Own checks on top-eco-10:
+
+- ``make -f scripts/measures.mk top-shares``: hold cells 8.86% (11,664,
+  with the ECO's 17 delay cells, which the check now counts as hold
+  buffers; 8.85% without them), SLVT 8.51%, utilization 31.11%.
+- ``make -f scripts/measures.mk top-clock-report``: ``core_clk`` 679.6 ps
+  through the hierarchy with 154.6 ps of skew, 85 of 96 scheduled offsets
+  within 15 ps.
+- ``make -f scripts/sims.mk scan-shift-top``: 90 chains pass, 787 cycles.
+- ``make -k -j2 -f scripts/flat_timing.mk flat-timing``: func met at both
+  corners (SS setup +12.7 ps, hold +19.1 ps; FF setup +205.2 ps, hold
+  +1.8 ps); shift SS hold -259.2 ps (1,078 endpoints); shift FF hold
+  -37.8 ps (804).
+- ``make handoff``: all 26 views of both levels in 34 min, every check of
+  its own passing (doc/integration.rst).
+
 Where the stage stands
 ----------------------
 
-No round of the reworked stage reached a GDS, so ``make signoff`` would
-stop in its first round. The stage is back to eco.tcl and rules.mk of
-b02cebf, which made top-eco-5 and top-eco-6 on this machine, with one
-change: the retry's lookup of a pin named in DRT-1231 keeps the
-database's escaped name. The rounds of b02cebf never stopped on
-DRT-1231, so that change does not touch them. A second change names the
-congestion report of the retry's global route. Without a name, each retry
-of top-eco-7 and top-eco-8 wrote that report into the repository's folder,
-under a name of unprintable bytes. top-eco-6 stays the top's latest
-result and sign-off record.
+The stage runs in three rounds: two structural rounds of b02cebf's logic,
+then the trim round in passes. Round three is the top's final database
+(``TOP_FINAL``), which sign-off, the own checks and the hand-off read, and
+top-eco-10 is its record. Slack now meets in every mode and corner, and
+the top's sign-off fails only on the die-area goal.
 
-The rework's first pass read a real loss. Its routes stop, and the cause
-has not been read: a pin of an untouched register, with no access point,
-next to the new cells. A route that begins again in the same session
-starts at four times the first route's violations. The next steps:
+In a rebuild from an empty build folder, rounds one and two run again with
+the code now in eco_lib.tcl. The commands that they run, and their order,
+are those of b02cebf, which made top-eco-5 and top-eco-6. That rebuild has
+not been run since the change.
 
-- Read which new cell stands beside that register, and why the one-site
-  padding leaves its pin without access.
-- Run the retry in a new session on the legalized database, or give the
-  new cells more room.
-- Then take the passes back into the stage.
+The stop of top-eco-7 and top-eco-8 on a pin without access was not read
+further. The passes now change only a few cells, after round two, and
+have not met that stop again.

@@ -12,31 +12,24 @@ stream for the MAC on the east edge.
 
 ![pcs_lane routed](runs/pcs_lane_routed.png)
 
-![pcs_rx routed after the ECO (top-eco-6)](runs/pcs_rx_routed.png)
+![pcs_rx routed after the ECO (top-eco-10)](runs/pcs_rx_routed.png)
 
 The lane partition is **signed off**: `signoff run` gives SIGNOFF PASS, 27
 checks, on its routed database and GDS (lane-route-5, rebuilt from a clean
 work area at 4825980, with every figure of lane-route-4). The top is **not
-signed off**. Its flow routes to GDS with no router violation on a
-taller logic band (top-route-4, ea33cb7), and a scripted ECO stage in two
-rounds then mends the routed database. The latest record is a rebuild from
-an empty build folder at b02cebf (top-route-5, which repeats top-route-4,
-then the ECO rounds top-eco-5 and top-eco-6, runs/top_eco.rst). Its whole
-`signoff run` gives SIGNOFF FAIL with 26 checks passing: clocks and every
-electrical item pass (the electrical check failed only on its pending row,
-now removed), and slack misses by 3.1 ps of setup at SS on one `fec_`
-input and by 2.8 ps of hold at FF on two, in both modes. The
-taller band that the strip's wiring needs makes the die 92,364 um2, over
-the goal of 85,200 um2, so the top cannot sign off on this reorder network
-until the goal or the architecture changes. Open items stand in
-`signoff/pending` with their figures and the attempts made. The gap
-between the ECO's own reading and sign-off on those `fec_` inputs has been
-read on top-eco-6: hold repair had no setup margin, and legalization moved
-its cells after the last reading. A reworked stage in repair passes read
-and repaired that loss (top-eco-7, top-eco-8), but its route stopped on a
-pin without access (DRT-1231) and then stalled at 330 violations. The
-stage is therefore back to its logic of b02cebf, which made top-eco-5 and
-top-eco-6, with only the retry's pin lookup and report name mended (runs/top_eco.rst). The RTL is frozen
+signed off**, and only its die-area goal stands in the way. Its flow routes
+to GDS with no router violation on a taller logic band (top-route-4,
+ea33cb7), and a scripted ECO stage in three rounds then mends the routed
+database. The latest record is top-eco-10 (437f2f4), the third round, on the
+results of a rebuild from an empty build folder at b02cebf (top-route-5,
+then rounds top-eco-5 and top-eco-6; runs/top_eco.rst). In its whole
+`signoff run` slack is met in every mode and corner (setup +11.1 ps at SS,
+hold +4.8 ps at FF), and it gives SIGNOFF OPEN with 28 checks passing and
+only goals open. The taller band
+that the strip's wiring needs makes the die 92,364 um2, over the goal of
+85,200 um2, so the top cannot sign off on this reorder network until the
+goal or the architecture changes. Open items stand in `signoff/pending`
+with their figures and the attempts made. The RTL is frozen
 at commit 1ebb28f; a later RTL change needs a reason from a report, a review
 finding or a failing test, given in its commit message.
 
@@ -50,25 +43,25 @@ estimates.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks | lane-route-5, 4825980 (runs/lane_route.rst) |
-| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass, among them routing, drc, lvs, ir, clocks and levels; electrical passed every item and failed only on its pending row, now removed; slack (setup -3.1 ps at SS, hold -2.8 ps at FF, on `fec_` inputs) and goals (die area) open | top-eco-6, b02cebf (runs/top_eco.rst, runs/signoff.csv) |
+| sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, slack, clocks, routing, drc, lvs, ir and levels among them; goals (die area) open | top-eco-10, 437f2f4 (runs/top_eco.rst, runs/signoff.csv) |
 | function, 12 bench runs | every run passes | 12 of 12 pass on RTL (the all-lane marker drop test runs after `test=period`); 17 of 17 bench items and 24 gate-level runs pass in the partition's sign-off | lane-route-5; `signoff --only bench` on pcs_rx, 4825980 |
 | throughput | at least 62.4 rows per 100 core cycles | 62.5 | `test=workload`, lane-route-5 |
 | coverage | 90% of lines and branches | 100% lines, 99.2% branches | lane-route-5 sign-off |
 | mutants | 26 of 30, 14 of 20 in control | partition 26 of 30, 14 of 20; top 26 of 30, 16 of 20 (c2718e4) | lane-route-5, c2718e4 |
 | setup, partition | no negative slack at SS | +67.5 ps (worst mode and corner) | lane-route-5 sign-off |
 | hold, partition | no negative slack at SS and FF, both modes | +9.0 ps (worst mode and corner) | lane-route-5 sign-off |
-| setup, top | no negative slack at SS | -3.1 ps in func at SS (1 endpoint, `fec_data[366]` to its `block_rx` register); met on top-eco-4 (+10.6 ps); top-route-4 and top-route-5 read -22.9 ps, codeword outputs -59.2 ps | top-eco-6 sign-off (runs/top_eco.rst) |
-| hold, top | no negative slack at SS and FF | -2.8 ps at FF in both modes (2 endpoints, `fec_data[600]` to its `block_rx` register); shift-mode chain outputs met (-103.9 ps in top-route-4); top-eco-4 read -2.7 and -3.1 ps | top-eco-6 sign-off |
-| insertion, `core_clk` | 600 ps within 5% through the hierarchy | 679.6 ps routed | top-eco-6 (`make top-clock-report`) |
+| setup, top | no negative slack at SS | +11.1 ps in func at SS (`fec_data[598]` to its `block_rx` register); top-eco-6 read -3.1 ps, top-route-4 and top-route-5 -22.9 ps, codeword outputs -59.2 ps | top-eco-10 sign-off (runs/top_eco.rst) |
+| hold, top | no negative slack at SS and FF | +4.8 ps at FF in shift, +5.1 ps in func (`fec_data[686]` to its `block_rx` register), +19.1 ps at SS; shift-mode chain outputs met (-103.9 ps in top-route-4); top-eco-9 read +0.7 ps, top-eco-6 -2.8 ps | top-eco-10 sign-off |
+| insertion, `core_clk` | 600 ps within 5% through the hierarchy | 679.6 ps routed | top-eco-10 (`make top-clock-report`) |
 | insertion, `lane_clk` | 350 ps within 5% | partition 293.1 ps routed (270.5 ps without the SDC's pin driver); 382.8 to 384.5 ps through the hierarchy routed | lane-route-5 (`make lane-clock-report`), top-route-4 |
-| skew | 100 ps `core_clk`, 80 ps `lane_clk` | partition 4.2 and 8.6 ps; top `core_clk` 154.6 ps through the hierarchy routed (132.0 ps before the ECO); sign-off's clocks check passes (port-register skew within 47.1 ps), `lane_clk` 8.6 ps | lane-route-5, top-eco-6 |
-| scheduled offsets | at most 150 ps, within 15 ps of target after routing | 85 of 96 within 15 ps routed, 95 of 96 at the tree | top-eco-6 (doc/skew_schedule.rst) |
-| hold-buffer share | under 8% partition, 10% top | partition 4.73% (1,282 buffers); top 8.85% routed (11,648 cells) | lane-route-5, top-eco-6 (`make lane-shares top-shares`) |
-| SLVT share | at most 32% of cells | partition 11.15%; top 8.51% | lane-route-5, top-eco-6 |
+| skew | 100 ps `core_clk`, 80 ps `lane_clk` | partition 4.2 and 8.6 ps; top `core_clk` 154.6 ps through the hierarchy routed (132.0 ps before the ECO); sign-off's clocks check passes (port-register skew within 47.1 ps), `lane_clk` 8.6 ps | lane-route-5, top-eco-10 |
+| scheduled offsets | at most 150 ps, within 15 ps of target after routing | 85 of 96 within 15 ps routed, 95 of 96 at the tree | top-eco-10 (doc/skew_schedule.rst) |
+| hold-buffer share | under 8% partition, 10% top | partition 4.73% (1,282 buffers); top 8.86% routed (11,664 cells, the ECO's delay cells included) | lane-route-5, top-eco-10 (`make lane-shares top-shares`) |
+| SLVT share | at most 32% of cells | partition 11.15%; top 8.51% | lane-route-5, top-eco-10 |
 | static IR drop | 1.0% partition, 2.0% top, per rail | partition 0.19%; top 1.34% VSS (8.46 mV), 1.2% VDD, at 214.6 mW at SS (top-eco-6's ir check passes too, figures not copied here) | lane-route-5, top-eco-4 sign-off |
-| scan chains | at most 600 flops, one root each | partition 8 chains, 257 to 467 flops; top 26 chains of 586 to 587 and 399; all 90 shifted through on the final netlists (787 cycles) | lane-route-5 (`make scan-shift-lane`), top-eco-6 (`make scan-shift-top`) |
+| scan chains | at most 600 flops, one root each | partition 8 chains, 257 to 467 flops; top 26 chains of 586 to 587 and 399; all 90 shifted through on the final netlists (787 cycles) | lane-route-5 (`make scan-shift-lane`), top-eco-10 (`make scan-shift-top`) |
 | four-state reset | no control output unknown after reset | every control output known, top and partition (Icarus, RTL) | `make reset-x`, RTL of 1ebb28f |
-| flat timing | both modes, SS and FF, across the hierarchy | partition alone: all four sessions met; top, with each partition's exceptions: func SS setup -1.3 ps (1 endpoint), hold +19.1 ps; func FF setup +203.9 ps, hold -6.0 ps (6 endpoints); shift SS hold -267.2 ps (1,078 endpoints), shift FF hold -45.6 ps (803) | `make flat-timing-lane`, lane-route-5; `make flat-timing`, top-eco-6 |
+| flat timing | both modes, SS and FF, across the hierarchy | partition alone: all four sessions met; top, with each partition's exceptions: func met at SS and FF (setup +12.7 ps, hold +1.8 ps); shift SS hold -259.2 ps (1,078 endpoints), shift FF hold -37.8 ps (804) | `make flat-timing-lane`, lane-route-5; `make flat-timing`, top-eco-10 |
 | outline | about 4.5:1 | 513.65 x 179.82 um, 2.86:1 | top-route-4, doc/top_floorplan.rst |
 | die area | at most 85,200 um2 (sign-off goal) | 92,364 um2 | top-route-4 sign-off (`pcs_rx:goals` pending) |
 | utilization | 58% partition, 52% top to start | partition 56.9% at floorplan, 61.9% routed (lane-route-5); top 24.0% of the area it owns at synthesis, 31.1% after the ECO | lane-route-3, top-place-18, top-eco-4 |
@@ -88,13 +81,7 @@ through global placement with its constraint, floorplan and scan checks,
 route and slew report readers (`top-eco-bad`).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
-top's ECO stage on its routed database in two rounds (`top-eco1` into the
-flow variant `eco`, then `top-eco` into `eco2`, with flow/pcs_rx/eco.tcl:
-the port registers' clock arrival, slew, clock-pin slew, setup and hold
-repair on the flow's extraction, shift-mode chain-output hold included,
-legalization of the changed cells only, and an incremental route of the
-nets they touch; the flow's own steps then write each round's final report
-and GDS; runs/top_eco.rst), runs the whole `signoff run` on each level
+top's ECO stage on its routed database in three rounds, runs the whole `signoff run` on each level
 (recording its figures in runs/signoff.csv), and then the project's own
 checks: hold-buffer and SLVT shares and utilization
 (`lane-shares`, `top-shares`), clock insertion, skew and the skew schedule
@@ -105,9 +92,10 @@ four-state reset check (`reset-x`). Flat timing's four sessions are targets
 of their own (`flat-top-func_slow` and so on), so `make -j4 flat-timing` runs
 them side by side, and `make top-picture` draws the routed top from its GDS.
 `make handoff` then writes the hand-off views of both levels into
-build/handoff (doc/integration.rst lists them). It all takes hours (the top's
-flow alone 2 h 37 min in top-route-4, and its two ECO rounds 41 and 30 min
-in top-eco-2 and top-eco-4). The top's flow stops at a global
+build/handoff (doc/integration.rst lists them; on top-eco-10 it wrote all
+26 files in 34 min). It all takes hours (the top's
+flow alone 2 h 37 min in top-route-4, its first two ECO rounds 41 and 30 min
+in top-eco-2 and top-eco-4, and round three 47 and 48 min in top-eco-9 and top-eco-10). The top's flow stops at a global
 route whose overflow is over `GLOBAL_ROUTE_OVERFLOW_LIMIT` (FLW-961), and
 the top's sign-off, its hand-off views and the checks that need its routed
 database then fail. Each own check is seen to fail on its bad inputs in `measures-bad`,
@@ -118,6 +106,17 @@ phony check, which wrote each GDS again at every make (and so broke the
 top's `levels` check after any make that followed the partition's sign-off);
 the level rules now pass `-o check-klayout`, so a GDS newer than its inputs
 stays as it is.
+
+The top's ECO stage works on the routed database in three rounds. Each is a
+flow variant of its own, legalizes only the cells that it changed, routes
+again only the nets that they touch, and hands its database to the flow's
+final report and GDS steps (runs/top_eco.rst).
+
+| round | target, variant | script | repairs |
+|---|---|---|---|
+| one | `top-eco1`, `eco` | flow/pcs_rx/eco.tcl | port registers' clock arrival, slew, clock-pin slew, setup, and hold with the shift mode's chain outputs, on the flow's extraction |
+| two | `top-eco2`, `eco2` | flow/pcs_rx/eco.tcl | the same, on round one's extraction |
+| three | `top-eco`, `eco3` | flow/pcs_rx/eco_trim.tcl | setup and hold only, in passes: hold repair keeps the setup margin, an input that it leaves short gets a delay cell, and the slack is read again after legalization |
 
 Tools the project needs, all used where they are installed:
 
@@ -186,27 +185,31 @@ Tools the project needs, all used where they are installed:
   that an ECO round changes still reads some 15 ps too well: round one
   ended at -9.9 ps by sign-off where its own estimate read +0.4 ps, and the
   second round was needed (runs/top_eco.rst).
-- The ECO sessions read the level's SDC on the extracted tree (b02cebf).
-  Round two of top-eco-6 read its worst hold as -1.3 ps at
-  `fec_data[723]` and stopped there (RSZ-0064), while sign-off read -2.8
-  ps at `fec_data[600]` and setup -3.1 ps at `fec_data[366]`. Sessions of
-  our own on sign-off's database and extraction showed the cause
-  (runs/top_eco.rst). With both corners loaded, the session reads every
-  `fec_` endpoint within 0.6 ps of sign-off. Each miss has 52 to 133 ps to
-  spare on its other side. The stage's hold repair has no setup margin,
-  and its legalization moves the new cells (up to 26.9 um) after the last
-  reading.
-- The stage's rework in repair passes (5d7f294, 1eb5a73) did two things.
-  It gave hold repair the setup margin, and it estimated the legalized
-  cells' nets and repaired them in a further pass. Its first round read
-  -0.2 ps of setup and -17.9 ps of hold after legalization, and a second
-  pass brought them to +10.0 and +1.5 ps, with 1.1 um of movement. Its route then stopped twice on
-  a pin without access, `u_deinterleave.cw_data[1101]$_DFF_P_/SI`, in the
-  router's third iteration. Both retries began at 37,910 violations and
-  stalled at 330, whether they took the wires of that cell's 5 nets or of
-  all 2,284 touched nets. Those two rounds are top-eco-7 and top-eco-8.
-  The stage is back to b02cebf's logic until that stop is mended. Its
-  rounds never met the stop on top-route-5.
+- Round two of top-eco-6 read its worst hold as -1.3 ps at `fec_data[723]`
+  and stopped there (RSZ-0064), while sign-off read -2.8 ps at
+  `fec_data[600]` and setup -3.1 ps at `fec_data[366]`. With both corners
+  loaded, a session on sign-off's database and extraction reads every
+  `fec_` endpoint within 0.6 ps of sign-off, so the gap was the round's
+  own: its hold repair had no setup margin, and its legalization moved the
+  new cells (up to 26.9 um) after the last reading. Round three mends both
+  and closed slack on top-eco-9 with one buffer removed and two delay
+  cells added, but left `fec_data[729]` at +0.7 ps of hold,
+  since its delay cells went only to inputs below zero. Given to every
+  input under the 5 ps margin, 17 delay cells brought hold to +4.8 ps at
+  FF (top-eco-10, runs/top_eco.rst).
+  Hold repair itself made no change on the 17 `fec_` inputs under its
+  5 ps margin (RSZ-0064), though each has over 116 ps of setup at SS; why
+  was not read.
+- The same passes in round one (5d7f294, 1eb5a73), where they changed over
+  1,000 cells, stopped twice in the route on a pin without access,
+  `u_deinterleave.cw_data[1101]$_DFF_P_/SI` (DRT-1231), and both retries
+  stalled at 330 violations (top-eco-7, top-eco-8). Why that pin lost its
+  access was not read. The passes now run only after round two, where they
+  change a few cells.
+- Rounds one and two now take their procedures and route from
+  flow/pcs_rx/eco_lib.tcl. They run the commands of b02cebf in the same
+  order, but a rebuild through them has not been run since that change, so
+  top-eco-10 rests on top-eco-6's results as b02cebf made them.
 - The lookup of a pin named in DRT-1231 stripped the escaped brackets from
   the database's name and so could not find any bracketed pin. It is
   mended; a start of the rework just before top-eco-7 was the first to
@@ -235,8 +238,9 @@ Tools the project needs, all used where they are installed:
 - The databases of top-place-9 to top-grt-8 were lost with the machine that
   held them. top-place-12, top-cts-8 and top-grt-12 rebuilt them and gave the
   same figures, so the top's flow repeats exactly at its thread counts.
-- Flat timing of the shift mode misses hold by up to 267.2 ps at SS (1,078
-  endpoints) on top-eco-6, where sign-off's hierarchical view meets at SS.
+- Flat timing of the shift mode misses hold by up to 259.2 ps at SS (1,078
+  endpoints) on top-eco-10 (267.2 ps on top-eco-6), where sign-off's
+  hierarchical view meets at SS.
   top-route-4's worst flat paths started at a lane reset port and the scan
   inputs. On top-eco-6 the worst runs from `fec_data[600]` to its
   `block_rx` register: the flat session's scan-clock reference register is

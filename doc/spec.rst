@@ -681,7 +681,8 @@ compares are against constants. The top will probably come out above its
 estimate, because it carries several 1,280-bit pipeline rows, the switches and
 the descrambler. The first synthesis counts each level and unit, and the
 planned sizes are then corrected, never padded or cut. The figures come from
-the run recorded in runs/synthesis.rst. That run has not been made yet.
+the runs recorded in runs/synthesis.rst (the partition at commit 78eb6f7, the
+top at commit 7bb059b).
 
 ===================================== ==================== ==============================
 Level                                 Requirement estimate First synthesis

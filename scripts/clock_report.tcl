@@ -560,6 +560,7 @@ if { $design == "pcs_rx" } {
     keep schedule.$row_number.group $group
     keep schedule.$row_number.sinks [llength $pins]
     keep schedule.$row_number.example [lindex $pins 0]
+    keep schedule.$row_number.pins [join $pins ,]
     keep schedule.$row_number.target_ps [format %.2f $target]
     keep schedule.$row_number.measured_ps [format %.2f $measured]
     keep schedule.$row_number.difference_ps [format %.2f $difference]

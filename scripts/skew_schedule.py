@@ -103,24 +103,52 @@ def main():
         "",
     ]
 
-    header = ["Group", "Sinks", "Target (ps)", "Measured (ps)", "Difference (ps)", "Worst (ps)", "Result", "Example sink"]
+    # Why each kind of offset exists (doc/spec.rst, "Clock tree and skew schedule")
+    reasons = {
+        "write": "hold at the SRAM's write pins without hold buffers",
+        "read": "time for the read-enable fan-out from the AND",
+        "address": "register's clock to output covers the address hold",
+    }
+    header = ["Group", "Sinks", "Target (ps)", "Measured (ps)", "Difference (ps)", "Worst (ps)", "Result", "Reason",
+              "Example sink"]
     rows = []
     for row in range(1, count + 1):
         prefix = f"schedule.{row}."
+        group = need(keys, prefix + "group", path)
+        kind = group.split()[-1]
+        if kind not in reasons:
+            sys.exit(f"skew_schedule: {path} has group '{group}' of no known kind")
         rows.append([
-            need(keys, prefix + "group", path),
+            group,
             need(keys, prefix + "sinks", path),
             f"{float(need(keys, prefix + 'target_ps', path)):.1f}",
             f"{float(need(keys, prefix + 'measured_ps', path)):.1f}",
             f"{float(need(keys, prefix + 'difference_ps', path)):.1f}",
             f"{float(need(keys, prefix + 'worst_ps', path)):.1f}",
             need(keys, prefix + "result", path),
+            reasons[kind],
             "``" + need(keys, prefix + "example", path) + "``",
         ])
     lines += table(header, rows)
 
     misses = sum(1 for row in rows if row[6] == "MISS")
     lines += ["", f"{count - misses} of {count} offsets pass in this run.", ""]
+
+    lines += [
+        "Sinks of each offset",
+        "--------------------",
+        "",
+        "Every clock pin that the schedule delays or advances, by group.",
+        "",
+    ]
+    for row in range(1, count + 1):
+        prefix = f"schedule.{row}."
+        pins = [pin for pin in need(keys, prefix + "pins", path).split(",") if pin]
+        if len(pins) != int(need(keys, prefix + "sinks", path)):
+            sys.exit(f"skew_schedule: {path} row {row} lists {len(pins)} pins for {keys[prefix + 'sinks']} sinks")
+        names = ", ".join(f"``{pin}``" for pin in pins)
+        lines.append(f"- {keys[prefix + 'group']}: {names}")
+    lines.append("")
 
     clocks = sorted({key.split(".")[1] for key in keys if key.startswith("hier.")})
     if clocks:

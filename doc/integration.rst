@@ -7,8 +7,9 @@ above are left to the NIC. The ports, registers and reset behaviour are
 specified in doc/interface.rst, and the design in doc/spec.rst. This page lists
 what chip integration needs in order to place, connect and time the block.
 
-Most of what follows will be filled in from the routed design. What has not
-been produced yet is marked as such.
+Figures on this page come from the routed databases of the top (top-eco-10)
+and the partition (lane-route-5), and from the views that ``make handoff``
+wrote from them. Each figure names the run that made it.
 
 Clocks
 ------
@@ -70,8 +71,10 @@ driving 5 fF. A longer wire or a larger load on the chip side needs a repeater
 there, or the budgets above no longer hold. The reset pins and the clock pins
 have no budget. Reset pins go straight to their synchronisers.
 
-The routed figures against these budgets (slack per interface at SS and FF) are
-not produced yet.
+The routed slack of each interface against these budgets, at SS and FF and in
+both modes, is in doc/port_slack.rst. ``make handoff-top-port-slack`` wrote it
+from the hand-off views of top-eco-10 and lane-route-5, and every interface
+meets its budget there.
 
 Supply
 ------
@@ -87,8 +90,11 @@ above M8 is not part of it. Chip integration must confirm the strap pitch, or
 give us the real one, before our IR run counts for sign-off.
 
 The 32 SRAMs take about 3.6 mW each at line rate, from their Liberty model, and
-the grid is sized for that. The block's total power at the workload is not
-produced yet.
+the grid is sized for that. The block takes 214.5 mW at SS in the bench's
+workload run (``test=workload``, func mode), by the sign-off of top-eco-10.
+That figure counts each partition at the 6.98 mW of its own sign-off run,
+leaves out glitch power, because the activity comes from a simulation without
+cell delays, and rests on the SRAMs' Liberty model, so it is an estimate.
 
 Floorplan and keep-out
 ----------------------
@@ -156,12 +162,14 @@ SPEF          ``<level>_slow.spef``, ``<level>_fast.spef``, ``<level>_typical.sp
 SDC           ``<level>_func.sdc``, ``<level>_shift.sdc``                            both levels
 skew schedule ``pcs_rx/skew_schedule.rst``                                           yes
 pin order     ``pcs_rx/pin_order.rst``, also written to doc/pin_order.rst            yes
+port slack    ``pcs_rx/port_slack.rst``, also written to doc/port_slack.rst          yes
 ============= ====================================================================== ======================
 
 ``make handoff`` wrote all 26 files from the routed databases of
 top-eco-10 and lane-route-5 in 34 minutes, two threads a session, and
-every check of its own passed. The views are not released, since the top
-is not signed off.
+every check of its own passed. The port slack table came later, and its four
+sessions took about 8 minutes at two threads each on the same views. The
+views are not released, since the top is not signed off.
 
 The GDS is the flow's own. In ``pcs_rx.gds`` the flow has merged the
 partition's GDS, and each of the eight ``pcs_lane`` copies must hold the same

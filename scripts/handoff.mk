@@ -65,15 +65,30 @@ if [ $$status -ne 0 ]; then echo "handoff: $(notdir $(2)) failed with $$status, 
 exit $$status
 endef
 
+# Port slack of the top in one mode and corner
+# $(1) mode, $(2) corner, $(3) netlist, $(4) SPEF, $(5) SDC, $(6) partition model, $(7) key file, $(8) log
+define handoff_port_slack
+mkdir -p $(dir $(strip $(7) $(8))); rm -f $(strip $(7)); \
+env HANDOFF_LIBS="$(strip $(FLAT_LIBS_$(2)))" HANDOFF_BLOCK_LIBS="$(strip $(6)) $(FLAT_SRAM_LIB)" \
+  HANDOFF_NETLIST=$(strip $(3)) HANDOFF_SPEF=$(strip $(4)) HANDOFF_SDC=$(strip $(5)) HANDOFF_TREE=$(HANDOFF_TOP_TREE) \
+  HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SLACK=$(strip $(7)) \
+  sta -no_splash -exit -threads 2 $(CURDIR)/scripts/handoff/port_slack.tcl > $(strip $(8)) 2>&1; \
+status=$$?; grep '^handoff' $(strip $(8)); \
+if [ $$status -ne 0 ]; then echo "handoff: port slack of $(1) at $(2) failed with $$status, see $(strip $(8))"; fi; \
+exit $$status
+endef
+
 HANDOFF_LANE_SPEFS  = $(HANDOFF_CORNERS:%=handoff-lane-spef-%)
 HANDOFF_LANE_SDCS   = $(HANDOFF_MODES:%=handoff-lane-sdc-%)
 HANDOFF_TOP_MODELS  = $(HANDOFF_CORNERS:%=handoff-top-model-%)
 HANDOFF_TOP_SPEFS   = $(HANDOFF_CORNERS:%=handoff-top-spef-%)
 HANDOFF_TOP_SDCS    = $(HANDOFF_MODES:%=handoff-top-sdc-%)
+HANDOFF_TOP_SLACKS  = $(foreach mode,$(HANDOFF_MODES),handoff-top-slack-$(mode)-slow handoff-top-slack-$(mode)-fast)
 
 .PHONY: handoff handoff-bad handoff-lane-database handoff-lane-models handoff-lane-gds \
-        handoff-top-database handoff-top-pin-order handoff-top-gds handoff-top-skew \
-        $(HANDOFF_LANE_SPEFS) $(HANDOFF_LANE_SDCS) $(HANDOFF_TOP_MODELS) $(HANDOFF_TOP_SPEFS) $(HANDOFF_TOP_SDCS)
+        handoff-top-database handoff-top-pin-order handoff-top-gds handoff-top-skew handoff-top-port-slack \
+        $(HANDOFF_LANE_SPEFS) $(HANDOFF_LANE_SDCS) $(HANDOFF_TOP_MODELS) $(HANDOFF_TOP_SPEFS) $(HANDOFF_TOP_SDCS) \
+        $(HANDOFF_TOP_SLACKS)
 
 # pcs_lane: netlists and abstract
 handoff-lane-database:
@@ -173,16 +188,35 @@ handoff-top-skew:
 	mkdir -p $(HANDOFF_TOP)
 	cp doc/skew_schedule.rst $(HANDOFF_TOP)/skew_schedule.rst
 
+# pcs_rx: routed slack at the ports, one mode and corner a session
+# The sessions read only the hand-off views: the netlist, the SPEF and SDC
+# copies and the partition's model of the corner. The table replaces
+# doc/port_slack.rst only once all four have given their figures.
+HANDOFF_SLACK_DIR    = $(HANDOFF_WORK)/port_slack
+HANDOFF_SLACK_MODE   = $(word 1,$(subst -, ,$*))
+HANDOFF_SLACK_CORNER = $(word 2,$(subst -, ,$*))
+$(HANDOFF_TOP_SLACKS): handoff-top-slack-%:
+	@$(call handoff_port_slack,$(HANDOFF_SLACK_MODE),$(HANDOFF_SLACK_CORNER),$(HANDOFF_TOP)/pcs_rx.v,\
+	  $(HANDOFF_TOP)/pcs_rx_$(HANDOFF_SLACK_CORNER).spef,$(HANDOFF_TOP)/pcs_rx_$(HANDOFF_SLACK_MODE).sdc,\
+	  $(HANDOFF_LANE)/pcs_lane_$(HANDOFF_SLACK_CORNER).lib,$(HANDOFF_SLACK_DIR)/$*.txt,$(HANDOFF_SLACK_DIR)/$*.log)
+
+handoff-top-port-slack: $(HANDOFF_TOP_SLACKS)
+	rm -f $(HANDOFF_TOP)/port_slack.rst
+	python3 scripts/handoff/port_slack.py $(HANDOFF_TOP_SLACKS:handoff-top-slack-%=$(HANDOFF_SLACK_DIR)/%.txt) \
+	  $(HANDOFF_TOP)/port_slack.rst --database $(HANDOFF_TOP_DB) --database $(HANDOFF_LANE_DB) \
+	  || { rm -f $(HANDOFF_TOP)/port_slack.rst; exit 1; }
+	cp $(HANDOFF_TOP)/port_slack.rst doc/port_slack.rst
+
 # Every view
 # Each part runs even when an earlier one fails, so that one make shows every
 # missing view. The netlists come before the SDC checks that read them.
 HANDOFF_PARTS = handoff-lane-database handoff-lane-models $(HANDOFF_LANE_SPEFS) handoff-lane-gds $(HANDOFF_LANE_SDCS) \
                 handoff-top-database handoff-top-pin-order $(HANDOFF_TOP_MODELS) $(HANDOFF_TOP_SPEFS) handoff-top-gds \
-                $(HANDOFF_TOP_SDCS) handoff-top-skew
+                $(HANDOFF_TOP_SDCS) handoff-top-skew handoff-top-port-slack
 HANDOFF_FILES = $(foreach level,pcs_lane pcs_rx,$(level)/$(level).gds $(level)/$(level).lef $(level)/$(level).v \
                   $(level)/$(level)_pwr.v $(HANDOFF_CORNERS:%=$(level)/$(level)_%.lib) \
                   $(HANDOFF_CORNERS:%=$(level)/$(level)_%.spef) $(HANDOFF_MODES:%=$(level)/$(level)_%.sdc)) \
-                pcs_rx/pin_order.rst pcs_rx/skew_schedule.rst
+                pcs_rx/pin_order.rst pcs_rx/skew_schedule.rst pcs_rx/port_slack.rst
 
 handoff:
 	rm -rf $(HANDOFF_DIR)
@@ -207,8 +241,11 @@ handoff:
 # Bad inputs
 # Each must stop its part with its own message: a missing database, an SDC
 # with a port that the partition does not have, a model with a renamed
-# port, a top GDS whose partition cell is empty and a keep-out over cells.
-# They need the partition's routed database and GDS.
+# port, a top GDS whose partition cell is empty, a keep-out over cells, a
+# top without scan ports or without a delay on its MAC outputs, an SDC
+# without the sign-off helper or without a clock on a register, and a port
+# slack key file that lacks a figure. They need the partition's routed
+# database and GDS.
 HANDOFF_BAD       = $(CURDIR)/build/handoff_work/bad
 HANDOFF_BAD_FLAGS = HANDOFF_DIR=$(HANDOFF_BAD)/views HANDOFF_WORK=$(HANDOFF_BAD)/work
 handoff-bad:
@@ -234,4 +271,21 @@ handoff-bad:
 	! $(MAKE) --no-print-directory handoff-lane-database HANDOFF_LANE_ODB=$(HANDOFF_BAD)/keepout.odb $(HANDOFF_BAD_FLAGS) \
 	  > $(HANDOFF_BAD)/keepout.log 2>&1
 	grep -q 'FLW-1207.* lies in the keep-out' $(HANDOFF_BAD)/keepout.log
+	@! ( $(call handoff_port_slack,func,slow,$(CURDIR)/tests/cases/port_slack_bad.v,$(CURDIR)/tests/cases/port_slack_bad.spef,\
+	  $(CURDIR)/tests/cases/port_slack_bad.sdc,$(HANDOFF_LANE_VIEWS)/pcs_lane_slow.lib,$(HANDOFF_BAD)/slack_func.txt,$(HANDOFF_BAD)/slack_func.log) )
+	grep -q 'mac: no constrained setup path from or to mac_\*' $(HANDOFF_BAD)/slack_func.log
+	test ! -e $(HANDOFF_BAD)/slack_func.txt
+	@! ( $(call handoff_port_slack,shift,slow,$(CURDIR)/tests/cases/port_slack_bad.v,$(CURDIR)/tests/cases/port_slack_bad.spef,\
+	  $(CURDIR)/tests/cases/port_slack_bad.sdc,$(HANDOFF_LANE_VIEWS)/pcs_lane_slow.lib,$(HANDOFF_BAD)/slack_shift.txt,$(HANDOFF_BAD)/slack_shift.log) )
+	grep -q 'scan: scan_in\[\*\] matches no port of pcs_rx' $(HANDOFF_BAD)/slack_shift.log
+	@! ( $(call handoff_port_slack,func,slow,$(CURDIR)/tests/cases/port_slack_bad.v,$(CURDIR)/tests/cases/port_slack_bad.spef,\
+	  $(CURDIR)/tests/cases/port_slack_helper.sdc,$(HANDOFF_LANE_VIEWS)/pcs_lane_slow.lib,$(HANDOFF_BAD)/slack_helper.txt,$(HANDOFF_BAD)/slack_helper.log) )
+	grep -q 'port_slack_helper.sdc does not source the sign-off helper' $(HANDOFF_BAD)/slack_helper.log
+	@! ( $(call handoff_port_slack,func,slow,$(CURDIR)/tests/cases/port_slack_bad.v,$(CURDIR)/tests/cases/port_slack_bad.spef,\
+	  $(CURDIR)/tests/cases/port_slack_unclocked.sdc,$(HANDOFF_LANE_VIEWS)/pcs_lane_slow.lib,$(HANDOFF_BAD)/slack_unclocked.txt,$(HANDOFF_BAD)/slack_unclocked.log) )
+	grep -q '1 register clock pins have no clock in the func mode, among them ring/CLK' $(HANDOFF_BAD)/slack_unclocked.log
+	! python3 scripts/handoff/port_slack.py $(foreach session,1 2 3 4,tests/cases/port_slack_bad_keys.txt) \
+	  $(HANDOFF_BAD)/port_slack.rst > $(HANDOFF_BAD)/slack_keys.log
+	grep -q 'port_slack_bad_keys.txt has no key mac.hold_ps' $(HANDOFF_BAD)/slack_keys.log
+	test ! -e $(HANDOFF_BAD)/port_slack.rst
 	@echo "handoff refused every bad input, as expected"

@@ -1,45 +1,38 @@
 # Daventry-PCS
 
 Daventry-PCS is the 800GBASE-R receive PCS of an 800G NIC, in ASAP7 at a core
-clock of 1.0625 GHz. Eight lane partitions (`pcs_lane`, hardened, one LEF)
-take the 160-bit SerDes lanes on the south edge, split each into four PCS
-lanes, lock them on their alignment markers and hand aligned words to the core
-clock. The top (`pcs_rx`) deskews the 32 PCS lanes in 32 SRAM FIFOs, puts them
-in logical order through a Clos network and sends RS(544,514) codewords to the
-NIC's decoder on the north edge. The corrected 257-bit blocks come back, and
-the top removes markers, descrambles and transcodes them into the 66-bit block
-stream for the MAC on the east edge.
+clock of 1.0625 GHz: eight hardened lane partitions (`pcs_lane`) under a top
+(`pcs_rx`) with 32 deskew SRAMs. **The partition is signed off (SIGNOFF PASS);
+the top is not.** The top's latest whole `signoff run` (top-eco-10, 437f2f4)
+gives SIGNOFF OPEN: 28 checks pass and only the die-area goal is open (92,364
+um2 against at most 85,200), because the strip's wiring needs a taller logic
+band than a die within the goal holds with this reorder network. Besides the
+goal, these items stand open in `signoff/pending`: the outline ratio (2.86:1
+against about 4.5:1), the top's utilization (24.0% against 52% to start), a
+global-route overflow of 3 before detailed routing (gate: none), the SerDes
+input share in the top (56 to 61 ps against 40), `core_clk` insertion and skew
+through the hierarchy (679.6 ps against 600, 154.6 ps against 100), `lane_clk`
+insertion through the hierarchy (382.8 to 384.5 ps against 350), flat timing
+(func SS hold -3.9 ps on 25 SerDes inputs) and the routed skew schedule (85 of
+96 offsets within 15 ps). The best routed database, and the one that
+`make signoff` rebuilds and `make handoff` reads, is the top's third ECO
+round (variant `eco3`: top-eco-10). A record run of `make signoff` from a
+clean checkout of e17445c into an empty build folder is in progress
+(runs/record.rst); until it ends, the figures below come from the closure
+runs that each names.
 
-![pcs_lane routed](runs/pcs_lane_routed.png)
+<img src="runs/pcs_rx_routed.png" alt="pcs_rx routed after the ECO (top-eco-10)" width="720">
 
-![pcs_rx routed after the ECO (top-eco-10)](runs/pcs_rx_routed.png)
-
-The lane partition is **signed off**: `signoff run` gives SIGNOFF PASS, 27
-checks, on its routed database and GDS (lane-route-5, rebuilt from a clean
-work area at 4825980, with every figure of lane-route-4). The top is **not
-signed off**, and only its die-area goal stands in the way. Its flow routes
-to GDS with no router violation on a taller logic band (top-route-4,
-ea33cb7), and a scripted ECO stage in three rounds then mends the routed
-database. The latest record is top-eco-10 (437f2f4), the third round, on the
-results of a rebuild from an empty build folder at b02cebf (top-route-5,
-then rounds top-eco-5 and top-eco-6; runs/top_eco.rst). In its whole
-`signoff run` slack is met in every mode and corner (setup +11.1 ps at SS,
-hold +4.8 ps at FF), and it gives SIGNOFF OPEN with 28 checks passing and
-only goals open. The taller band
-that the strip's wiring needs makes the die 92,364 um2, over the goal of
-85,200 um2, so the top cannot sign off on this reorder network until the
-goal or the architecture changes. Three attempts to fit the die-area goal,
-judged at placement and global route, are recorded in runs/top_attempts.rst:
-less wire demand from a reorder middle stage held at the die centre (worse,
-not kept), more height from taking away the SerDes band and the gap under
-the SRAMs (global-route overflow 43 at best within the goal, against 759
-before), and a 4.38:1 outline from a wider, lower partition (the partition
-closes, but the turned SRAMs it needs cannot be reached by the router). None
-reached zero overflow, so the default flow still builds top-eco-10's
-floorplan. Open items stand in `signoff/pending`
-with their figures and the attempts made. The RTL is frozen
-at commit 1ebb28f; a later RTL change needs a reason from a report, a review
-finding or a failing test, given in its commit message.
+The partitions take the 160-bit SerDes lanes on the south edge, split each
+into four PCS lanes, lock them on their alignment markers and hand aligned
+words to the core clock. The top deskews the 32 PCS lanes in the SRAM FIFOs,
+puts them in logical order through a Clos network and sends RS(544,514)
+codewords to the NIC's decoder on the north edge. The corrected 257-bit
+blocks come back, and the top removes markers, descrambles and transcodes
+them into the 66-bit block stream for the MAC on the east edge
+(doc/spec.rst, doc/interface.rst). The RTL is frozen at commit 1ebb28f; a
+later RTL change needs a reason from a report, a review finding or a failing
+test, given in its commit message.
 
 ## Targets and results
 
@@ -76,7 +69,7 @@ estimates.
 | global route | no overflow | partition 0; top 3 on its tree by the congestion report (30 by the router's table), then 0 detailed-route violations | lane-route-5, top-route-4 (runs/top_outline.rst) |
 | latency, read enable to codeword | at most 5 core cycles | 3 by construction | RTL |
 
-## Building and testing
+## Commands
 
 The test command, which CI runs through `.ci/run`:
 
@@ -86,39 +79,47 @@ It runs the reference model's self-test, `signoff run --only
 lock,design,bench,coverage,mutants` on both levels, the partition's flow
 through global placement with its constraint, floorplan and scan checks,
 `signoff run --early` on both levels, and the bad-input cases of the ECO's
-route and slew report readers (`top-eco-bad`).
+route and slew report readers (`top-eco-bad`). It takes 10 to 15 minutes.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS, runs the
-top's ECO stage on its routed database in three rounds, runs the whole `signoff run` on each level
-(recording its figures in runs/signoff.csv), and then the project's own
-checks: hold-buffer and SLVT shares and utilization
-(`lane-shares`, `top-shares`), clock insertion, skew and the skew schedule
-(`lane-clock-report`, `top-clock-report`, which writes
-doc/skew_schedule.rst), flat timing across the hierarchy (`flat-timing`),
-scan shift through every chain (`scan-shift-lane`, `scan-shift-top`) and the
-four-state reset check (`reset-x`). Flat timing's four sessions are targets
-of their own (`flat-top-func_slow` and so on), so `make -j4 flat-timing` runs
-them side by side, and `make top-picture` draws the routed top from its GDS.
-`make handoff` then writes the hand-off views of both levels into
-build/handoff (doc/integration.rst lists them; on top-eco-10 it wrote all
-26 files in 34 min). It all takes hours (the top's
-flow alone 2 h 37 min in top-route-4, its first two ECO rounds 41 and 30 min
-in top-eco-2 and top-eco-4, and round three 47 and 48 min in top-eco-9 and top-eco-10). The top's flow stops at a global
-route whose overflow is over `GLOBAL_ROUTE_OVERFLOW_LIMIT` (FLW-961), and
-the top's sign-off, its hand-off views and the checks that need its routed
-database then fail. Each own check is seen to fail on its bad inputs in `measures-bad`,
-`flat-timing-bad`, `sims-bad`, `top-skew-bad`, `top-eco-bad` and
-`handoff-bad`. Each level's flow, and each of the top's ECO rounds, starts again when
-the content of one of its inputs changes. The flow's GDS merge depends on a
-phony check, which wrote each GDS again at every make (and so broke the
-top's `levels` check after any make that followed the partition's sign-off);
-the level rules now pass `-o check-klayout`, so a GDS newer than its inputs
-stays as it is.
+    make signoff
 
+rebuilds both levels from a clean checkout to GDS, runs the top's ECO stage on
+its routed database in three rounds, runs the whole `signoff run` on each
+level (recording its figures in runs/signoff.csv), and then the project's own
+checks: hold-buffer and SLVT shares and utilization (`lane-shares`,
+`top-shares`), clock insertion, skew and the skew schedule
+(`lane-clock-report`, `top-clock-report`, which writes doc/skew_schedule.rst
+with each offset's sinks, target, routed figure and reason), flat timing
+across the hierarchy (`flat-timing`), scan shift through every chain
+(`scan-shift-lane`, `scan-shift-top`) and the four-state reset check
+(`reset-x`). It takes hours: the partition's flow about 20 minutes, the top's
+flow 2 h 37 min in top-route-4, its ECO rounds 41, 30 and 48 min (top-eco-2,
+top-eco-4, top-eco-10), and the top's `signoff run` about an hour. Every step
+runs even when an earlier one fails, and the target fails if any did. Each
+level's flow, and each of the top's ECO rounds, starts again only when the
+content of one of its inputs changes, so a stopped run resumes from build/.
+
+    make handoff
+
+writes the hand-off views of both levels from the final databases into
+build/handoff: merged GDS, LEFs, Liberty at SS, FF and TT, netlists with and
+without supply pins, SPEF per corner, SDC by mode, the skew schedule and the
+pin order and the routed slack of each interface (doc/port_slack.rst);
+doc/integration.rst lists the files. On top-eco-10 it wrote the first 26 in
+34 min, and the port slack table's sessions took about 8 min more.
+
+Other targets: `make top-picture` draws the routed top from its GDS;
+`make -j4 flat-timing` runs flat timing's four sessions side by side;
 `make top-trial TRIAL=<name> TRIAL_ARGS="..."` tries a floorplan of the top in
-build/trials/<name>: synthesis, floorplan, the wire plan predicted on the
-floorplan, placement, and the flow's global route on the placed database
-(15 to 25 minutes at 4 threads; runs/top_attempts.rst).
+build/trials/<name> through placement and global route (15 to 25 minutes at
+4 threads; runs/top_attempts.rst). Each own check is seen to fail on its bad
+inputs in `measures-bad`, `flat-timing-bad`, `sims-bad`, `top-skew-bad`,
+`top-eco-bad` and `handoff-bad`. The top's flow stops at a global route whose
+overflow is over `GLOBAL_ROUTE_OVERFLOW_LIMIT` (FLW-961); the top's sign-off,
+its hand-off views and the checks that need its routed database then fail.
+The level rules pass `-o check-klayout` to the flow, so a GDS newer than its
+inputs is not written again (the flow's phony check once rewrote the
+partition's GDS and broke the top's `levels` check).
 
 The top's ECO stage works on the routed database in three rounds. Each is a
 flow variant of its own, legalizes only the cells that it changed, routes
@@ -131,7 +132,11 @@ final report and GDS steps (runs/top_eco.rst).
 | two | `top-eco2`, `eco2` | flow/pcs_rx/eco.tcl | the same, on round one's extraction |
 | three | `top-eco`, `eco3` | flow/pcs_rx/eco_trim.tcl | setup and hold only, in passes: hold repair keeps the setup margin, an input that it leaves short gets a delay cell, and the slack is read again after legalization |
 
-Tools the project needs, all used where they are installed:
+## Tools
+
+All are used where they are installed. `.ci/run` installs `make`, `tcl` and
+NumPy when they are missing, and stops when Verilator, Yosys, OpenROAD or
+`signoff` is missing.
 
 | tool | use |
 |---|---|
@@ -142,7 +147,25 @@ Tools the project needs, all used where they are installed:
 | Icarus Verilog | four-state reset check |
 | Tcl 8.6 (`tclsh`) | the ECO's route- and slew-report readers on their bad inputs (`top-eco-bad`) |
 | KLayout | layout pictures |
-| Python 3 with NumPy | reference model (`model/`) |
+| Python 3 with NumPy | reference model (`model/`), report generators |
+
+## Closed and open
+
+Closed, by `signoff run` on the runs named in the table: the partition
+(SIGNOFF PASS, 27 checks); on the top, lock, design, bench, coverage,
+mutants, slack in both modes at SS and FF, clocks, electrical, routing, drc,
+lvs, ir, power and levels (28 checks). Closed by the project's own checks: the
+hold-buffer and SLVT shares of both levels, scan shift through all 90 chains,
+the four-state reset, flat timing of the partition alone and of the top in
+the shift mode and at FF.
+
+Open, each with its figure, cause and the attempts made in
+`signoff/pending`: the die-area goal (`pcs_rx:goals`), the outline ratio,
+the top's utilization, the global-route overflow of 3, the SerDes input
+share, `core_clk` insertion and skew, `lane_clk` insertion, flat timing of
+the func mode at SS, and the routed skew schedule. Three attempts at the
+die-area goal are in runs/top_attempts.rst; the best within the goal
+reached a global-route overflow of 43 (gap0_d50).
 
 ## Repository
 
@@ -235,12 +258,6 @@ Tools the project needs, all used where they are installed:
   `repair_design` now clears it was not read.
 - An ECO session reads its script as it runs: an edit of eco.tcl during
   round one stopped that session after its last write (runs/top_eco.rst).
-- Until the level rules passed `-o check-klayout`, the flow rewrote a
-  partition's GDS whenever its `finish` target ran, and top-route-4's
-  sign-off met the failing `levels` check that follows. The partition's
-  run, repeated on the new GDS, gave SIGNOFF PASS with the same figures
-  (runs/top_outline.rst). With the option, a dry run of both levels'
-  `finish` plans no GDS step.
 - Placement alone moves the top's figures a long way: on one netlist the
   placed WNS read -180.7 and -80.7 ps with two placer step limits, and on the
   same RTL the global-route overflow without a tree read 65,127 and 175,738.
@@ -251,15 +268,25 @@ Tools the project needs, all used where they are installed:
 - The databases of top-place-9 to top-grt-8 were lost with the machine that
   held them. top-place-12, top-cts-8 and top-grt-12 rebuilt them and gave the
   same figures, so the top's flow repeats exactly at its thread counts.
-- Flat timing of the shift mode misses hold by up to 259.2 ps at SS (1,078
-  endpoints) on top-eco-10 (267.2 ps on top-eco-6), where sign-off's
-  hierarchical view meets at SS.
-  top-route-4's worst flat paths started at a lane reset port and the scan
-  inputs. On top-eco-6 the worst runs from `fec_data[600]` to its
-  `block_rx` register: the flat session's scan-clock reference register is
-  a partition's (344.0 ps), since the partitions hold most of the registers
-  it sees, while the top's registers stand near 730 ps. The other endpoints
-  were not read one by one.
+- Flat timing of the top in the func mode at SS misses hold by 3.9 ps on 25
+  SerDes inputs (top-eco-10, `make flat-timing` at bac681f): the data reach
+  the partition pin through the top's port buffer at 84.3 ps, and the top's
+  three lane-clock delay buffers bring the clock there at 97.0 ps. Sign-off
+  times the same path through the partition's SS view at +27.5 ps, about
+  31 ps better than the netlist. Until bac681f the flat sessions took the
+  ports' reference register among all the registers that they saw, mostly
+  the partitions', which showed shift-mode hold misses of up to 259.2 ps
+  and hid these 25.
+- The port slack sessions of `make handoff` (scripts/handoff/port_slack.tcl)
+  also replace that helper's macro list (`clock_arrival::macros`) in their
+  own session, since sta has no database to find the SRAMs and partitions
+  in, and they time the kit's clock gate from a copy of its Liberty without
+  the arc condition that turns it off while `scan_en` is high. A renamed
+  procedure or a changed library text stops the session.
+- The flat sessions count the top's ports from its own registers by wrapping
+  a procedure of the sign-off SDC helper (`clock_arrival::latencies`) inside
+  their own session only. If the helper renames it, the session stops on its
+  partition-reference check rather than passing.
 - The skew schedule held at the tree (95 of 96 offsets within 15 ps), for
   83 of 96 after routing (top-route-4) and for 85 of 96 after the ECO
   (top-eco-4), which trims no offset.

@@ -33,7 +33,29 @@ exactly at its thread counts, as it did in top-route-5's rebuild.
 The check ``record`` is not applicable in a run with ``--record``, which
 writes the figures rather than comparing them.
 
-Top
----
+Top, base flow
+--------------
 
-Not yet reached when this record was written.
+The top's flow took 2 h 15 min, from its synthesis at 14:10 to its GDS at
+16:25. It repeated top-route-4 and top-route-5 in every figure read:
+
+==================================== ======================= =======================
+Figure                               top-route-5             record-1
+==================================== ======================= =======================
+hold buffers after global route      1,432                   1,432
+global-route overflow (FLW-0960)     3                       3
+detailed route, violations by pass   35,528 to 0 in 8 passes 35,528 to 0 in 8 passes
+detailed route, time and peak memory 59 min, 28.5 GB         58 min 39 s, 28.5 GB
+final report, setup WNS and TNS (ps) -54.00, -1,324.17       -54.00, -1,324.17
+==================================== ======================= =======================
+
+Stage times: synthesis and floorplan 3 min, placement 11 min, clock tree and
+its repair 31 min, global route and repair 23 min, detailed route 59 min,
+final report and GDS 8 min.
+
+ECO rounds
+----------
+
+Round one (variant ``eco``) started at 16:25. Rounds one and two take their
+procedures from flow/pcs_rx/eco_lib.tcl since 437f2f4, so this is the first
+run through them since that change.

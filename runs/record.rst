@@ -59,3 +59,10 @@ ECO rounds
 Round one (variant ``eco``) started at 16:25. Rounds one and two take their
 procedures from flow/pcs_rx/eco_lib.tcl since 437f2f4, so this is the first
 run through them since that change.
+
+Round one ran from 16:25 to 17:15 (42 min of session and route, 7 min of
+final report and GDS) and repeated top-eco-5 in every figure read: 3,431
+port registers, 639 hold endpoints at the start of hold repair, 1,095 cells
+new or resized, 2,145 nets routed again, the router at 8,794, 413, 227, 9,
+3, 3 and 0 violations, and the flow's final report at setup -14.45 ps and
+TNS -140.65 ps.

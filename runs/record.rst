@@ -66,3 +66,10 @@ port registers, 639 hold endpoints at the start of hold repair, 1,095 cells
 new or resized, 2,145 nets routed again, the router at 8,794, 413, 227, 9,
 3, 3 and 0 violations, and the flow's final report at setup -14.45 ps and
 TNS -140.65 ps.
+
+Round two (variant ``eco2``) ran from 17:15 to 18:12 and repeated top-eco-6:
+136 hold endpoints at the start of hold repair, 114 cells new or resized,
+242 nets routed again, the router at 564, 29, 15, 7, 7, 1, 1, 1, 1, 1, 1 and
+0 violations, and the flow's final report at setup -8.82 ps, TNS -8.82 ps.
+The move of rounds one and two onto eco_lib.tcl therefore changed nothing
+that these figures show. Round three (variant ``eco3``) started at 18:12.

@@ -242,10 +242,11 @@ reached a global-route overflow of 43 (gap0_d50).
   stalled at 330 violations (top-eco-7, top-eco-8). Why that pin lost its
   access was not read. The passes now run only after round two, where they
   change a few cells.
-- Rounds one and two now take their procedures and route from
-  flow/pcs_rx/eco_lib.tcl. They run the commands of b02cebf in the same
-  order, but a rebuild through them has not been run since that change, so
-  top-eco-10 rests on top-eco-6's results as b02cebf made them.
+- Rounds one and two take their procedures and route from
+  flow/pcs_rx/eco_lib.tcl since 437f2f4. The record run (record-1,
+  runs/record.rst) rebuilt both through it and repeated top-eco-5 and
+  top-eco-6 in every figure read, the flow's final report included
+  (-14.45 and -8.82 ps).
 - The lookup of a pin named in DRT-1231 stripped the escaped brackets from
   the database's name and so could not find any bracketed pin. It is
   mended; a start of the rework just before top-eco-7 was the first to

@@ -73,3 +73,15 @@ Round two (variant ``eco2``) ran from 17:15 to 18:12 and repeated top-eco-6:
 0 violations, and the flow's final report at setup -8.82 ps, TNS -8.82 ps.
 The move of rounds one and two onto eco_lib.tcl therefore changed nothing
 that these figures show. Round three (variant ``eco3``) started at 18:12.
+
+Round three (variant ``eco3``) repeated top-eco-10 through its route: 17
+delay cells (the first at ``u_block_rx.data_in[600]``, an HB1xp67, as
+before), 35 nets routed again, and the router at 83, 3, 1 and 0 violations.
+Its session and route took from 18:12 to 19:00 (40 min in top-eco-10,
+which ran without CI beside it), and its final report and GDS were written
+at 19:08, with the flow's report at setup WNS 0.00 ps and TNS 0.00 ps.
+The top's sign-off had just started when the session ended, so it, the own
+checks and ``make handoff`` remain. The next session starts ``make signoff``
+again in the same checkout and build folder. The partition's sign-off then
+runs again, because its target has no stamp. Every flow stage and ECO
+round that finished is kept, since their content stamps are written.

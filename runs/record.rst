@@ -1,21 +1,45 @@
-Record run of make signoff (record-1)
-=====================================
+Record runs of make signoff (record-1, record-2)
+================================================
 
 The release is judged on one run of ``make signoff`` from a clean checkout of
-commit e17445c, with no variable given on the command line, into an empty
-build folder on the machine of the closure runs (15 cores, 47 GB). The
-checkout was a fresh clone with build/ a link to an empty folder of its own,
-so nothing of the closure runs' results was read. The flows run at the thread
-counts that their rules pin (partition 6 and 8, top 6 and 10, ECO rounds 10),
-and sign-off at 4 jobs.
+the commit to be released, with no variable given on the command line, into
+an empty build folder. The checkout is a fresh clone with build/ a link to an
+empty folder of its own, so nothing of the closure runs' results is read. The
+flows run at the thread counts that their rules pin (partition 6 and 8, top 6
+and 10, ECO rounds 10), and sign-off at 4 jobs. A session ends the run when it
+stops, so a run resumes from build/ in the next session: each level's flow and
+each ECO round starts again only when the content of one of its inputs
+changes, and the stages that finished are kept.
 
-The run started at 13:33 UTC. A session ends the run when it stops, so
-the run resumes from build/ in the next session: each level's flow and each
-ECO round starts again only when the content of one of its inputs changes,
-and the stages that finished are kept.
+record-2
+--------
 
-Partition
----------
+record-2 is the record run that the release stands on. It started at 19:25
+UTC on 2026-12-23 from a fresh clone of 4d650aa, on a machine with 15 cores
+and 47 GB, into an empty build folder. No flow input has changed between
+e17445c and 4d650aa (``git diff --stat e17445c 4d650aa`` lists docs, run
+records, the hand-off's make file and its port-slack scripts and their test
+cases only), so
+record-2 is expected to repeat record-1's figures. The tools, as they
+printed their versions at its start: OpenROAD 26Q2, Yosys 0.69+post,
+Verilator 5.046, Icarus Verilog 13.0, KLayout 0.30.8 and signoff 1.6d, on
+Debian 13.6. Which versions record-1 ran was not written down, so a figure
+that differs between the two runs may come from a tool as well as from the
+design.
+
+record-1 (lost before the top's sign-off)
+-----------------------------------------
+
+record-1 ran from a fresh clone of e17445c, started at 13:33 UTC, and went
+as far as the top's third ECO round and its GDS (below). When the next
+session began, the build folder was empty: the machine's cache folder, which
+held record-1's clone and build folder, held none of the project's files, so
+its databases were gone before its top sign-off, own checks and hand-off
+could run. Its figures stay here because they show that the flows repeat at
+their pinned thread counts; nothing else reads them.
+
+Partition (record-1)
+~~~~~~~~~~~~~~~~~~~~
 
 The partition's flow took 19 min (13:33 to 13:52) and its ``signoff run``
 17 min. Every figure that sign-off records is equal to lane-route-5's, to
@@ -33,8 +57,8 @@ exactly at its thread counts, as it did in top-route-5's rebuild.
 The check ``record`` is not applicable in a run with ``--record``, which
 writes the figures rather than comparing them.
 
-Top, base flow
---------------
+Top, base flow (record-1)
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top's flow took 2 h 15 min, from its synthesis at 14:10 to its GDS at
 16:25. It repeated top-route-4 and top-route-5 in every figure read:
@@ -53,8 +77,8 @@ Stage times: synthesis and floorplan 3 min, placement 11 min, clock tree and
 its repair 31 min, global route and repair 23 min, detailed route 59 min,
 final report and GDS 8 min.
 
-ECO rounds
-----------
+ECO rounds (record-1)
+~~~~~~~~~~~~~~~~~~~~~
 
 Round one (variant ``eco``) started at 16:25. Rounds one and two take their
 procedures from flow/pcs_rx/eco_lib.tcl since 437f2f4, so this is the first
@@ -80,8 +104,6 @@ before), 35 nets routed again, and the router at 83, 3, 1 and 0 violations.
 Its session and route took from 18:12 to 19:00 (40 min in top-eco-10,
 which ran without CI beside it), and its final report and GDS were written
 at 19:08, with the flow's report at setup WNS 0.00 ps and TNS 0.00 ps.
-The top's sign-off had just started when the session ended, so it, the own
-checks and ``make handoff`` remain. The next session starts ``make signoff``
-again in the same checkout and build folder. The partition's sign-off then
-runs again, because its target has no stamp. Every flow stage and ECO
-round that finished is kept, since their content stamps are written.
+The top's sign-off had just started when the session ended, and the
+resumption planned for the next session could not be made, since the build
+folder was gone (above).

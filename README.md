@@ -16,10 +16,11 @@ insertion through the hierarchy (382.8 to 384.5 ps against 350), flat timing
 (func SS hold -3.9 ps on 25 SerDes inputs) and the routed skew schedule (85 of
 96 offsets within 15 ps). The best routed database, and the one that
 `make signoff` rebuilds and `make handoff` reads, is the top's third ECO
-round (variant `eco3`: top-eco-10). A record run of `make signoff` from a
-clean checkout of e17445c into an empty build folder is in progress
-(runs/record.rst); until it ends, the figures below come from the closure
-runs that each names.
+round (variant `eco3`: top-eco-10). The record run of `make signoff` from a
+clean checkout of 4d650aa into an empty build folder (record-2,
+runs/record.rst) is in progress; the first one (record-1, from e17445c) lost
+its build folder before the top's sign-off. Until record-2 ends, the figures
+below come from the closure runs that each names.
 
 <img src="runs/pcs_rx_routed.png" alt="pcs_rx routed after the ECO (top-eco-10)" width="720">
 

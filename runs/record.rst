@@ -27,6 +27,27 @@ Debian 13.6. Which versions record-1 ran was not written down, so a figure
 that differs between the two runs may come from a tool as well as from the
 design.
 
+Partition (record-2)
+~~~~~~~~~~~~~~~~~~~~
+
+The partition's flow ran from 19:25 to 19:52 (27 min, against record-1's 19
+min on the earlier machine; its detailed route alone took 13 min) and its
+``signoff run`` from 19:52 to 20:15 (23 min). Every figure that sign-off
+writes to runs/signoff.csv is equal to record-1's and lane-route-5's, to the
+last digit (``git diff runs/signoff.csv`` in the clone is empty), so the
+partition's flow repeats exactly on these tool versions too.
+
+::
+
+   SIGNOFF PASS pcs_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   figures: bench_row_rate_pct=62.5 bench_cycles=17129 synth_cells=18129 die_area_um2=4799
+     core_area_um2=4501.4 cell_area_um2=2762.7 wire_length_um=75415 power_mw=6.9815
+     period_ns=0.94118 setup_slack_ns=0.067461 hold_slack_ns=0.009003 timed_endpoints=13644
+     exceptions=20 excepted_endpoints=807 max_delays_ns=1.78
+
+The longest checks were mutants (1,402 s from the start of the run), gate
+simulation (1,182 s) and DRC (1,113 s).
+
 record-1 (lost before the top's sign-off)
 -----------------------------------------
 

@@ -48,6 +48,19 @@ partition's flow repeats exactly on these tool versions too.
 The longest checks were mutants (1,402 s from the start of the run), gate
 simulation (1,182 s) and DRC (1,113 s).
 
+Top, base flow (record-2)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's flow ran from its synthesis at 20:17 to its GDS at 22:50 (2 h 33
+min, against record-1's 2 h 15 min) and repeated record-1 and top-route-5 in
+every figure read: 1,432 hold buffers after the global route, overflow 3
+(FLW-0960), the detailed route from 35,528 violations to 0 in 8 passes (1 h 0
+min 6 s, peak 28.3 GB), and the final report at setup WNS -54.00 ps and TNS
+-1,324.17 ps. Stage times: synthesis and floorplan 3 min, placement 13 min,
+clock tree and its repair 38 min, global route and repair 25 min, detailed
+route 65 min with its set-up, final report and GDS 9 min. Round one of the
+ECO started at 22:50.
+
 record-1 (lost before the top's sign-off)
 -----------------------------------------
 

@@ -61,6 +61,17 @@ clock tree and its repair 38 min, global route and repair 25 min, detailed
 route 65 min with its set-up, final report and GDS 9 min. Round one of the
 ECO started at 22:50.
 
+ECO rounds (record-2)
+~~~~~~~~~~~~~~~~~~~~~
+
+Round one (variant ``eco``) ran from 22:50 to 23:47 (47 min of session and
+route, 10 min of final report and GDS) and repeated record-1 and top-eco-5 in
+every figure read: 3,431 port registers, 639 hold endpoints at the start of
+hold repair, 1,095 cells new or resized, 2,145 nets routed again, the router
+at 8,794, 413, 227, 9, 3, 3 and 0 violations, and the flow's final report at
+setup -14.45 ps and TNS -140.65 ps. Round two (variant ``eco2``) started at
+23:47.
+
 record-1 (lost before the top's sign-off)
 -----------------------------------------
 

@@ -69,8 +69,23 @@ route, 10 min of final report and GDS) and repeated record-1 and top-eco-5 in
 every figure read: 3,431 port registers, 639 hold endpoints at the start of
 hold repair, 1,095 cells new or resized, 2,145 nets routed again, the router
 at 8,794, 413, 227, 9, 3, 3 and 0 violations, and the flow's final report at
-setup -14.45 ps and TNS -140.65 ps. Round two (variant ``eco2``) started at
-23:47.
+setup -14.45 ps and TNS -140.65 ps.
+
+Round two (variant ``eco2``) ran from 23:47 to 00:40 the next day (45 min of
+session and route, 8 min of final report and GDS) and repeated record-1 and
+top-eco-6: 136 hold endpoints at the start of hold repair, 114 cells new or
+resized, 242 nets routed again, the router at 564, 29, 15, 7, 7, 1, 1, 1, 1,
+1, 1 and 0 violations, and the flow's final report at setup -8.82 ps, TNS
+-8.82 ps.
+
+Round three (variant ``eco3``) started at 00:40. In record-1 it took 56 min
+to its GDS, which is later than the session could wait: the session ended
+at about 01:20 with round three still in its route. When ``make signoff``
+resumes in the same clone and build folder, the partition's sign-off runs
+again first (its target has no stamp), then round three from round two's
+database, the top's sign-off and the own checks; ``make handoff`` follows. Every
+stage and round named above as finished has its content stamp written and is
+kept.
 
 record-1 (lost before the top's sign-off)
 -----------------------------------------

@@ -761,12 +761,22 @@ names the commit it ran.
      - runs/top_attempts.rst
    * - record-1
      - both levels, e17445c, make signoff from a fresh clone into an empty build folder (pinned thread counts)
-     - partition GDS and sign-off (SIGNOFF PASS, 27 pass); top base flow and all three ECO rounds to GDS; the top's sign-off, own checks and hand-off not yet run; resumes from build/
+     - partition GDS and sign-off (SIGNOFF PASS, 27 pass); top base flow and all three ECO rounds to GDS; its build folder was lost before the top's sign-off
      - partition +67.5 by sign-off; top -54.00 (base), -14.45 (round one), -8.82 (round two), 0.00 (round three) by the flow's report
      - top -1,324.17 (base), -140.65, -8.82, 0.00
      - partition +9.0 by sign-off
      - partition 0; top 3 (FLW-960)
      - 0 router violations after 8 passes (base), 7 (round one), 12 (round two), 4 (round three)
+     - partition 2,762.7 um2
+     - runs/record.rst
+   * - record-2
+     - both levels, 4d650aa, make signoff from a fresh clone into an empty build folder (pinned thread counts)
+     - partition GDS and sign-off (SIGNOFF PASS, 27 pass, every figure of record-1); top base flow and ECO rounds one and two to GDS; round three, the top's sign-off, own checks and hand-off not yet run; resumes from build/
+     - partition +67.5 by sign-off; top -54.00 (base), -14.45 (round one), -8.82 (round two) by the flow's report
+     - top -1,324.17 (base), -140.65, -8.82
+     - partition +9.0 by sign-off
+     - partition 0; top 3 (FLW-960)
+     - 0 router violations after 8 passes (base), 7 (round one), 12 (round two)
      - partition 2,762.7 um2
      - runs/record.rst
 

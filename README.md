@@ -18,8 +18,11 @@ insertion through the hierarchy (382.8 to 384.5 ps against 350), flat timing
 `make signoff` rebuilds and `make handoff` reads, is the top's third ECO
 round (variant `eco3`: top-eco-10). The record run of `make signoff` from a
 clean checkout of 4d650aa into an empty build folder (record-2,
-runs/record.rst) is in progress; the first one (record-1, from e17445c) lost
-its build folder before the top's sign-off. Until record-2 ends, the figures
+runs/record.rst) is in progress: the partition's sign-off (SIGNOFF PASS), the
+top's base flow and its first two ECO rounds have repeated the closure runs'
+figures exactly, and round three, the top's sign-off, the own checks and
+`make handoff` remain. The first record run (record-1, from e17445c) lost its
+build folder before the top's sign-off. Until record-2 ends, the figures
 below come from the closure runs that each names.
 
 <img src="runs/pcs_rx_routed.png" alt="pcs_rx routed after the ECO (top-eco-10)" width="720">

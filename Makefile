@@ -83,8 +83,11 @@ SIGNOFF_RUN_JOBS ?= 4
 lane-signoff: lane-final
 	signoff run signoff/pcs_lane.toml --record --out build/signoff/pcs_lane -j $(SIGNOFF_RUN_JOBS)
 
+# The top's sign-off at 10 jobs, as in the closure runs (38 to 64 min beside
+# the own checks, runs/top_eco.rst)
+TOP_SIGNOFF_RUN_JOBS = 10
 top-signoff: top-eco
-	signoff run signoff/pcs_rx.toml --record --out build/signoff/pcs_rx -j $(SIGNOFF_RUN_JOBS)
+	signoff run signoff/pcs_rx.toml --record --out build/signoff/pcs_rx -j $(TOP_SIGNOFF_RUN_JOBS)
 
 lane-shares lane-clock-report scan-shift-lane: lane-final
 top-shares top-clock-report scan-shift-top flat-timing flat-spefs: top-eco
@@ -93,5 +96,10 @@ top-clock-report: lane-clock-report
 own-checks: lane-shares lane-clock-report top-shares top-clock-report flat-timing \
             scan-shift-lane scan-shift-top reset-x
 
+# Two jobs run side by side: the partition's sign-off and its own checks
+# beside the top's flow, and the top's own checks beside its sign-off. Each
+# flow keeps one job (-j 1) and its pinned threads. The top's detailed routes
+# (14 threads, 28 GB) start after the partition's branch has ended.
+SIGNOFF_MAKE_JOBS = 2
 signoff:
-	$(MAKE) --no-print-directory -k lane-signoff top-signoff own-checks
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_MAKE_JOBS) lane-signoff top-signoff own-checks

@@ -40,9 +40,16 @@ lane-place: $(LANE_WORK)/inputs.sha256
 	$(LANE_FLOW) 3_3_place_gp
 
 # Clock tree, repair, routing and GDS
+# The detailed route runs at DETAILED_ROUTE_THREADS: its result does not
+# follow the thread count (the partition's 5_2_route.odb was the same file,
+# byte for byte, at 4 and at 8 threads; runs/record.rst). The steps before
+# and after it keep the pinned count, since placement follows it.
+DETAILED_ROUTE_THREADS = 14
 .PHONY: lane-final
 lane-final: lane-place
 	$(LANE_FLOW) place
+	$(LANE_ROUTE_FLOW) grt
+	$(LANE_ROUTE_FLOW) NUM_CORES=$(DETAILED_ROUTE_THREADS) 5_2_route
 	$(LANE_ROUTE_FLOW) finish
 
 # Views for the top, one corner a session

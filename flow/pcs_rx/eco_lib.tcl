@@ -223,7 +223,8 @@ proc eco_route { touched } {
   estimate_parasitics -global_routing
   eco_report "after incremental global route, estimated"
 
-  set_thread_count $::env(NUM_CORES)
+  # The router's result does not follow its thread count (rules.mk)
+  set_thread_count $::env(ECO_ROUTE_THREADS)
   set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
   # The router can stop on a pin without an access point (DRT-1231) on a net
   # that was not touched, beside a changed cell. The nets of that pin's cell

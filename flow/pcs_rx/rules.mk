@@ -53,9 +53,12 @@ top-place: $(TOP_WORK)/inputs.sha256
 	$(TOP_FLOW) place
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/pcs_rx/utilization.tcl RUN_LOG_NAME_STEM=utilization
 
-# Clock tree, repair, routing and GDS
+# Clock tree, repair, routing and GDS; the detailed route at
+# DETAILED_ROUTE_THREADS, as for the partition
 .PHONY: top-final
 top-final: top-place
+	$(TOP_ROUTE_FLOW) grt
+	$(TOP_ROUTE_FLOW) NUM_CORES=$(DETAILED_ROUTE_THREADS) 5_2_route
 	$(TOP_ROUTE_FLOW) finish
 
 # ECO on the routed top, in three rounds, each a flow variant of its own
@@ -86,6 +89,8 @@ export ECO_PORT_SKEW_PASSES = 3
 export ECO_PORT_SKEW_SKIP   = scan_in* scan_en *rst_n*
 export ECO_ROUTE_ATTEMPTS   = 3
 export ECO_PAD_SITES        = 1
+# Threads of the round's detailed route alone (see DETAILED_ROUTE_THREADS)
+export ECO_ROUTE_THREADS    = $(DETAILED_ROUTE_THREADS)
 TOP_ECO_SETTINGS = $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) \
                    $(ECO_CLOCK_SLEW) $(ECO_CLOCK_BUFFER) $(ECO_CLOCK_BUFFERS_MAX) $(ECO_BRANCH_BUFFER) $(ECO_SLEW_BUFFER) \
                    $(ECO_PORT_SKEW_SHARE) $(ECO_PORT_SKEW_MARGIN) $(ECO_PORT_SKEW_PASSES) \

@@ -72,13 +72,22 @@ set_output_delay {*}$ring -min 0 [get_ports {ring_out[*]}]
 # that flop's clock, with 200 ps outside for a buffer and a short wire.
 # Chains are stitched after global placement, and an output that is still
 # tied low has no clock yet.
+# at_mean_arrival walks every register of its clock (minutes in all on the
+# routed top, where 52 scan ports ask for core_clk), and its answer depends
+# only on the clock and the clock tree, so this reading of the file keeps
+# each clock's answer for the scan ports.
+set chain_references [dict create]
 foreach port [get_ports {scan_out[*]}] {
     set clocks {}
     foreach start [get_fanin -to $port -startpoints_only -flat] {
         lappend clocks {*}[get_property $start clocks]
     }
     if {[llength $clocks] == 1} {
-        set chain [at_mean_arrival [get_name [lindex $clocks 0]]]
+        set chain_clock [get_name [lindex $clocks 0]]
+        if {![dict exists $chain_references $chain_clock]} {
+            dict set chain_references $chain_clock [at_mean_arrival $chain_clock]
+        }
+        set chain [dict get $chain_references $chain_clock]
         set_output_delay {*}$chain -max 200 $port
         set_output_delay {*}$chain -min 0 $port
     }
@@ -105,7 +114,11 @@ foreach port [get_ports {scan_in[*]}] {
         }
     }
     if {[llength [lsort -unique $clocks]] == 1} {
-        set chain [at_mean_arrival [get_name [lindex $clocks 0]]]
+        set chain_clock [get_name [lindex $clocks 0]]
+        if {![dict exists $chain_references $chain_clock]} {
+            dict set chain_references $chain_clock [at_mean_arrival $chain_clock]
+        }
+        set chain [dict get $chain_references $chain_clock]
         set_input_delay {*}$chain -max 200 $port
         set_input_delay {*}$chain -min 0 $port
     }

@@ -1,20 +1,140 @@
-Record runs of make signoff (record-1, record-2)
-================================================
+Record runs of make signoff (record-1 to record-3)
+==================================================
 
 The release is judged on one run of ``make signoff`` from a clean checkout of
 the commit to be released, with no variable given on the command line, into
 an empty build folder. The checkout is a fresh clone with build/ a link to an
 empty folder of its own, so nothing of the closure runs' results is read. The
 flows run at the thread counts that their rules pin (partition 6 and 8, top 6
-and 10, ECO rounds 10), and sign-off at 4 jobs. A session ends the run when it
-stops, so a run resumes from build/ in the next session: each level's flow and
-each ECO round starts again only when the content of one of its inputs
-changes, and the stages that finished are kept.
+and 10, ECO rounds 10, up to 1fc4f9b), and sign-off at 4 jobs. Each level's
+flow and each ECO round starts again only when the content of one of its
+inputs changes, so a run stopped by the end of a session could resume from
+build/ in the next one, if the machine's cache folder were kept.
 
-record-2
+It is not kept. Each of the last two sessions (record-2's and record-3's)
+began on a replaced machine whose /var/cache held none of the project's
+files, so record-1 and record-2 were lost before the top's sign-off, and a
+record run that spans two sessions cannot be counted on. A session lands
+within 6 hours of its start, and ``make signoff`` at 1fc4f9b runs for about
+7 h 30 min on this machine (record-3's stage times, below), so the record
+run must also become shorter to end in one session (the section "Fitting
+the record into one session").
+
+record-3
 --------
 
-record-2 is the record run that the release stands on. It started at 19:25
+record-3 started at 01:20:47 UTC on 2026-12-24 from a fresh clone of
+1fc4f9b, on a replaced machine (15 cores, 47 GB, Debian 13.6, the same tool
+versions as record-2), into an empty build folder. No flow input has changed
+between 4d650aa and 1fc4f9b (``git diff --stat 4d650aa 1fc4f9b`` lists
+runs/record.rst, runs/runs.rst and README.md only). It ran one step after
+another, as ``make signoff`` did up to 1fc4f9b.
+
+Partition (record-3)
+~~~~~~~~~~~~~~~~~~~~
+
+The partition's flow ran from 01:20:47 to its final report at 01:43 (22 min;
+its detailed route 10 min 6 s at 8 threads, against 13 min on record-2's
+machine) and its ``signoff run`` from 01:43 to 02:01 (18 min). The verdict
+and every figure are record-1's and record-2's, and ``git diff
+runs/signoff.csv`` in the clone is empty::
+
+   SIGNOFF PASS pcs_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Its final DEF (6_final.def) and netlist (6_final.v) have the MD5 sums
+f5664dc7dddf57704a0c9a70434949ee and f0f32ed813683d2826c9599415a9005f. The
+databases, GDS and SPEF are not compared so: they carry the clone's path or
+the date (the same flow from another clone gave other sums for every .odb
+from synthesis on, and the same DEF and netlist).
+
+Top, base flow (record-3)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's flow ran from its synthesis at 02:02 to its GDS at 04:18 (2 h 16
+min) and repeated record-1, record-2 and top-route-5 in every figure read:
+1,432 hold buffers after the global route, overflow 3 (FLW-0960), the
+detailed route from 35,528 violations to 0 in 8 passes, and the final
+report at setup WNS -54.00 ps and TNS -1,324.17 ps. Stage times:
+synthesis and floorplan 3 min, placement 11 min, clock tree and its repair
+32.5 min (skew schedule 225 s, repair 142 s), global route and repair 22.3
+min, detailed route 57.9 min at 10 threads (peak 28.3 GB; 7 h 49 min of
+CPU, 8.6 threads busy on average), fill 0.5 min, final report 8.1 min and GDS
+merge 20 s. The MD5 sums of its final DEF and netlist are
+f64c319d235175b29c64708b7f947c3c and 17c08c5476f057928984ae731ad2fa91.
+
+ECO rounds (record-3)
+~~~~~~~~~~~~~~~~~~~~~
+
+Round one ran from 04:18 to 05:20 (62 min: its session before the route 23
+min, the route 30 min 21 s at 10 threads with a peak of 30.7 GB, the final
+report 9 min 12 s) and repeated record-1, record-2 and top-eco-5: 3,431 port
+registers, 639 hold endpoints at the start of hold repair, 1,095 cells new or
+resized, 2,145 nets routed again, the router at 8,794, 413, 227, 9, 3, 3 and
+0 violations, and the flow's final report at setup -14.45 ps and TNS -140.65
+ps. Round two started at 05:20 and repeated the figures of its session: 136
+hold endpoints, 114 cells, 242 nets, and 564 violations after the router's
+first pass. This record was written while round two was still in its
+route; the session ends the run before the top's sign-off, so record-3 too
+stops short of the release.
+
+Fitting the record into one session
+-----------------------------------
+
+record-3's times add up to about 7 h 30 min for ``make signoff`` at
+1fc4f9b: partition flow 22 min and sign-off 18 min, the top's flow 2 h 16
+min, three ECO rounds of about an hour each, then the top's sign-off (38 to
+64 min at 10 jobs in the closure runs, runs/top_eco.rst; it runs at 4 jobs
+at 1fc4f9b) and the own checks (about 35 min), one after another. Three
+changes since then aim it at one session. None of them changes a result, as
+far as the checks below go; the whole run with all three has not been made.
+
+- **Detailed routes at 14 threads (af782e0).** The router's result does not
+  follow its thread count: from one 5_1_grt.odb of the partition, the
+  detailed route wrote the same 5_2_route.odb, byte for byte, at 4, 8 and 14
+  threads (974, 606 and 390 s; 6.8, 6.8 and 9.5 GB). The partition's whole
+  flow with its route at 14 threads, run from a clone of af782e0 beside
+  record-3, wrote the same 6_final.def and 6_final.v as record-3 and
+  sign-off read the same figures (SIGNOFF PASS, runs/signoff.csv unchanged).
+  The steps before and after the route keep their pinned counts, since
+  placement follows them. At the top, where 8.6 of 10 threads were busy on
+  average, the route should take about 45 min rather than 58 (an estimate
+  from the partition's scaling).
+- **Two jobs side by side (af782e0).** ``make signoff`` runs ``make -j 2``:
+  the partition's sign-off and own checks go beside the top's flow, and the
+  top's own checks beside its sign-off, which now has 10 jobs, as in the
+  closure runs. The partition's branch of that make (flow, views, sign-off,
+  shares, clock report, scan shift and the reset check) ran clean in 44 min
+  from the same clone.
+- **The top's SDC reads each clock's reference once (sdc-cache-1).** A
+  session on a routed top spent about 11 min before its first report: the
+  profile of ECO round one's opening (a copy of the round on record-3's base
+  results, with times printed and stopped before its route) read 17 s for
+  the libraries, 2 s for the database, 22 and 25 s for the two SPEF readings,
+  and the rest in the level's SDC, where ``at_mean_arrival`` walked every
+  register of core_clk once for each of 52 scan ports. constraints/pcs_rx/
+  func.sdc now keeps each clock's answer for the scan ports. On record-3's
+  routed base database with its extraction, the old file took 656 s to read
+  and the new one 105 s, and ``write_sdc -no_timestamp`` wrote the same
+  constraints from both, byte for byte (2,182,531 bytes, 6,952 reference
+  pins). Every reading of that file on a routed database (each ECO round's
+  session and final report, sign-off's timing sessions, flat timing and the
+  hand-off's sessions) should gain about 9 min; the stages before the tree
+  gain less. The partition's SDC, with 16 scan ports on a small design, is
+  left as it is.
+
+An estimate of the run with all three, from record-3's stage times: the
+partition's flow 19 min, the top's flow about 1 h 55 min, three ECO rounds of
+about 40 min, and the top's sign-off with the own checks and ``make
+handoff`` beside it about 1 h: about 5 h in all, against the 6 hours in
+which a session must land. The next record run should start at the
+beginning of a session, from a fresh clone of the release commit, with
+``make signoff`` and, once the own checks have written the top's clock
+report, ``make handoff`` beside it.
+
+record-2 (lost in round three)
+------------------------------
+
+record-2 started at 19:25
 UTC on 2026-12-23 from a fresh clone of 4d650aa, on a machine with 15 cores
 and 47 GB, into an empty build folder. No flow input has changed between
 e17445c and 4d650aa (``git diff --stat e17445c 4d650aa`` lists docs, run
@@ -80,12 +200,9 @@ resized, 242 nets routed again, the router at 564, 29, 15, 7, 7, 1, 1, 1, 1,
 
 Round three (variant ``eco3``) started at 00:40. In record-1 it took 56 min
 to its GDS, which is later than the session could wait: the session ended
-at about 01:20 with round three still in its route. When ``make signoff``
-resumes in the same clone and build folder, the partition's sign-off runs
-again first (its target has no stamp), then round three from round two's
-database, the top's sign-off and the own checks; ``make handoff`` follows. Every
-stage and round named above as finished has its content stamp written and is
-kept.
+at about 01:20 with round three still in its route. The next session began
+on a replaced machine whose cache folder was empty, so record-2's clone and
+build folder were gone and the run could not resume (record-3, above).
 
 record-1 (lost before the top's sign-off)
 -----------------------------------------

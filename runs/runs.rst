@@ -771,7 +771,7 @@ names the commit it ran.
      - runs/record.rst
    * - record-2
      - both levels, 4d650aa, make signoff from a fresh clone into an empty build folder (pinned thread counts)
-     - partition GDS and sign-off (SIGNOFF PASS, 27 pass, every figure of record-1); top base flow and ECO rounds one and two to GDS; round three, the top's sign-off, own checks and hand-off not yet run; resumes from build/
+     - partition GDS and sign-off (SIGNOFF PASS, 27 pass, every figure of record-1); top base flow and ECO rounds one and two to GDS; lost with the machine's cache during round three
      - partition +67.5 by sign-off; top -54.00 (base), -14.45 (round one), -8.82 (round two) by the flow's report
      - top -1,324.17 (base), -140.65, -8.82
      - partition +9.0 by sign-off
@@ -779,6 +779,26 @@ names the commit it ran.
      - 0 router violations after 8 passes (base), 7 (round one), 12 (round two)
      - partition 2,762.7 um2
      - runs/record.rst
+   * - record-3
+     - both levels, 1fc4f9b, make signoff from a fresh clone into an empty build folder (pinned thread counts, one job at a time)
+     - partition GDS and sign-off (SIGNOFF PASS, 27 pass, every figure of record-1 and record-2); top base flow and ECO round one to GDS, round two into its route when the session ended
+     - partition +67.5 by sign-off; top -54.00 (base), -14.45 (round one) by the flow's report
+     - top -1,324.17 (base), -140.65
+     - partition +9.0 by sign-off
+     - partition 0; top 3 (FLW-960)
+     - 0 router violations after 8 passes (base), 7 (round one)
+     - partition 2,762.7 um2
+     - runs/record.rst
+   * - sdc-cache-1
+     - pcs_rx func SDC of 1fc4f9b and d82c5e1, each read on record-3's routed base database with its extraction, then write_sdc
+     - constraints only
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not read
+     - runs/record.rst (656 s and 105 s to read; the same constraints, byte for byte)
 
 Bench and function runs are recorded in runs/bench_first_runs.rst, and the
 first synthesis of both levels in runs/synthesis.rst.

@@ -16,14 +16,17 @@ insertion through the hierarchy (382.8 to 384.5 ps against 350), flat timing
 (func SS hold -3.9 ps on 25 SerDes inputs) and the routed skew schedule (85 of
 96 offsets within 15 ps). The best routed database, and the one that
 `make signoff` rebuilds and `make handoff` reads, is the top's third ECO
-round (variant `eco3`: top-eco-10). The record run of `make signoff` from a
-clean checkout of 4d650aa into an empty build folder (record-2,
-runs/record.rst) is in progress: the partition's sign-off (SIGNOFF PASS), the
-top's base flow and its first two ECO rounds have repeated the closure runs'
-figures exactly, and round three, the top's sign-off, the own checks and
-`make handoff` remain. The first record run (record-1, from e17445c) lost its
-build folder before the top's sign-off. Until record-2 ends, the figures
-below come from the closure runs that each names.
+round (variant `eco3`: top-eco-10). No record run of `make signoff` has yet
+reached the top's sign-off: each of the last two sessions began on a replaced
+machine with an empty cache, so record-1 and record-2 lost their build
+folders, and record-3 (from 1fc4f9b, runs/record.rst) repeated the closure
+runs' figures exactly through the partition's sign-off (SIGNOFF PASS), the
+top's base flow and ECO round one before its session had to end. At 1fc4f9b
+the whole run takes about 7 h 30 min, longer than a session; since then
+`make signoff` runs two jobs side by side, routes at 14 threads, and the
+top's SDC reads each clock's reference once (656 s down to 105 s a reading,
+the same constraints), which should bring it to about 5 h. Until a record
+run ends, the figures below come from the closure runs that each names.
 
 <img src="runs/pcs_rx_routed.png" alt="pcs_rx routed after the ECO (top-eco-10)" width="720">
 
@@ -96,9 +99,14 @@ checks: hold-buffer and SLVT shares and utilization (`lane-shares`,
 with each offset's sinks, target, routed figure and reason), flat timing
 across the hierarchy (`flat-timing`), scan shift through every chain
 (`scan-shift-lane`, `scan-shift-top`) and the four-state reset check
-(`reset-x`). It takes hours: the partition's flow about 20 minutes, the top's
-flow 2 h 37 min in top-route-4, its ECO rounds 41, 30 and 48 min (top-eco-2,
-top-eco-4, top-eco-10), and the top's `signoff run` about an hour. Every step
+(`reset-x`). It runs two jobs side by side (the partition's sign-off and own
+checks beside the top's flow, the top's own checks beside its sign-off), and
+takes hours. In record-3 (1fc4f9b, one job at a time) the partition's flow
+took 22 min and its sign-off 18 min, the top's flow 2 h 16 min, and ECO round
+one 62 min; the closure runs' top sign-off took 38 to 64 min at 10 jobs.
+runs/record.rst estimates about 5 h for the whole run since the route
+threads, the two jobs and the SDC change; that has not been measured as a
+whole. Every step
 runs even when an earlier one fails, and the target fails if any did. Each
 level's flow, and each of the top's ECO rounds, starts again only when the
 content of one of its inputs changes, so a stopped run resumes from build/.

@@ -71,11 +71,13 @@ report 9 min 12 s) and repeated record-1, record-2 and top-eco-5: 3,431 port
 registers, 639 hold endpoints at the start of hold repair, 1,095 cells new or
 resized, 2,145 nets routed again, the router at 8,794, 413, 227, 9, 3, 3 and
 0 violations, and the flow's final report at setup -14.45 ps and TNS -140.65
-ps. Round two started at 05:20 and repeated the figures of its session: 136
-hold endpoints, 114 cells, 242 nets, and 564 violations after the router's
-first pass. This record was written while round two was still in its
-route; the session ends the run before the top's sign-off, so record-3 too
-stops short of the release.
+ps. Round two ran from 05:20 to 06:21 (61 min: the route 30 min 37 s, peak
+30.8 GB, the final report 9 min 47 s) and repeated record-1, record-2 and
+top-eco-6: 136 hold endpoints, 114 cells, 242 nets, the router at 564, 29,
+15, 7, 7, 1, 1, 1, 1, 1, 1 and 0 violations, and the flow's final report at
+setup -8.82 ps, TNS -8.82 ps. Round three started at 06:21; the session
+lands before it ends, which ends the run before the top's sign-off, so
+record-3 too stops short of the release.
 
 Fitting the record into one session
 -----------------------------------

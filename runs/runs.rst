@@ -781,12 +781,12 @@ names the commit it ran.
      - runs/record.rst
    * - record-3
      - both levels, 1fc4f9b, make signoff from a fresh clone into an empty build folder (pinned thread counts, one job at a time)
-     - partition GDS and sign-off (SIGNOFF PASS, 27 pass, every figure of record-1 and record-2); top base flow and ECO round one to GDS, round two into its route when the session ended
-     - partition +67.5 by sign-off; top -54.00 (base), -14.45 (round one) by the flow's report
-     - top -1,324.17 (base), -140.65
+     - partition GDS and sign-off (SIGNOFF PASS, 27 pass, every figure of record-1 and record-2); top base flow and ECO rounds one and two to GDS, round three running when the session ended
+     - partition +67.5 by sign-off; top -54.00 (base), -14.45 (round one), -8.82 (round two) by the flow's report
+     - top -1,324.17 (base), -140.65, -8.82
      - partition +9.0 by sign-off
      - partition 0; top 3 (FLW-960)
-     - 0 router violations after 8 passes (base), 7 (round one)
+     - 0 router violations after 8 passes (base), 7 (round one), 12 (round two)
      - partition 2,762.7 um2
      - runs/record.rst
    * - sdc-cache-1

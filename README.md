@@ -21,7 +21,7 @@ reached the top's sign-off: each of the last two sessions began on a replaced
 machine with an empty cache, so record-1 and record-2 lost their build
 folders, and record-3 (from 1fc4f9b, runs/record.rst) repeated the closure
 runs' figures exactly through the partition's sign-off (SIGNOFF PASS), the
-top's base flow and ECO round one before its session had to end. At 1fc4f9b
+top's base flow and ECO rounds one and two before its session had to end. At 1fc4f9b
 the whole run takes about 7 h 30 min, longer than a session; since then
 `make signoff` runs two jobs side by side, routes at 14 threads, and the
 top's SDC reads each clock's reference once (656 s down to 105 s a reading,
@@ -102,8 +102,8 @@ across the hierarchy (`flat-timing`), scan shift through every chain
 (`reset-x`). It runs two jobs side by side (the partition's sign-off and own
 checks beside the top's flow, the top's own checks beside its sign-off), and
 takes hours. In record-3 (1fc4f9b, one job at a time) the partition's flow
-took 22 min and its sign-off 18 min, the top's flow 2 h 16 min, and ECO round
-one 62 min; the closure runs' top sign-off took 38 to 64 min at 10 jobs.
+took 22 min and its sign-off 18 min, the top's flow 2 h 16 min, and ECO rounds
+one and two 62 and 61 min; the closure runs' top sign-off took 38 to 64 min at 10 jobs.
 runs/record.rst estimates about 5 h for the whole run since the route
 threads, the two jobs and the SDC change; that has not been measured as a
 whole. Every step

@@ -118,10 +118,14 @@ far as the checks below go; the whole run with all three has not been made.
   routed base database with its extraction, the old file took 656 s to read
   and the new one 105 s, and ``write_sdc -no_timestamp`` wrote the same
   constraints from both, byte for byte (2,182,531 bytes, 6,952 reference
-  pins). Every reading of that file on a routed database (each ECO round's
-  session and final report, sign-off's timing sessions, flat timing and the
-  hand-off's sessions) should gain about 9 min; the stages before the tree
-  gain less. The partition's SDC, with 16 scan ports on a small design, is
+  pins). The same held on record-3's databases at two earlier stages: after
+  the clock tree, with placement parasitics, 652 s against 110 s and the
+  same 2,052,086 bytes; after placement, with ideal clocks, 11.4 s against
+  9.1 s and the same 1,598,521 bytes. Every reading of that file once the
+  tree is built (the tree's own repair, the global and detailed route, each
+  final report, each ECO round's session, sign-off's timing sessions, flat
+  timing and the hand-off's sessions) should gain about 9 min; how many
+  readings each stage makes was not counted. The partition's SDC, with 16 scan ports on a small design, is
   left as it is.
 
 An estimate of the run with all three, from record-3's stage times: the

@@ -790,7 +790,7 @@ names the commit it ran.
      - partition 2,762.7 um2
      - runs/record.rst
    * - sdc-cache-1
-     - pcs_rx func SDC of 1fc4f9b and d82c5e1, each read on record-3's routed base database with its extraction, then write_sdc
+     - pcs_rx func SDC of 1fc4f9b and d82c5e1, each read on record-3's routed base database with its extraction, on its database after the tree (placement parasitics) and after placement (ideal clocks), then write_sdc
      - constraints only
      - not read
      - not read
@@ -798,7 +798,7 @@ names the commit it ran.
      - not read
      - not routed
      - not read
-     - runs/record.rst (656 s and 105 s to read; the same constraints, byte for byte)
+     - runs/record.rst (routed: 656 s and 105 s to read, after the tree 652 s and 110 s, placed 11.4 s and 9.1 s; the same constraints, byte for byte, at each)
 
 Bench and function runs are recorded in runs/bench_first_runs.rst, and the
 first synthesis of both levels in runs/synthesis.rst.

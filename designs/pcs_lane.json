@@ -69,6 +69,7 @@
    "rtl/pcs_rx.v",
    "rtl/reset_sync.v",
    "rtl/reverse_transcoder.v",
+   "rtl/ring_input.v",
    "rtl/ring_node_top.v",
    "rtl/sync_cell.v",
    "tb/fakeregfile_128x64.v",

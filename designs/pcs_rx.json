@@ -27,6 +27,7 @@
   "rtl/pcs_rx.v",
   "rtl/reset_sync.v",
   "rtl/reverse_transcoder.v",
+  "rtl/ring_input.v",
   "rtl/ring_node_top.v",
   "rtl/symbol_align.v",
   "rtl/sync_cell.v"

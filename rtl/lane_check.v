@@ -82,7 +82,7 @@ module lane_check (
             wire [23:0] um3_to_um5 = read_data[41*p+39:41*p+16];
             wire [15:0] low = unique_low[16*p+15:16*p];
 
-            wire consistent = um3_to_um5 == ~{um2, low};
+            wire consistent = (low[15:8] == 8'h5A) & (um2 == 8'hC3) & (um3_to_um5 == ~{um2, low});
 
             always @(posedge first_clk) begin
                 unique_low[16*p+15:16*p] <= um0_um1;

@@ -3,6 +3,9 @@
 // gets its read data put in the two data flits and its done bit set, and its
 // write takes effect as the status flit passes. Status from the lane and core
 // domains is synchronised bit by bit, and lock losses arrive as toggles.
+// The committed settings survive a ring reset alone, so that a later lane
+// reset copies them again, and return to reset values only when the core
+// reset comes with the ring reset, as at power-up.
 module lane_ring_node (
     input  wire        ring_clk,
     input  wire        ring_rst,
@@ -15,15 +18,19 @@ module lane_ring_node (
     input  wire [3:0]  lane_number_valid,
     input  wire [3:0]  lock_loss_toggle,
     input  wire        clock_running,
+    input  wire        lane_ring_reset,
+    input  wire        core_reset,
     output reg  [12:0] committed_am_rows,
     output reg  [3:0]  committed_control,
     output reg         commit_toggle
 );
 
     // Status crossing
-    localparam STATUS_BITS = 57;
+    localparam STATUS_BITS = 59;
 
     wire [STATUS_BITS - 1:0] status_raw = {
+        core_reset,
+        lane_ring_reset,
         clock_running,
         lock_loss_toggle,
         lane_number_valid,
@@ -50,6 +57,8 @@ module lane_ring_node (
     wire [3:0] number_valid_seen = status_seen[51:48];
     wire [3:0] loss_seen = status_seen[55:52];
     wire running_seen = status_seen[56];
+    wire lane_ring_reset_seen = status_seen[57];
+    wire core_reset_seen = status_seen[58];
 
     // Frame position
     // Position 0 is a frame boundary, then address, data low, data high and
@@ -103,13 +112,13 @@ module lane_ring_node (
     wire write_now = selected & write & (position == 3'd4);
     wire period_legal = (write_value >= 16'd16) & (write_value <= 16'd8191);
 
+    wire commit_now = write_now & (address == 8'h02) & write_value[0];
+
     always @(posedge ring_clk) begin
         if (ring_rst) begin
             am_rows <= 13'd4096;
             control <= 4'hF;
             period_refused <= 1'b0;
-            committed_am_rows <= 13'd4096;
-            committed_control <= 4'hF;
             commit_toggle <= 1'b0;
         end else if (write_now) begin
             case (address)
@@ -123,8 +132,6 @@ module lane_ring_node (
                 8'h01: control <= write_value[3:0];
                 8'h02: begin
                     if (write_value[0]) begin
-                        committed_am_rows <= am_rows;
-                        committed_control <= control;
                         commit_toggle <= ~commit_toggle;
                     end
                 end
@@ -138,9 +145,23 @@ module lane_ring_node (
         end
     end
 
+    // Committed settings
+    always @(posedge ring_clk) begin
+        if (ring_rst & core_reset_seen) begin
+            committed_am_rows <= 13'd4096;
+            committed_control <= 4'hF;
+        end else if (commit_now) begin
+            committed_am_rows <= am_rows;
+            committed_control <= control;
+        end
+    end
+
     // Lock-loss counters
     // The toggle copies follow the lane even during the ring reset, so the
-    // counters start from the current toggle values.
+    // counters start from the current toggle values. The lane domain clears
+    // its toggles while it sees the ring reset, and that clear comes back
+    // after a short ring reset has ended, so no change is counted while the
+    // lane domain's view of the reset is seen here.
     reg [3:0] loss_previous;
 
     always @(posedge ring_clk) begin
@@ -153,7 +174,7 @@ module lane_ring_node (
             localparam [7:0] LOSS_ADDRESS = 8'h08 + k;
 
             wire clear = write_now & (address == LOSS_ADDRESS);
-            wire event_seen = loss_seen[k] ^ loss_previous[k];
+            wire event_seen = (loss_seen[k] ^ loss_previous[k]) & ~lane_ring_reset_seen;
 
             always @(posedge ring_clk) begin
                 if (ring_rst | clear) begin

@@ -193,6 +193,14 @@ module pcs_lane #(
     );
 
     // Ring node
+    // The core reset enters the ring domain from a flop of its own, as the
+    // ring reset does in the other direction.
+    reg core_reset_copy;
+
+    always @(posedge core_clk) begin
+        core_reset_copy <= core_rst;
+    end
+
     lane_ring_node u_ring_node (
         .ring_clk(ring_clk),
         .ring_rst(ring_reset_copy),
@@ -205,6 +213,8 @@ module pcs_lane #(
         .lane_number_valid(lane_number_valid),
         .lock_loss_toggle(lock_loss_toggle),
         .clock_running(clock_running),
+        .lane_ring_reset(ring_reset_seen),
+        .core_reset(core_reset_copy),
         .committed_am_rows(committed_am_rows),
         .committed_control(committed_control),
         .commit_toggle(commit_toggle)

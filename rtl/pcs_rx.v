@@ -55,7 +55,7 @@ module pcs_rx (
     wire [31:0]   lane_up;
     wire [7:0]    ring_link [0:8];
 
-    reg  [7:0]    ring_in_q;
+    wire [7:0]    ring_in_q;
 
     // Reset synchronisers
     reset_sync u_core_reset (
@@ -71,12 +71,12 @@ module pcs_rx (
     );
 
     // Ring input and output registers
-    always @(posedge ring_clk) begin
-        if (ring_rst)
-            ring_in_q <= 8'd0;
-        else
-            ring_in_q <= ring_in;
-    end
+    ring_input u_ring_input (
+        .clk(ring_clk),
+        .rst(ring_rst),
+        .flit_in(ring_in),
+        .flit_out(ring_in_q)
+    );
 
     always @(posedge ring_clk) begin
         if (ring_rst)

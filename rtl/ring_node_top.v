@@ -180,13 +180,14 @@ module ring_node_top (
     wire        write_commit = write_here & (address == 8'h01);
     wire        write_status = write_here & (address == 8'h02);
     wire        write_errors = write_here & (address == 8'h03);
+    wire        period_legal = (write_value >= 16'd16) & (write_value <= 16'd8191);
 
     always @(posedge clk) begin
         if (rst) begin
             am_rows <= 16'd4096;
             commit_toggle <= 1'b0;
         end else begin
-            if (write_am_rows & (write_value >= 16'd16))
+            if (write_am_rows & period_legal)
                 am_rows <= write_value;
             if (write_commit & write_value[0])
                 commit_toggle <= ~commit_toggle;
@@ -251,7 +252,7 @@ module ring_node_top (
                 check_failed <= 1'b1;
             if (write_status & write_value[3])
                 period_refused <= 1'b0;
-            if (write_am_rows & (write_value < 16'd16))
+            if (write_am_rows & ~period_legal)
                 period_refused <= 1'b1;
         end
     end

@@ -27,7 +27,7 @@ export GDS_ALLOW_EMPTY = fake.*
 # the SRAM by the platform's.
 TOP_RTL = pcs_rx deskew deskew_ram deskew_read deskew_write lane_reorder lane_check deinterleave \
           block_rx block_flow block_compact block_descrambler reverse_transcoder block_collect \
-          ring_node_top config_shadow clock_gate reset_sync sync_cell
+          ring_input ring_node_top config_shadow clock_gate reset_sync sync_cell
 export VERILOG_FILES    = $(foreach module,$(TOP_RTL),$(PROJECT_ROOT)/rtl/$(module).v)
 export SYNTH_BLACKBOXES = pcs_lane
 export SDC_FILE         = $(PROJECT_ROOT)/constraints/pcs_rx/func.sdc

@@ -28,7 +28,7 @@ endif
 # Inputs by content, as for the partition, with the partition's LEF
 TOP_MODULES = pcs_rx deskew deskew_ram deskew_read deskew_write lane_reorder lane_check deinterleave \
               block_rx block_flow block_compact block_descrambler reverse_transcoder block_collect \
-              ring_node_top config_shadow clock_gate reset_sync sync_cell
+              ring_input ring_node_top config_shadow clock_gate reset_sync sync_cell
 TOP_RTL_FILES = $(TOP_MODULES:%=rtl/%.v)
 TOP_INPUTS = $(TOP_RTL_FILES) $(FLOW_COMMON) constraints/environment.sdc $(wildcard constraints/pcs_rx/*) \
              $(addprefix flow/pcs_rx/,config.mk outline.tcl floorplan.tcl pins.tcl pdn.tcl pre_cts.tcl \

@@ -40,10 +40,13 @@ Resets
 
 ``core_rst_n``, ``lane_rst_n_<i>`` and ``ring_rst_n`` are asynchronous and
 active low. Each is synchronised inside the block, beside its pin, and the
-chip's reset logic can drive them from any clock. They need no order between
-them, and each can be given alone while the others run. We assume that each
-reset is held for at least two cycles of the clocks that it reaches, with those
-clocks running. Shorter pulses are not tested. A lane reset is the exception,
+chip's reset logic can drive them from any clock. At power-up ``ring_rst_n``
+and ``core_rst_n`` must be low together for at least 8 ``ring_clk`` cycles,
+because each partition's committed ``AM_ROWS`` and ``CONTROL`` return to their
+reset values only when the two are asserted together. After that they need no
+order between them, and each can be given alone while the others run. We
+assume that each reset is held for at least two cycles of the clocks that it
+reaches, with those clocks running. Shorter pulses are not tested. A lane reset is the exception,
 since it takes effect even while its lane clock is stopped.
 
 Port budgets

@@ -118,8 +118,9 @@ Address Name              Access Reset   Fields
 ======= ================= ====== ======= ==================================================================
 
 Reset values of the switches give the identity map. A write of ``AM_ROWS``
-below 16 is refused: the register keeps its value and ``STATUS`` bit 3 is set.
-Unused addresses read 0 and ignore writes.
+below 16 or above 8191 is refused: the register keeps its value and ``STATUS``
+bit 3 (bit 4 in a partition) is set. In the top and in every partition, unused
+addresses, and bits that no field names, read 0 and ignore writes.
 
 Physical lane ``4g + k`` (partition g, PCS lane k) enters ingress switch g at
 input k. Middle switch m takes output m of every ingress switch, at input g.
@@ -138,8 +139,8 @@ Address Name                 Access Reset  Fields
 0x01    ``CONTROL``          RW     0x000F bit k: search enable of PCS lane k
 0x02    ``COMMIT``           W/R    0      write bit 0 = 1: commit ``AM_ROWS`` and ``CONTROL`` to the lane domain; reads give the toggle
 0x03    ``STATUS``           RO/W1C 0      bits 3:0 locked per PCS lane; bit 4 period refused (sticky, write 1 clears); bits 11:8 lane clock running per partition (all four alike)
-0x04+k  ``LANE_<k>``         RO     0      PCS lane k: bit 0 locked; bits 6:1 bit offset (0 to 39); bits 11:7 lane number; bit 12 lane number valid
-0x08+k  ``LOCK_LOSSES_<k>``  RO/W   0      times PCS lane k lost lock (missed markers or a search disable), saturating; any write clears
+0x04+k  ``LANE_<k>``         RO     0      PCS lane k: bit 0 locked; bits 6:1 bit offset, the bit of the received 40-bit word at which the marker starts (0 to 39); bits 11:7 lane number; bit 12 lane number valid, set at the first marker after lock whose code equals that of the last self-consistent marker before it
+0x08+k  ``LOCK_LOSSES_<k>``  RO/W   0      times PCS lane k lost lock (missed markers or a search disable; a lane reset or a noticed clock stop is not counted), saturating; any write clears
 ======= ==================== ====== ====== ===============================================================
 
 Status that comes from the lane or core domain is synchronised bit by bit
@@ -173,6 +174,18 @@ comes back clear found no node (node 9 to 15). Frames may follow each other
 with no idle flit between them, and a flit with bit 7 set is only taken as a
 header at a frame boundary.
 
+The top's input register follows the frame boundaries on ``ring_in`` in every
+cycle, through a ring reset too. Four idle flits (0x00) in a row always end at
+a frame boundary, because a header is never 0, and that is how the boundary is
+found after power-up, so ``ring_in`` must be idle for at least four cycles
+before the first frame. A frame passes only if its header arrives after the
+ring's synchronised reset has ended, two ``ring_clk`` edges after
+``ring_rst_n`` rises. A frame whose header arrives earlier, or that a ring
+reset cuts at the input, is dropped whole and 0x00 takes its place at
+``ring_out``. The part of a frame that is already inside the ring when the
+reset is asserted is replaced by 0x00 from the nodes in reset, so ``ring_out``
+can show the start of such a frame and not its end.
+
 Commits
 -------
 
@@ -191,11 +204,13 @@ effect one marker period later). Each stage's setting then
 travels down the pipeline with that row, so no row sees a mix of old and new
 settings. A commit taken while ``cw_valid`` is high therefore changes the
 lane order from a marker row on; if the new map fails the lane-number check,
-``cw_valid`` falls on that row.
+``cw_valid`` falls on that row. A commit that changes ``AM_ROWS`` while deskew
+is searching can make that search fail once, which ``DESKEW_ERRORS`` counts.
 
 In a partition, the lane-domain copy of ``AM_ROWS`` and ``CONTROL`` applies at
-once. A change of ``AM_ROWS`` makes the locked lanes count misses at the old
-spacing and unlock; they then relock at the new spacing.
+once. A locked lane counts at the new spacing from the copy on. If its next
+marker comes where the new period expects it, the lane stays locked.
+Otherwise it misses markers, unlocks and relocks at the new spacing.
 
 Lane-number check
 -----------------
@@ -204,12 +219,13 @@ The marker of PCS lane n carries lane code n in its unique bytes (UM0 to UM5,
 doc/stream.rst). In each marker period the top decodes the unique bytes that
 each physical lane reads from its SRAM in the two rows after its marker, and
 then follows the committed switch settings from every logical lane back to
-its physical lane. A decode counts only when UM3 to UM5 are the
-complement of UM0 to UM2. The check fails when a logical lane's decoded code
-is not its own number; a marker whose bytes are not self-consistent neither
-passes nor fails the check. ``cw_valid`` is enabled after the first passing
-marker row once a commit has been taken, and drops on a failing one (and sets
-``STATUS`` bit 2) until a passing marker row after a new commit.
+its physical lane. A decode counts only when UM1 and UM2 are 0x5A and 0xC3
+and UM3 to UM5 are the complement of UM0 to UM2. A marker row passes when
+every logical lane's decode counts and equals its number, and fails when any
+decode that counts differs. Otherwise it neither passes nor fails.
+``cw_valid`` is enabled after the first passing marker row once a commit has
+been taken, and drops on a failing one (and sets ``STATUS`` bit 2) until a
+passing marker row after a new commit.
 
 Resets
 ------
@@ -220,14 +236,19 @@ after power-up an output is defined from the fourth edge of its clock with
 the reset asserted (``ring_out`` from the fourth ``ring_clk`` edge). No
 port accepts a transfer while the logic behind it is in reset: ``serdes_data_<i>``
 is not written while lane i's domain is in reset, ``fec_*`` is ignored and
-``cw_valid`` and ``mac_valid`` are low while the core domain is in reset, and a
-ring frame passing a node in ring reset is dropped (the ring outputs 0x00).
+``cw_valid`` and ``mac_valid`` are low while the core domain is in reset, and
+``ring_in`` passes only the frames that the ring protocol above allows.
+
+At power-up ``ring_rst_n`` and ``core_rst_n`` must be low together for at
+least 8 ``ring_clk`` cycles. Each partition's committed ``AM_ROWS`` and
+``CONTROL`` return to their reset values only when the ring reset and the core
+reset are asserted together, as at power-up.
 
 ``lane_rst_n_<i>`` alone
-  Partition i's four PCS lanes lose lock, and both sides of their FIFOs are
-  flushed. The core domain records the reset as a request that stays set,
-  through a core reset too, until the lane domain confirms that it has been
-  reset. The lane domain is held in reset by the pin and by that request, so
+  Partition i's four PCS lanes lose lock, which ``LOCK_LOSSES_<k>`` does not
+  count, and both sides of their FIFOs are flushed. The core domain records
+  the reset as a request that stays set, through a core reset too, until the
+  lane domain confirms that it has been reset. The lane domain is held in reset by the pin and by that request, so
   a reset given while ``lane_clk_<i>`` is stopped still takes effect once the
   clock runs. The FIFO read side stays in reset until the lane domain's
   reset-done toggle comes back. The partition's last committed ``AM_ROWS`` and
@@ -238,9 +259,12 @@ ring frame passing a node in ring reset is dropped (the ring outputs 0x00).
 
 Stopped lane clock
   A core-domain monitor per partition watches a toggle from the lane domain.
-  When it has not changed for 16 core cycles, the partition's four lanes count
-  as down and their FIFO read side is held in reset. They come up again once
-  the toggle moves and the lanes relock.
+  The lane domain changes the toggle at every lane clock edge, except while
+  ``lane_rst_n_<i>`` is asserted. When it has not changed for 16 core cycles,
+  the partition's four lanes count as down and their FIFO read side is held
+  in reset. A stop that the monitor notices resets the lane domain as
+  ``lane_rst_n_<i>`` does, once its clock runs again. The lanes come up again
+  once the toggle moves and they relock.
 
 ``core_rst_n`` alone
   All core-domain logic returns to its reset state, and the write sides of all
@@ -253,10 +277,14 @@ Stopped lane clock
   MAC stream restarts at a marker group.
 
 ``ring_rst_n`` alone
-  Ring registers, counters and the ring transport return to reset values.
-  Core and lane logic keep running on the last committed settings. The ring's
-  own synchronised reset, the one that clears the commit toggle, is what the
-  core and lane domains synchronise, so they always see that reset while the
+  The staged registers, sticky status bits, counters and the ring transport
+  return to reset values. The last committed settings are kept, in the core
+  and lane domains and in each partition's ring node, so core and lane logic
+  keep running on them and a later lane reset copies them again. A lock loss
+  while the lane domain sees the ring reset is not counted, and a ring reset
+  of any length leaves every ``LOCK_LOSSES_<k>`` at 0. The ring's own
+  synchronised reset, the one that clears the commit toggle, is what the core
+  and lane domains synchronise, so they always see that reset while the
   toggle changes; they realign their copy of the toggle and take no commit
   while the reset is seen, or on its release.
 

@@ -119,8 +119,8 @@ offsets, one group per marker period, and holds its group after a hit. A lane
 locks when it sees the marker twice at the same offset, one marker period
 apart. It unlocks when its marker is missed in four periods in a row, so a
 single corrupted marker never unlocks it, and neither do three. The lane number
-is taken only from unique bytes that are self-consistent (UM3 to UM5 the
-complement of UM0 to UM2) and equal in two markers.
+is taken only from unique bytes that are self-consistent (UM1 and UM2 0x5A and
+0xC3, UM3 to UM5 the complement of UM0 to UM2) and equal in two markers.
 
 Lock therefore takes at most ceil(40 / N) + 1 marker periods for N offsets per
 cycle, because the search can wait up to ceil(40 / N) periods for the right
@@ -215,6 +215,9 @@ these cases:
 - a write finds its FIFO full,
 - the markers of a row are not all in that row.
 
+A commit that changes ``AM_ROWS`` while deskew is searching can also make that
+search fail once in one of these ways.
+
 The SRAM has 128 entries, and they must absorb 180 ns of skew between lanes. We
 first work out how far apart the recorded markers can be.
 
@@ -253,7 +256,8 @@ reference marker. The arming instant must fall between the markers of two
 periods on each lane, which needs a period longer than 2 x 122 = 244 words. We
 require ``AM_ROWS`` of at least 16 (272 words), which keeps at least 136 - 122
 = 14 words between the arming instant and the nearest marker of any lane.
-Shorter values are refused as doc/interface.rst describes.
+Shorter values, and values above 8191, are refused as doc/interface.rst
+describes.
 
 Lane reorder and codewords
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

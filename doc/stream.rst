@@ -101,9 +101,10 @@ Four 66-bit blocks ``c0`` (first) to ``c3`` make one 257-bit block ``x``.
   0x33, 0x4B, 0x55, 0x66, 0x78, 0x87, 0x99, 0xAA, 0xB4, 0xCC, 0xD2, 0xE1,
   0xFF).
 
-A 257-bit block that can't be decoded (an upper nibble that is no valid
-type) gives four error control blocks (block type 0x1E with eight /E/
-codes, 0x1E in each 7-bit field) in its place.
+A 257-bit block that can't be decoded (``x[0] = 0`` with ``x[4:1]`` all 1, or
+an upper nibble of 0, which is no valid type) gives four error control
+blocks (block type 0x1E with eight /E/ codes, 0x1E in each 7-bit field) in its
+place.
 
 Differences from the standard
 -----------------------------

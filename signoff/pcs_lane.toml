@@ -78,8 +78,8 @@ reason = "flops become scan flops after floorplan and chains are stitched after 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_lane[*].u_fifo.write_gray", "g_lane[*].u_fifo.write_binary[3]", "g_lane[*].u_lock.lane_number", "g_lane[*].u_lock.lane_number_valid", "g_lane[*].u_lock.lock_loss_toggle", "g_lane[*].u_lock.lock_offset", "g_lane[*].u_lock.locked", "u_core_control.clock_running", "u_core_control.flush_request", "u_core_control.lane_reset_request", "u_lane_reset.activity_toggle", "u_lane_reset.flush_echo", "u_lane_reset.reset_echo", "u_ring_node.commit_toggle", "u_lane_reset.u_ring_reset_sync.stage_last", "core_reset_copy"]
-reason = "Gray write pointers (synthesis merges the top bit with the binary count's), lock status read by the ring only while static, toggles and request levels held until their echo returns, and the lane domain's view of the ring reset and the core reset's registered copy, both levels that the ring node reads bit by bit"
+from = ["g_lane[*].u_fifo.write_gray", "g_lane[*].u_lock.lane_number", "g_lane[*].u_lock.lane_number_valid", "g_lane[*].u_lock.lock_loss_toggle", "g_lane[*].u_lock.lock_offset", "g_lane[*].u_lock.locked", "u_core_control.clock_running", "u_core_control.flush_request", "u_core_control.lane_reset_request", "u_lane_reset.activity_toggle", "u_lane_reset.flush_echo", "u_lane_reset.reset_echo", "u_ring_node.commit_toggle", "u_lane_reset.u_ring_reset_sync.stage_last", "core_reset_copy"]
+reason = "Gray write pointers, lock status read by the ring only while static, toggles and request levels held until their echo returns, and the lane domain's view of the ring reset and the core reset's registered copy, both levels that the ring node reads bit by bit"
 
 [[crossing]]
 scheme = "synchroniser"

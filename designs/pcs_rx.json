@@ -157,15 +157,15 @@
    "+test=workload",
    "+test=offsets",
    "+test=skew",
-   "+test=lane_reset",
-   "+test=core_reset",
-   "+test=ring_reset",
-   "+test=relock",
+   "+test=lane_reset +then=ring_reset_settings",
+   "+test=core_reset +then=am_rows_range",
+   "+test=ring_reset +then=ring_reset_short",
+   "+test=relock +then=serdes_slip_check",
    "+test=commit +then=reset_map",
    "+test=marker_errors",
    
    "+test=period +then=marker_drop_all",
-   "+test=ring",
+   "+test=ring +then=ring_frame_reset",
    "+test=model"
   ]
  },

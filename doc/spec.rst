@@ -625,10 +625,16 @@ Run                      Case
 ``test=workload``        sustained traffic at line rate, prints ``row_rate_pct`` and gives the activity for power
 ``test=offsets``         all bit offsets 0 to 39 on every PCS lane, the lock time, and copies of the marker pattern before and after lock
 ``test=skew``            skew up to 180 ns with random lock order, a lane clock 2000 ppm fast until its deskew FIFO overflows, and skew beyond the FIFO
-``test=lane_reset``      lane reset alone in mid-traffic, also with the lane clock stopped, and lane clock pauses either side of the monitor's limit
-``test=core_reset``      core reset alone in mid-traffic, the restart of the MAC stream, and short core resets on marker rows
-``test=ring_reset``      ring reset alone in mid-traffic, short ring resets, and a partition commit during a lane reset
-``test=relock``          a SerDes lane relocks with a slipped word boundary, its lock losses counted, then cleared by a write and a ring reset
+``test=lane_reset``      lane reset alone in mid-traffic, also with the lane clock stopped, and lane clock pauses either side of the monitor's limit,
+                         then with ``+then=ring_reset_settings`` and a new power-up, a partition's committed ``AM_ROWS`` 16 and ``CONTROL`` 0x7 kept through a ring reset of 4 to 7 cycles,
+                         and lanes 0 to 2 relocked with lane 3 off after a lane reset and after a lane clock stop of 60 core cycles
+``test=core_reset``      core reset alone in mid-traffic, the restart of the MAC stream, and short core resets on marker rows,
+                         then with ``+then=am_rows_range`` and a new power-up, ``AM_ROWS`` 8191 taken and 8192, 9000, 16383 and 65535 refused by node 0 and a partition
+``test=ring_reset``      ring reset alone in mid-traffic, short ring resets, and a partition commit during a lane reset,
+                         then with ``+then=ring_reset_short`` and a new power-up, a counted lock loss cleared by ring resets of two and three cycles, read four ring cycles after the release
+``test=relock``          a SerDes lane relocks with a slipped word boundary, its lock losses counted, then cleared by a write and a ring reset,
+                         then with ``+then=serdes_slip_check`` and a new power-up, a 4-bit SerDes slip with UP1 and UP2 differing in bit 7: no lane-number check failure,
+                         and rows back without a commit
 ``test=commit``          power-up, and a new reorder setting committed in mid-traffic,
                          then with ``+then=reset_map`` and a new power-up, lanes in physical order: no row and no status bit before a commit,
                          and after one commit of the reset switch settings every row in order
@@ -636,13 +642,15 @@ Run                      Case
 ``test=period``          a short legal marker period, a refused one, and partition ``AM_ROWS`` and ``CONTROL`` staged, then committed, in mid-traffic,
                          then with ``+then=marker_drop_all`` and a new power-up, markers missed on all 32 lanes at once in runs of at most three,
                          at 180 ns of skew, with no lock loss counted
-``test=ring``            ring frames to all nodes and to absent nodes, back to back
+``test=ring``            ring frames to all nodes and to absent nodes, back to back,
+                         then with ``+then=ring_frame_reset`` and a new power-up, four frames back to back to node 9 whose second flit is a commit header for node 0 or a partition,
+                         across ring resets of 3 to 5 cycles at three start cycles: each frame dropped whole or passed whole, nothing committed, rows unchanged
 ``test=model``           random settings and traffic, all outputs checked against the reference model
 ======================== ==============================================================================================================================
 
 Each reset run also makes an access in the first cycle after its reset ends.
-The sign-off command allows twelve runs of a bench, so the all-lane marker
-drop test runs after the period test, in the same run.
+The sign-off command allows twelve runs of a bench, so each ``+then`` step
+runs after another test in the same run, from a new power-up.
 
 Outline at RTL freeze
 ---------------------

@@ -1791,6 +1791,264 @@ module pcs_rx_tb;
     $display("model replay: rows and MAC blocks match to the ends of both lists");
   endtask
 
+  // Tests that follow another in the same run (+then=)
+
+  // ring_rst_n low across exactly cycles ring_clk edges, released 3 ns after the last
+  task automatic pulse_ring_reset(input int cycles);
+    @(posedge ring_clk);
+    #3;
+    ring_rst_n = 1'b0;
+    repeat (cycles) @(posedge ring_clk);
+    #3;
+    ring_rst_n = 1'b1;
+  endtask
+
+  // Bench state that a first test may leave behind
+  task automatic restore_bench();
+    rows_forbidden = 0;
+    rows.tolerated = '0;
+    u_ring.allow_drops = 0;
+    u_ring.whole_drops = 0;
+    for (int g = 0; g < PARTITIONS; g++) begin
+      lane_clock_stopped[g] = 0;
+      lane_clock_holds_data[g] = 0;
+      lane_offset_ppm[g] = 0.0;
+    end
+  endtask
+
+  // A lock loss counted, then ring resets of two and three cycles with every lane locked
+  task automatic test_ring_reset_short();
+    int part = $urandom_range(PARTITIONS - 1);
+    bit [31:0] lanes = 32'hF << (4 * part);
+    power_up();
+    configure_period(SHORT_ROWS);
+    wait_lanes_up(lanes, 12 * period_ns());
+
+    for (int cycles = 2; cycles <= 3; cycles++) begin
+      int tag;
+      bit done;
+      bit dropped;
+      int value;
+
+      // AM_ROWS is written again because the ring reset put the staged value back to 4096
+      u_ring.queue_write(1 + part, LANE_AM_ROWS, SHORT_ROWS);
+      u_ring.queue_write(1 + part, LANE_CONTROL, 16'h000E);
+      u_ring.queue_write(1 + part, LANE_COMMIT, 1);
+      u_ring.finish_writes();
+      #(period_ns());
+      u_ring.write(1 + part, LANE_CONTROL, 16'h000F);
+      u_ring.write(1 + part, LANE_COMMIT, 1);
+      wait_lanes_up(lanes, 6 * period_ns());
+      u_ring.expect_value(1 + part, LOCK_LOSSES, 16'hFFFF, 1);
+
+      pulse_ring_reset(cycles);
+      repeat (3) @(posedge ring_clk);
+      #0.5;
+      u_ring.post(0, 1 + part, LOCK_LOSSES, 0, tag);
+      u_ring.collect(tag, done, value, dropped);
+      if (!done || value != 0)
+        fail($sformatf("partition %0d LOCK_LOSSES_0 reads %0d four ring cycles after a ring reset of %0d cycles (done %0d), expected 0",
+                       part, value, cycles, done));
+
+      #(period_ns());
+      u_ring.queue_expect(1 + part, LANE_STATUS, 16'h0F0F, 16'h0F0F);
+      for (int k = 0; k < 4; k++)
+        u_ring.queue_expect(1 + part, LOCK_LOSSES + k, 16'hFFFF, 0);
+      u_ring.finish_expects();
+    end
+    $display("partition %0d: a lock loss counted, cleared by ring resets of 2 and 3 cycles", part);
+  endtask
+
+  // Back-to-back frames to the absent node 9 across a ring reset release. Each frame's
+  // second flit is the header of a commit write to node 0 (C0 01 01 00) or to a partition
+  // (Cg 02 01 00), so a node that loses the frame boundary commits.
+  task automatic test_ring_frame_reset();
+    int restarts;
+    bring_up();
+    restarts = rows.restarts;
+    reset_traffic_stats();
+    u_ring.allow_drops = 1;
+    u_ring.whole_drops = 1;
+
+    for (int variant = 0; variant < 2; variant++) begin
+      for (int cycles = 3; cycles <= 5; cycles++)
+        for (int step = 0; step < 3; step++) begin
+          int start = (step + 1) % 3;
+          int second = (variant == 0) ? 8'hC0 : 8'hC1 + $urandom_range(7);
+          int data = (variant == 0) ? 16'h0101 : 16'h0102;
+          int tags [4];
+          int passed = 0;
+
+          // Frames on ring_in from the cycle after edge start, edge 0 being the last one in reset
+          @(posedge ring_clk);
+          #3;
+          ring_rst_n = 1'b0;
+          repeat (cycles - 1) @(posedge ring_clk);
+          #2;
+          if (start == 0)
+            for (int f = 0; f < 4; f++)
+              u_ring.post(1, 9, second, data, tags[f]);
+          @(posedge ring_clk);
+          #3;
+          ring_rst_n = 1'b1;
+          if (start == 2) begin
+            @(posedge ring_clk);
+            #2;
+          end
+          if (start != 0)
+            for (int f = 0; f < 4; f++)
+              u_ring.post(1, 9, second, data, tags[f]);
+
+          for (int f = 0; f < 4; f++) begin
+            bit done;
+            bit dropped;
+            int echo;
+            u_ring.collect(tags[f], done, echo, dropped);
+            if (done)
+              fail($sformatf("frame %0d of C9 %h %h %h 00 after a ring reset of %0d cycles came back done", f, second,
+                             data & 8'hFF, data >> 8, cycles));
+            if (f == 3 && dropped)
+              fail($sformatf("last frame of C9 %h after a ring reset of %0d cycles was dropped", second, cycles));
+            passed += !dropped;
+          end
+          if (variant == 0 && cycles == 3 && step == 0)
+            $display("frames from the cycle after edge 1 of the release: %0d of 4 passed", passed);
+        end
+
+      // A commit of the reset settings fails the lane-number check or unlocks a partition
+      #(4 * period_ns());
+      u_ring.expect_value(0, STATUS, 16'h0017, 16'h0013);
+      for (int g = 0; g < PARTITIONS; g++)
+        u_ring.queue_expect(1 + g, LANE_STATUS, 16'h0F0F, 16'h0F0F);
+      u_ring.finish_expects();
+      expect_steady(variant == 0 ? "frames C9 C0 01 01 00 across ring resets" : "frames C9 Cg 02 01 00 across ring resets",
+                    restarts);
+      u_ring.queue_expect(0, COMMIT, 16'hFFFF, 0);
+      for (int g = 0; g < PARTITIONS; g++)
+        u_ring.queue_expect(1 + g, LANE_COMMIT, 16'hFFFF, 0);
+      u_ring.finish_expects();
+      if (u_ring.broken_frames != 0)
+        fail($sformatf("%0d faults at ring_out, first: %s", u_ring.broken_frames, u_ring.first_broken));
+    end
+    u_ring.allow_drops = 0;
+    u_ring.whole_drops = 0;
+    $display("frames to node 9 across ring resets of 3 to 5 cycles: dropped or passed whole, nothing committed");
+  endtask
+
+  // A SerDes word boundary slip of 4 bits moves each PCS lane of the partition by one bit
+  task automatic test_serdes_slip_check();
+    int slipped = $urandom_range(PARTITIONS - 1);
+    int restarts;
+    source.opposite_pad_bit7 = 1;
+    if (source.boundary[slipped] < 4)
+      source.boundary[slipped] += 4;
+    bring_up();
+
+    restarts = rows.restarts;
+    for (int m = 0; m < 4; m++)
+      rows.tolerated[source.slot_lane[slipped][m]] = 1'b1;
+    source.boundary[slipped] -= 4;
+    for (int cycle = 0; gap < 200; cycle++) begin
+      if (cycle > 12 * source.period_words)
+        fail("cw_valid still high long after a 4-bit SerDes slip");
+      wait_core(1);
+    end
+    wait_lanes_up('1, 12 * period_ns());
+    u_ring.expect_value(0, STATUS, 16'h0004, 16'h0000);
+    wait_rows(400, 12 * period_ns(), "rows after a 4-bit SerDes slip, with no commit");
+    if (rows.restarts == restarts)
+      fail("rows did not restart at a marker row after a 4-bit SerDes slip");
+    u_ring.expect_value(0, STATUS, 16'h0007, 16'h0003);
+    source.opposite_pad_bit7 = 0;
+    $display("4-bit slip on SerDes lane %0d: no check failure, rows back without a commit", slipped);
+  endtask
+
+  // Partition settings committed before a ring reset come back after a lane reset and a lane clock stop
+  task automatic test_ring_reset_settings();
+    int part = $urandom_range(PARTITIONS - 1);
+    bit [31:0] running = ~(32'h8 << (4 * part));
+    power_up();
+    u_ring.queue_write(1 + part, LANE_CONTROL, 16'h0007);
+    configure_period(SHORT_ROWS);
+    wait_lanes_up(running, 12 * period_ns());
+    pulse_ring_reset(4 + $urandom_range(3));
+    #100;
+    u_ring.expect_value(1 + part, LANE_STATUS, 16'h0F0F, 16'h0F07);
+
+    for (int step = 0; step < 2; step++) begin
+      string what = (step == 0) ? "lane reset" : "lane clock stop";
+      real limit;
+      int value;
+      if (step == 0) begin
+        lane_rst_n[part] = 1'b0;
+        #12;
+        lane_rst_n[part] = 1'b1;
+      end
+      else begin
+        lane_clock_stopped[part] = 1;
+        wait_core(60);
+        lane_clock_stopped[part] = 0;
+      end
+
+      // Lanes 0 to 2 go down, then relock on the committed settings, and lane 3 stays off
+      limit = $realtime + 2 * period_ns();
+      do begin
+        read_value(1 + part, LANE_STATUS, value);
+        if ($realtime > limit)
+          fail($sformatf("partition %0d lanes 0 to 2 still locked after a %s", part, what));
+      end while ((value & 16'h0007) == 16'h0007);
+      limit = $realtime + 8 * period_ns();
+      forever begin
+        read_value(1 + part, LANE_STATUS, value);
+        if ((value & 16'h0007) == 16'h0007)
+          break;
+        if ($realtime > limit)
+          fail($sformatf("partition %0d STATUS reads %h 8 marker periods after a %s that followed a ring reset",
+                         part, value, what));
+      end
+      #(2 * period_ns());
+      u_ring.queue_expect(1 + part, LANE_STATUS, 16'h0F0F, 16'h0F07);
+      u_ring.queue_expect(1 + part, LANE_INFO + 3, 16'h0001, 0);
+      u_ring.finish_expects();
+    end
+    $display("partition %0d: AM_ROWS 16 and CONTROL 7 kept through a ring reset, lanes back after a lane reset and a clock stop",
+             part);
+  endtask
+
+  // AM_ROWS above 8191 refused by node 0 and by a partition
+  task automatic test_am_rows_range();
+    int refused [4] = '{8192, 9000, 16383, 65535};
+    int part = $urandom_range(PARTITIONS - 1);
+    power_up();
+    u_ring.write(0, AM_ROWS, 8191);
+    u_ring.write(1 + part, LANE_AM_ROWS, 8191);
+    u_ring.queue_expect(0, AM_ROWS, 16'hFFFF, 8191);
+    u_ring.queue_expect(1 + part, LANE_AM_ROWS, 16'hFFFF, 8191);
+    u_ring.queue_expect(0, STATUS, 16'h0008, 0);
+    u_ring.queue_expect(1 + part, LANE_STATUS, 16'h0010, 0);
+    u_ring.finish_expects();
+    u_ring.write(0, AM_ROWS, SHORT_ROWS + 1);
+    u_ring.write(1 + part, LANE_AM_ROWS, SHORT_ROWS + 1);
+
+    foreach (refused[i]) begin
+      u_ring.write(0, AM_ROWS, refused[i]);
+      u_ring.queue_expect(0, AM_ROWS, 16'hFFFF, SHORT_ROWS + 1);
+      u_ring.queue_expect(0, STATUS, 16'h0008, 16'h0008);
+      u_ring.finish_expects();
+      u_ring.write(1 + part, LANE_AM_ROWS, refused[i]);
+      u_ring.queue_expect(1 + part, LANE_AM_ROWS, 16'hFFFF, SHORT_ROWS + 1);
+      u_ring.queue_expect(1 + part, LANE_STATUS, 16'h0010, 16'h0010);
+      u_ring.finish_expects();
+      u_ring.queue_write(0, STATUS, 16'h0008);
+      u_ring.queue_write(1 + part, LANE_STATUS, 16'h0010);
+      u_ring.finish_writes();
+      u_ring.queue_expect(0, STATUS, 16'h0008, 0);
+      u_ring.queue_expect(1 + part, LANE_STATUS, 16'h0010, 0);
+      u_ring.finish_expects();
+    end
+    $display("AM_ROWS 8191 accepted, 8192 to 65535 refused by node 0 and partition %0d", part);
+  endtask
+
   // Sequencer
   initial begin
     real watchdog_ns = 200000.0;
@@ -1836,6 +2094,11 @@ module pcs_rx_tb;
       "period": test_period();
       "ring": test_ring();
       "model": test_model();
+      "ring_reset_short": test_ring_reset_short();
+      "ring_frame_reset": test_ring_frame_reset();
+      "serdes_slip_check": test_serdes_slip_check();
+      "ring_reset_settings": test_ring_reset_settings();
+      "am_rows_range": test_am_rows_range();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -1843,9 +2106,15 @@ module pcs_rx_tb;
     // The bench has at most twelve runs, so a short test can host another.
     if ($value$plusargs("then=%s", then_name)) begin
       $display("then test %s", then_name);
+      restore_bench();
       case (then_name)
         "marker_drop_all": test_marker_drop_all();
         "reset_map": test_reset_map();
+        "ring_reset_short": test_ring_reset_short();
+        "ring_frame_reset": test_ring_frame_reset();
+        "serdes_slip_check": test_serdes_slip_check();
+        "ring_reset_settings": test_ring_reset_settings();
+        "am_rows_range": test_am_rows_range();
         default: fail($sformatf("unknown test %s after %s", then_name, test_name));
       endcase
     end

@@ -70,6 +70,10 @@ package pcs_rx_tb_pkg;
     int fake_every_shift [LANES];
     bit [55:0] fake_pattern = {8'hD9, 8'hB5, 8'h65, 8'h3C, 8'h26, 8'h4A, 8'h9A};
 
+    // UP2 bit 7 the inverse of UP1 bit 7 in every marker. A marker read one bit late then
+    // still has UM3 to UM5 the complement of UM0 to UM2, with UM0 = 2n or 2n + 1.
+    bit opposite_pad_bit7 = 0;
+
     int undecodable_per_mille = 2;
     int control_share_pct = 25;
 
@@ -227,6 +231,8 @@ package pcs_rx_tb_pkg;
       bytes[9] = 8'h5A;
       bytes[10] = 8'hC3;
       bytes[11] = 8'($urandom);
+      if (opposite_pad_bit7)
+        bytes[11][7] = ~bytes[7][7];
       bytes[12] = ~bytes[8];
       bytes[13] = ~bytes[9];
       bytes[14] = ~bytes[10];

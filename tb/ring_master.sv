@@ -30,6 +30,10 @@ module ring_master (
   localparam int RESET_EDGES = 4;
   int next_tag = 0;
   bit allow_drops = 0;
+  bit whole_drops = 0;
+  int drop_left = 0;
+  int broken_frames = 0;
+  string first_broken = "";
   bit [7:0] capture [5];
   int capture_count = 0;
   frame_t current;
@@ -79,10 +83,18 @@ module ring_master (
         finish_frame();
       return;
     end
+    if (drop_left > 0) begin
+      drop_left--;
+      if (flit != 8'h00 && whole_drops)
+        note_broken($sformatf("ring frame %0d dropped in part: flit %0d came back as %h", current.tag,
+                              4 - drop_left, flit));
+      return;
+    end
     if (travelling.size() > 0 && travelling[0].arrival == cycle) begin
       current = travelling.pop_front();
       if (flit == 8'h00 && allow_drops) begin
         lost[current.tag] = 1;
+        drop_left = 4;
         return;
       end
       capture[0] = flit;
@@ -91,7 +103,17 @@ module ring_master (
     end
     if (flit != 8'h00 && !allow_drops)
       fail($sformatf("ring_out shows %h outside any frame", flit));
+    if (flit != 8'h00 && whole_drops)
+      note_broken($sformatf("ring_out shows %h outside any frame", flit));
   endtask
+
+  // With whole_drops set, a dropped frame must leave as five idle flits. Faults are kept
+  // for the test to report, so that its register checks come first.
+  function automatic void note_broken(string message);
+    if (broken_frames == 0)
+      first_broken = message;
+    broken_frames++;
+  endfunction
 
   task automatic finish_frame();
     bit write = current.flits[0][6];

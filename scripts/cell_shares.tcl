@@ -24,7 +24,6 @@ proc core_overlap { box } {
 
 set database [need_env SHARES_ODB]
 set out_file [need_env SHARES_OUT]
-set strict [expr { [info exists ::env(SHARES_STRICT)] && $::env(SHARES_STRICT) == 1 }]
 
 if { ![file exists $database] } {
   utl::error FLW 1102 "database $database does not exist"
@@ -167,6 +166,6 @@ close $out
 puts "Figures written to $out_file"
 
 set misses [llength [lsearch -all [list $hold_result $slvt_result] MISS]]
-if { $misses > 0 && $strict } {
+if { $misses > 0 } {
   utl::error FLW 1109 "$misses cell share limits missed in $design at $stage"
 }

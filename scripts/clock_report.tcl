@@ -52,7 +52,6 @@ set database [need_env CLOCK_ODB]
 set sdc_file [need_env CLOCK_SDC]
 set report_file [need_env CLOCK_REPORT]
 set out_file [need_env CLOCK_OUT]
-set strict [expr { [info exists ::env(CLOCK_STRICT)] && $::env(CLOCK_STRICT) == 1 }]
 need_file $database database
 need_file $sdc_file constraints
 
@@ -536,6 +535,7 @@ if { $design == "pcs_rx" } {
   keep schedule.step_ps $step
   keep schedule.half_die_um [format %.2f $half_die]
   set row_number 0
+  set schedule_misses 0
   foreach row $schedule_rows {
     lassign $row group target pins
     set offsets {}
@@ -552,7 +552,7 @@ if { $design == "pcs_rx" } {
     }
     set result [expr { abs($difference) <= 15 && abs($measured) <= $offset_limit ? "PASS" : "MISS" }]
     if { $result == "MISS" } {
-      incr misses
+      incr schedule_misses
     }
     say [format "  %-16s %5d %8.1f %9.1f %8.1f %9.1f  %-6s %s" $group [llength $pins] $target \
       $measured $difference $worst $result [lindex $pins 0]]
@@ -568,6 +568,7 @@ if { $design == "pcs_rx" } {
     keep schedule.$row_number.result $result
   }
   keep schedule.rows $row_number
+  keep schedule.misses $schedule_misses
 }
 keep misses $misses
 
@@ -579,6 +580,16 @@ puts $stream [join $keys \n]
 close $stream
 puts "Report in $report_file, figures in $out_file"
 
-if { $misses > 0 && $strict } {
-  utl::error FLW 1141 "$misses clock targets missed in $design at $stage"
+# Verdict
+# The report and figures are written first, so that a miss can be read and
+# the top's schedule document still be written from them.
+set missed {}
+if { $misses > 0 } {
+  lappend missed "$misses clock targets"
+}
+if { $design == "pcs_rx" && $schedule_misses > 0 } {
+  lappend missed "$schedule_misses of $row_number scheduled offsets"
+}
+if { [llength $missed] > 0 } {
+  utl::error FLW 1141 "[join $missed " and "] missed in $design at $stage"
 }

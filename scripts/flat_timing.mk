@@ -69,16 +69,29 @@ if [ $$status -ne 0 ]; then echo "flat_timing: $(1) $(2) $(3) exited with $$stat
 exit $$status
 endef
 
-# Every session of the level must have left a summary with a result.
+# Every session of the level must have left a summary with a result, and
+# meet setup and hold.
 define flat_verdict
-@failed=0; \
+failed=0; \
 for session in $(2); do \
-  if ! grep -qx 'status=result' $(FLAT_DIR)/$(1)_$$session.summary 2>/dev/null; then \
-    echo "flat_timing: $(1) $$session gave no result"; failed=1; \
+  summary=$(FLAT_DIR)/$(1)_$$session.summary; \
+  if ! grep -qx 'status=result' $$summary 2>/dev/null; then \
+    echo "flat_timing: $(1) $$session gave no result"; failed=1; continue; \
   fi; \
+  for check in setup hold; do \
+    result=$$(sed -n "s/^$${check}_result=//p" $$summary); \
+    wns=$$(sed -n "s/^$${check}_wns=//p" $$summary); \
+    count=$$(sed -n "s/^$${check}_failing=//p" $$summary); \
+    if [ "$$result" = MISS ]; then \
+      echo "flat_timing: MISS: $(1) $$session $$check WNS $$wns ps, target 0 ps or more ($$count failing endpoints)"; \
+      failed=1; \
+    elif [ "$$result" != PASS ]; then \
+      echo "flat_timing: $(1) $$session gave no $$check verdict"; failed=1; \
+    fi; \
+  done; \
 done; \
 if [ $$failed -ne 0 ]; then exit 1; fi; \
-echo "flat_timing: $(1) timed in all sessions, summaries in $(FLAT_DIR)"
+echo "flat_timing: $(1) met setup and hold in all sessions, summaries in $(FLAT_DIR)"
 endef
 
 FLAT_SESSIONS = func_slow func_fast shift_slow shift_fast
@@ -99,11 +112,11 @@ $(FLAT_TOP_TARGETS): flat-top-%: flat-spefs
 	@-$(call flat_sta,pcs_rx,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)))
 
 flat-timing: $(FLAT_TOP_TARGETS)
-	$(call flat_verdict,pcs_rx,$(FLAT_SESSIONS))
+	@$(call flat_verdict,pcs_rx,$(FLAT_SESSIONS))
 
 # The verdict alone, on the summaries that the sessions left
 flat-timing-verdict:
-	$(call flat_verdict,pcs_rx,$(FLAT_SESSIONS))
+	@$(call flat_verdict,pcs_rx,$(FLAT_SESSIONS))
 
 # The partition alone, with its own constraints
 flat-timing-lane:
@@ -112,7 +125,7 @@ flat-timing-lane:
 	@-$(call flat_sta,pcs_lane,func,fast)
 	@-$(call flat_sta,pcs_lane,shift,slow)
 	@-$(call flat_sta,pcs_lane,shift,fast)
-	$(call flat_verdict,pcs_lane,$(FLAT_SESSIONS))
+	@$(call flat_verdict,pcs_lane,$(FLAT_SESSIONS))
 
 # Development runs
 # Before the final views exist, the sessions run on netlists of placed
@@ -140,7 +153,10 @@ flat-timing-dev: $(FLAT_DEV_DIR)/pcs_lane.v $(FLAT_DEV_DIR)/pcs_rx.v
 	@echo "flat_timing: no parasitics: development run, not a result"; exit 1
 
 # Bad inputs
-# Each must stop the script with its own message.
+# Each must stop the script with its own message. The slack case times the
+# partition after CTS on its placement estimate, where it meets setup and
+# hold, with 2 ns of clock uncertainty added. That session gives a result,
+# and the verdict must then refuse it.
 FLAT_BAD = $(CURDIR)/tests/cases/flat_timing_bad
 
 flat-timing-bad: FLAT_DIR = $(CURDIR)/build/flat/bad
@@ -167,4 +183,17 @@ flat-timing-bad: $(FLAT_DEV_DIR)/pcs_lane.v $(FLAT_DEV_DIR)/pcs_rx.v
 	  FLAT_TOP_NETLIST=$(FLAT_DEV_DIR)/pcs_rx.v FLAT_NO_PARASITICS=1 FLAT_SDC=$(FLAT_BAD)_reference.sdc) )
 	grep -q 'ERROR: port delays on scan_clk count from u_lane_6/.* inside u_lane_6, not from a register of the top' \
 	  $(FLAT_DIR)/pcs_rx_shift_slow.log
+	FLAT_ODB=$(FLAT_LANE_RESULTS)/4_1_cts.odb FLAT_NETLIST=$(FLAT_DIR)/pcs_lane_cts.v \
+	  openroad -threads $(FLAT_THREADS) -exit -no_splash $(FLAT_SCRIPT) > $(FLAT_DIR)/pcs_lane_cts_netlist.log 2>&1
+	CASE_ODB=$(FLAT_LANE_RESULTS)/4_1_cts.odb CASE_LIBS="$(FLAT_LIBS_slow)" CASE_RC=$(FLAT_PLATFORM)/setRC.tcl \
+	  CASE_SPEF=$(FLAT_DIR)/pcs_lane_cts.spef openroad -threads $(FLAT_THREADS) -exit -no_splash \
+	  $(FLAT_BAD)_estimate.tcl > $(FLAT_DIR)/pcs_lane_cts_estimate.log 2>&1
+	@! ( $(call flat_sta,pcs_lane,func,slow,FLAT_LANE_NETLIST=$(FLAT_DIR)/pcs_lane_cts.v \
+	  FLAT_LANE_SPEF=$(FLAT_DIR)/pcs_lane_cts.spef FLAT_SDC=$(FLAT_BAD)_slack.sdc) )
+	grep -Eq 'flat_timing: setup WNS -[0-9]{4,}\.[0-9] ps, .*target 0 ps or more: MISS' $(FLAT_DIR)/pcs_lane_func_slow.log
+	grep -Eq 'flat_timing: hold WNS -[0-9]{4,}\.[0-9] ps, .*target 0 ps or more: MISS' $(FLAT_DIR)/pcs_lane_func_slow.log
+	grep -qx 'status=result' $(FLAT_DIR)/pcs_lane_func_slow.summary
+	@! ( $(call flat_verdict,pcs_lane,func_slow) ) > $(FLAT_DIR)/pcs_lane_verdict.log
+	grep -Eq 'MISS: pcs_lane func_slow setup WNS -[0-9]{4,}\.[0-9] ps, target 0 ps or more' $(FLAT_DIR)/pcs_lane_verdict.log
+	grep -Eq 'MISS: pcs_lane func_slow hold WNS -[0-9]{4,}\.[0-9] ps, target 0 ps or more' $(FLAT_DIR)/pcs_lane_verdict.log
 	@echo "flat_timing rejected every bad input, as expected"

@@ -826,6 +826,21 @@ append table [format $row_format all \
   [dict get $summary hold_wns] [dict get $summary hold_tns] [dict get $summary hold_failing]]
 section "Slack by path group (ps)" $table
 
+# Verdict
+# A session meets setup and hold when no endpoint has negative slack.
+set misses {}
+foreach check { setup hold } delay { max min } {
+  set worst [worst_slack -$delay]
+  if { $worst > 1e6 } {
+    lappend errors "no $check path was timed"
+  }
+  set result [expr { $worst < 0 ? "MISS" : "PASS" }]
+  if { $result eq "MISS" } {
+    lappend misses $check
+  }
+  dict set summary ${check}_result $result
+}
+
 set text ""
 dict for { key count } $crossings {
   lassign $key instance check launch capture
@@ -902,7 +917,7 @@ file rename -force $out/$session.summary.tmp $out/$session.summary
 
 foreach check { setup hold } {
   puts "flat_timing: $check WNS [dict get $summary ${check}_wns] ps, TNS [dict get $summary ${check}_tns] ps,\
-    [dict get $summary ${check}_failing] failing endpoints"
+    [dict get $summary ${check}_failing] failing endpoints, target 0 ps or more: [dict get $summary ${check}_result]"
 }
 puts "flat_timing: report $out/$session.rpt, summary $out/$session.summary"
 
@@ -914,6 +929,10 @@ if { $development } {
   exit 3
 }
 if { [llength $errors] } {
+  exit 1
+}
+if { [llength $misses] } {
+  puts "flat_timing: $session misses [join $misses { and }]"
   exit 1
 }
 exit 0

@@ -50,30 +50,47 @@ lane-clock-report:
 
 # The top's report adds the partition's insertion delay from lane-clock-report
 # and writes the skew schedule into doc/skew_schedule.rst.
+# The script writes its figures before it fails on a miss, so the failure is
+# held in a mark until the schedule document has been written from them. Old
+# figures are removed first, so that a run that stopped early leaves none.
+TOP_CLOCK_FIGURES = $(MEASURES_TOP)/clock_$(TOP_MEASURE_STAGE).txt
+TOP_CLOCK_FAILED  = $(MEASURES_TOP)/clock_$(TOP_MEASURE_STAGE).failed
 top-clock-report:
+	rm -f $(TOP_CLOCK_FIGURES) $(TOP_CLOCK_FAILED)
 	CLOCK_ODB=$(TOP_MEASURE_ODB) CLOCK_SDC=$(CURDIR)/constraints/pcs_rx/func.sdc \
 	  CLOCK_SPEF=$(TOP_MEASURE_SPEF) CLOCK_PARTITION=$(TOP_PARTITION_CLOCK) \
 	  CLOCK_SCHEDULE=$(CURDIR)/flow/pcs_rx/skew_schedule.tcl \
-	  CLOCK_REPORT=$(MEASURES_TOP)/clock_$(TOP_MEASURE_STAGE).rpt \
-	  CLOCK_OUT=$(MEASURES_TOP)/clock_$(TOP_MEASURE_STAGE).txt \
+	  CLOCK_REPORT=$(MEASURES_TOP)/clock_$(TOP_MEASURE_STAGE).rpt CLOCK_OUT=$(TOP_CLOCK_FIGURES) \
 	  $(TOP_MEASURE_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl \
-	  RUN_LOG_NAME_STEM=clock_$(TOP_MEASURE_STAGE)
-	python3 scripts/skew_schedule.py $(MEASURES_TOP)/clock_$(TOP_MEASURE_STAGE).txt doc/skew_schedule.rst \
-	  --command "make top-clock-report TOP_MEASURE_STAGE=$(TOP_MEASURE_STAGE)"
+	  RUN_LOG_NAME_STEM=clock_$(TOP_MEASURE_STAGE) || touch $(TOP_CLOCK_FAILED)
+	if [ -f $(TOP_CLOCK_FIGURES) ]; then \
+	  python3 scripts/skew_schedule.py $(TOP_CLOCK_FIGURES) doc/skew_schedule.rst \
+	    --command "make top-clock-report TOP_MEASURE_STAGE=$(TOP_MEASURE_STAGE)"; \
+	fi
+	test ! -e $(TOP_CLOCK_FAILED)
 
-# Both scripts must reject damaged partitions, and for the damage done.
-# The clock cases need the partition's placed and CTS databases.
-MEASURES_CASES = $(MEASURES_WORK)/cases
+# Both scripts must reject damaged databases, and for the damage done. The
+# cases need the placed and CTS databases of the partition and of the top's
+# base flow.
+MEASURES_CASES    = $(MEASURES_WORK)/cases
+MEASURES_TOP_LOGS = $(MEASURES_TOP)/logs/asap7/pcs_rx/base
 measures-bad:
 	mkdir -p $(MEASURES_CASES)
 	CASE_SOURCE=$(MEASURES_LANE_SOURCE)/3_3_place_gp.odb CASE_ODB=$(MEASURES_CASES)/shares_bad.odb \
 	  CASE_EMPTY_ODB=$(MEASURES_CASES)/shares_empty.odb \
 	  $(LANE_MEASURE_FLOW) run RUN_SCRIPT=$(CURDIR)/tests/cases/shares_bad.tcl RUN_LOG_NAME_STEM=case_shares
-	! SHARES_STRICT=1 SHARES_ODB=$(MEASURES_CASES)/shares_bad.odb SHARES_OUT=$(MEASURES_CASES)/shares_bad.txt \
+	! SHARES_ODB=$(MEASURES_CASES)/shares_bad.odb SHARES_OUT=$(MEASURES_CASES)/shares_bad.txt \
 	  $(LANE_MEASURE_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/cell_shares.tcl RUN_LOG_NAME_STEM=check_shares_bad
-	grep -q 'hold buffers .* MISS' $(MEASURES_LANE_LOGS)/check_shares_bad.log
-	grep -q 'SLVT cells .* MISS' $(MEASURES_LANE_LOGS)/check_shares_bad.log
+	grep -q 'hold buffers .* limit < 8 % *MISS' $(MEASURES_LANE_LOGS)/check_shares_bad.log
+	grep -q 'SLVT cells .* limit <= 32 % *MISS' $(MEASURES_LANE_LOGS)/check_shares_bad.log
 	grep -q '2 cell share limits missed in pcs_lane' $(MEASURES_LANE_LOGS)/check_shares_bad.log
+	CASE_SOURCE=$(TOP_RESULTS)/3_place.odb CASE_ODB=$(MEASURES_CASES)/top_shares_bad.odb \
+	  $(TOP_MEASURE_FLOW) run RUN_SCRIPT=$(CURDIR)/tests/cases/shares_bad.tcl RUN_LOG_NAME_STEM=case_shares
+	! SHARES_ODB=$(MEASURES_CASES)/top_shares_bad.odb SHARES_OUT=$(MEASURES_CASES)/top_shares_bad.txt \
+	  $(TOP_MEASURE_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/cell_shares.tcl RUN_LOG_NAME_STEM=check_shares_bad
+	grep -q 'hold buffers .* limit < 10 % *MISS' $(MEASURES_TOP_LOGS)/check_shares_bad.log
+	grep -q 'SLVT cells .* limit <= 32 % *MISS' $(MEASURES_TOP_LOGS)/check_shares_bad.log
+	grep -q '2 cell share limits missed in pcs_rx' $(MEASURES_TOP_LOGS)/check_shares_bad.log
 	! SHARES_ODB=$(MEASURES_CASES)/shares_empty.odb SHARES_OUT=$(MEASURES_CASES)/shares_empty.txt \
 	  $(LANE_MEASURE_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/cell_shares.tcl RUN_LOG_NAME_STEM=check_shares_empty
 	grep -q 'holds no standard cells' $(MEASURES_LANE_LOGS)/check_shares_empty.log
@@ -87,4 +104,22 @@ measures-bad:
 	  CLOCK_REPORT=$(MEASURES_CASES)/clock_bad.rpt CLOCK_OUT=$(MEASURES_CASES)/clock_bad.txt \
 	  $(LANE_MEASURE_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=check_clock_bad
 	grep -q 'the clock tree of [a-z_]* is missing' $(MEASURES_LANE_LOGS)/check_clock_bad.log
-	@echo "cell_shares and clock_report rejected the damaged partitions, as expected"
+	CASE_SOURCE=$(MEASURES_LANE_SOURCE)/4_1_cts.odb CASE_ODB=$(MEASURES_CASES)/clock_skew_bad.odb \
+	  $(LANE_MEASURE_FLOW) run RUN_SCRIPT=$(CURDIR)/tests/cases/clock_skew_bad.tcl RUN_LOG_NAME_STEM=case_clock_skew
+	! CLOCK_ODB=$(MEASURES_CASES)/clock_skew_bad.odb CLOCK_SDC=$(CURDIR)/constraints/pcs_lane/func.sdc \
+	  CLOCK_REPORT=$(MEASURES_CASES)/clock_skew_bad.rpt CLOCK_OUT=$(MEASURES_CASES)/clock_skew_bad.txt \
+	  $(LANE_MEASURE_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=check_clock_skew_bad
+	grep -Eq 'lane_clk +mean .* skew +[0-9.]+ ps, limit 80  MISS' $(MEASURES_LANE_LOGS)/check_clock_skew_bad.log
+	grep -q '1 clock targets missed in pcs_lane' $(MEASURES_LANE_LOGS)/check_clock_skew_bad.log
+	! CLOCK_ODB=$(TOP_RESULTS)/4_1_cts.odb CLOCK_SDC=$(CURDIR)/constraints/pcs_rx/func.sdc \
+	  CLOCK_PARTITION=$(CURDIR)/tests/cases/clock_partition_bad.txt \
+	  CLOCK_SCHEDULE=$(CURDIR)/tests/cases/skew_schedule_offsets_bad.tcl \
+	  CLOCK_REPORT=$(MEASURES_CASES)/top_clock_bad.rpt CLOCK_OUT=$(MEASURES_CASES)/top_clock_bad.txt \
+	  $(TOP_MEASURE_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=check_clock_targets_bad
+	grep -Eq 'core_clk +mean 1[0-9]{3}\.[0-9] ps, target 600 \+- 5%  MISS +skew 1[0-9]{3}\.[0-9] ps, limit 100  MISS' \
+	  $(MEASURES_TOP_LOGS)/check_clock_targets_bad.log
+	grep -Eq 'lane_clk_3 +mean 1[0-9]{3}\.[0-9] ps, target 350 \+- 5%  MISS +skew 1[0-9]{3}\.[0-9] ps, limit 80  MISS' \
+	  $(MEASURES_TOP_LOGS)/check_clock_targets_bad.log
+	grep -Eq 'lane 3 write +[0-9]+ +100\.0 .* MISS ' $(MEASURES_TOP_LOGS)/check_clock_targets_bad.log
+	grep -q '[0-9] clock targets and [1-9][0-9]* of 96 scheduled offsets missed in pcs_rx' $(MEASURES_TOP_LOGS)/check_clock_targets_bad.log
+	@echo "cell_shares and clock_report rejected the damaged databases, as expected"

@@ -99,7 +99,12 @@ checks: hold-buffer and SLVT shares and utilization (`lane-shares`,
 with each offset's sinks, target, routed figure and reason), flat timing
 across the hierarchy (`flat-timing`), scan shift through every chain
 (`scan-shift-lane`, `scan-shift-top`) and the four-state reset check
-(`reset-x`). It runs two jobs side by side (the partition's sign-off and own
+(`reset-x`). An own check fails when one of its figures misses its target,
+after it has written its report (and doc/skew_schedule.rst). With the misses
+held in `signoff/pending` (`core_clk` insertion and skew, `lane_clk`
+insertion, the routed skew schedule and flat timing's func SS hold),
+`make signoff` therefore exits non-zero once the own checks have reported
+them. It runs two jobs side by side (the partition's sign-off and own
 checks beside the top's flow, the top's own checks beside its sign-off), and
 takes hours. In record-3 (1fc4f9b, one job at a time) the partition's flow
 took 22 min and its sign-off 18 min, the top's flow 2 h 16 min, and ECO rounds

@@ -1,4 +1,4 @@
-Record runs of make signoff (record-1 to record-3)
+Record runs of make signoff (record-1 to record-4)
 ==================================================
 
 The release is judged on one run of ``make signoff`` from a clean checkout of
@@ -19,6 +19,97 @@ within 6 hours of its start, and ``make signoff`` at 1fc4f9b runs for about
 7 h 30 min on this machine (record-3's stage times, below), so the record
 run must also become shorter to end in one session (the section "Fitting
 the record into one session").
+
+record-4 (a28a947, the mended RTL)
+----------------------------------
+
+record-4 started at 17:03 UTC on 2026-12-24 from a fresh clone of a28a947,
+the commit that mends five RTL faults at the ports of ``pcs_rx`` (its
+commit message gives each case), on a replaced machine (15 cores, 47 GB),
+into an empty build folder. It ran ``make -k -j 2 lane-signoff top-eco``,
+that is the layout of both levels with the partition's sign-off beside the
+top's flow, at the pinned thread counts (detailed routes at 14 threads). The
+testbench, the sign-off settings and the own checks were still being changed
+while it ran, so it is not a release record.
+
+Partition (record-4)
+~~~~~~~~~~~~~~~~~~~~
+
+The partition's flow ran from 17:03 to 17:26 (23 min). Its final DEF and
+netlist have the MD5 sums b58c6939c87f973e398add7bbb64ec17 and
+25beec7ca3c5e7821aa94a2e51cd7dbc. Its first ``signoff run`` (a28a947's
+configuration) gave::
+
+   SIGNOFF FAIL pcs_lane (not signed off): 25 passed; failed: mutants, crossings
+
+- crossings: ``g_lane[*].u_fifo.write_binary[3]: matches no crossing that an
+  earlier entry has not taken``. Synthesis of the mended RTL keeps each
+  FIFO's Gray bit 3 as a flop of its own where it used to merge it with the
+  binary count's top bit, so the entry went (87f75ad). The two new levels
+  that the ring node reads were found by their entry.
+- mutants: 25 of 30 caught, one short of 85%. The draw follows the RTL, so
+  it changed with a28a947. Of the survivors, ``core_reset_copy stuck at 0``
+  and ``'ring_rst | clear' stuck at 0`` (one counter) belong to the mends.
+
+The recorded figures against lane-route-5 (runs/signoff.csv):
+
+=================== =============== ===============
+Figure              lane-route-5    record-4
+=================== =============== ===============
+setup slack         +67.5 ps        +59.0 ps
+hold slack          +9.0 ps         +13.5 ps
+power               6.98 mW         6.94 mW
+cell area           2,762.7 um2     2,776.9 um2
+synthesized cells   18,129          18,099
+wire length         75,415 um       77,534 um
+=================== =============== ===============
+
+The whole ``signoff run`` again at 2b5e64a, on the same layout (make found
+every flow stage up to date) with the new bench steps, the crossing list of
+87f75ad and the stricter own checks, from 21:03 to 21:31::
+
+   SIGNOFF FAIL pcs_lane (not signed off): 26 passed; failed: mutants
+
+Bench 17 of 17, crossings 7 of 7, slack 30 of 30. The new bench steps catch
+none of the five mutants that survived before them; signoff/pending lists
+the five. Among them, no step checks that a ring reset together with a core
+reset returns the committed settings to their reset values
+(``core_reset_copy stuck at 0``).
+
+Top (record-4)
+~~~~~~~~~~~~~~
+
+The top's flow ran from its synthesis at 17:28 to its GDS at 19:38 (2 h 10
+min): placement 20 min, clock tree and its repair 28 min, global route and
+repair 22 min with 848 hold buffers and overflow 2 (FLW-0960), the detailed
+route from 34,210 violations to 0 in 9 passes in 43 min 29 s at 14 threads
+(peak 29.8 GB), and the final report at setup WNS -67.02 ps, TNS -279.51 ps
+(record-3: -54.00 and -1,324.17 ps). Its final DEF and netlist have the MD5
+sums 83d4e62c9f2860be681ca1122b9ae6d5 and 1fd6b4a17726afc251c06be2fadac103.
+
+ECO round one failed. Its session before the route placed 3,436 port
+registers, repaired setup to +10.1 ps on the flow's extraction and hold on
+392 endpoints, changed 697 cells and unrouted 1,357 nets (record-3: 1,095
+cells, 2,145 nets). The route then stalled::
+
+   [INFO DRT-0199]   Number of violations = 40368.
+   [INFO DRT-0199]   Number of violations = 12485.
+   [INFO DRT-0199]   Number of violations = 4783.
+   ...
+   [INFO DRT-0199]   Number of violations = 4782.      (64th pass)
+   Error: eco.tcl, 241 ECO route left 4782 violations
+
+It ran 50 min 37 s at 14 threads (peak 32.1 GB). Of the 4,782 violations
+2,709 are shorts, 1,252 end-of-line keep-outs, 302 metal spacing and 261 cut
+spacing, on M2 (1,504), M4 (1,109), M3 (907) and M6 (810). They lie in the
+logic band above the SRAM row (x 100 to 500 um, y 120 to 180 um), and 3,207
+of the net names in them are nets that the round added. Record-3's round one
+on the RTL before a28a947 started its route at 8,794 violations and ended at
+0. The cause was not found in this session; the global route that the round
+runs before its detailed route (``global_route -end_incremental
+-allow_congestion``) wrote no congestion figure to the log, and that is where
+to look first. The top's later rounds, its sign-off and the own checks that
+need its routed database did not run.
 
 record-3
 --------
@@ -136,6 +227,16 @@ which a session must land. The next record run should start at the
 beginning of a session, from a fresh clone of the release commit, with
 ``make signoff`` and, once the own checks have written the top's clock
 report, ``make handoff`` beside it.
+
+record-4 measured part of that estimate. The partition's flow took 23 min
+and its sign-off, beside the top's flow, 62 min (its mutants 25 min under
+that load). The top's flow took 2 h 10 min, its detailed route 43.5 min at
+14 threads against 57.9 min at 10, so the flow gained 6 min where about 20
+were expected. ECO round one ran 1 h 17 min before it failed, 51 min of it in
+a route that did not converge. With three rounds of about an hour and the
+top's sign-off of about an hour, a whole run needs about 6 h 30 min on this
+machine, so the estimate above was short by about 1 h 30 min, and a record
+run still cannot end within one session.
 
 record-2 (lost in round three)
 ------------------------------

@@ -789,6 +789,16 @@ names the commit it ran.
      - 0 router violations after 8 passes (base), 7 (round one), 12 (round two)
      - partition 2,762.7 um2
      - runs/record.rst
+   * - record-4
+     - both levels, a28a947 (five RTL mends), make -k -j 2 lane-signoff top-eco from a fresh clone into an empty build folder; the partition's sign-off again at 2b5e64a
+     - partition GDS and sign-off (SIGNOFF FAIL, 26 pass, mutants 25 of 30); top base flow to GDS; ECO round one stopped with its route at 4,782 violations after 64 passes
+     - partition +59.0 by sign-off; top -67.02 (base) by the flow's report
+     - top -279.51 (base)
+     - partition +13.5 by sign-off
+     - partition 0; top 2 (FLW-960)
+     - 0 router violations after 9 passes (base); 4,782 (round one, failed)
+     - partition 2,776.9 um2
+     - runs/record.rst
    * - sdc-cache-1
      - pcs_rx func SDC of 1fc4f9b and d82c5e1, each read on record-3's routed base database with its extraction, on its database after the tree (placement parasitics) and after placement (ideal clocks), then write_sdc
      - constraints only

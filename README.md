@@ -2,31 +2,36 @@
 
 Daventry-PCS is the 800GBASE-R receive PCS of an 800G NIC, in ASAP7 at a core
 clock of 1.0625 GHz: eight hardened lane partitions (`pcs_lane`) under a top
-(`pcs_rx`) with 32 deskew SRAMs. **The partition is signed off (SIGNOFF PASS);
-the top is not.** The top's latest whole `signoff run` (top-eco-10, 437f2f4)
-gives SIGNOFF OPEN: 28 checks pass and only the die-area goal is open (92,364
-um2 against at most 85,200), because the strip's wiring needs a taller logic
-band than a die within the goal holds with this reorder network. Besides the
-goal, these items stand open in `signoff/pending`: the outline ratio (2.86:1
-against about 4.5:1), the top's utilization (24.0% against 52% to start), a
-global-route overflow of 3 before detailed routing (gate: none), the SerDes
-input share in the top (56 to 61 ps against 40), `core_clk` insertion and skew
-through the hierarchy (679.6 ps against 600, 154.6 ps against 100), `lane_clk`
-insertion through the hierarchy (382.8 to 384.5 ps against 350), flat timing
-(func SS hold -3.9 ps on 25 SerDes inputs) and the routed skew schedule (85 of
-96 offsets within 15 ps). The best routed database, and the one that
-`make signoff` rebuilds and `make handoff` reads, is the top's third ECO
-round (variant `eco3`: top-eco-10). No record run of `make signoff` has yet
-reached the top's sign-off: each of the last two sessions began on a replaced
-machine with an empty cache, so record-1 and record-2 lost their build
-folders, and record-3 (from 1fc4f9b, runs/record.rst) repeated the closure
-runs' figures exactly through the partition's sign-off (SIGNOFF PASS), the
-top's base flow and ECO rounds one and two before its session had to end. At 1fc4f9b
-the whole run takes about 7 h 30 min, longer than a session; since then
-`make signoff` runs two jobs side by side, routes at 14 threads, and the
-top's SDC reads each clock's reference once (656 s down to 105 s a reading,
-the same constraints), which should bring it to about 5 h. Until a record
-run ends, the figures below come from the closure runs that each names.
+(`pcs_rx`) with 32 deskew SRAMs. **Neither level is signed off on the
+present RTL.** Commit a28a947 mends five faults seen at the ports of `pcs_rx`
+(ring reset and lock-loss count, ring framing after a ring reset, the
+lane-number check on a slipped lane, committed settings after a ring reset,
+and the top's `AM_ROWS` range); each has a bench test that fails on the RTL
+before it and passes after (d8646cf). On that RTL, record-4
+(runs/record.rst) laid out both levels: the partition routes clean and its
+sign-off passes 26 checks and fails only mutants (25 of 30 caught, one short
+at both levels, so listed in `signoff/pending`). The top's base flow routes to GDS (setup -67.02 ps by
+the flow's report), but ECO round one's route stalls at 4,782 violations in
+the logic band above the SRAM row, so there is no routed top of the present
+RTL, and the top's later rounds, sign-off and the own checks on it have not
+run. Every top figure below therefore comes from top-eco-10 (437f2f4), on
+the RTL before a28a947. There the top's whole `signoff run` gives SIGNOFF
+OPEN: 28 checks pass and only the die-area goal is open (92,364 um2 against
+at most 85,200), because the strip's wiring needs a taller logic band than a
+die within the goal holds with this reorder network. Besides the goal, these
+items stand open in `signoff/pending`, with top-eco-10's figures: the outline
+ratio (2.86:1 against about 4.5:1), the top's utilization (24.0% against 52%
+to start), a global-route overflow of 3 before detailed routing (gate:
+none), the SerDes input share in the top (56 to 61 ps against 40),
+`core_clk` insertion and skew through the hierarchy (679.6 ps against 600,
+154.6 ps against 100), `lane_clk` insertion through the hierarchy (382.8 to
+384.5 ps against 350), flat timing (func SS hold -3.9 ps on 25 SerDes
+inputs) and the routed skew schedule (85 of 96 offsets within 15 ps). The
+best routed database is top-eco-10's third ECO round (variant `eco3`), built
+from the RTL before a28a947 (437f2f4, and record-1 to record-3 up to round
+two). No record run of
+`make signoff` has reached the top's sign-off: the machine's cache did not
+survive between sessions, and a whole run takes longer than a session.
 
 <img src="runs/pcs_rx_routed.png" alt="pcs_rx routed after the ECO (top-eco-10)" width="720">
 
@@ -37,9 +42,10 @@ puts them in logical order through a Clos network and sends RS(544,514)
 codewords to the NIC's decoder on the north edge. The corrected 257-bit
 blocks come back, and the top removes markers, descrambles and transcodes
 them into the 66-bit block stream for the MAC on the east edge
-(doc/spec.rst, doc/interface.rst). The RTL is frozen at commit 1ebb28f; a
+(doc/spec.rst, doc/interface.rst). The RTL was frozen at commit 1ebb28f; a
 later RTL change needs a reason from a report, a review finding or a failing
-test, given in its commit message.
+test, given in its commit message, as a28a947 gives one for each of its five
+mends.
 
 ## Targets and results
 
@@ -50,12 +56,12 @@ estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks | lane-route-5, 4825980 (runs/lane_route.rst) |
-| sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, slack, clocks, routing, drc, lvs, ir and levels among them; goals (die area) open | top-eco-10, 437f2f4 (runs/top_eco.rst, runs/signoff.csv) |
-| function, 12 bench runs | every run passes | 12 of 12 pass on RTL (the all-lane marker drop test runs after `test=period`); 17 of 17 bench items and 24 gate-level runs pass in the partition's sign-off | lane-route-5; `signoff --only bench` on pcs_rx, 4825980 |
-| throughput | at least 62.4 rows per 100 core cycles | 62.5 | `test=workload`, lane-route-5 |
+| sign-off, partition | SIGNOFF PASS | SIGNOFF FAIL on the present RTL: 26 checks pass, mutants 25 of 30 (pending); SIGNOFF PASS, 27 checks, on the RTL before a28a947 | record-4 at 2b5e64a (runs/record.rst); lane-route-5, 4825980 |
+| sign-off, top | SIGNOFF PASS | not run on the present RTL (ECO round one's route stalled, record-4); SIGNOFF OPEN on the RTL before a28a947: 28 checks pass, slack, clocks, routing, drc, lvs, ir and levels among them; goals (die area) open | top-eco-10, 437f2f4 (runs/top_eco.rst, runs/signoff.csv) |
+| function, 12 bench runs | every run passes | 12 of 12 pass on the RTL of a28a947 with the bench of d8646cf, five of them with a second step (`+then`) for the five mended faults, each seen to fail on the RTL before a28a947; 17 of 17 bench items and 24 gate-level runs pass in the partition's sign-off | record-4's partition sign-off at 2b5e64a; `make ci` at 2b5e64a |
+| throughput | at least 62.4 rows per 100 core cycles | 62.5 | `test=workload`, lane-route-5 and record-4 |
 | coverage | 90% of lines and branches | 100% lines, 99.2% branches | lane-route-5 sign-off |
-| mutants | 26 of 30, 14 of 20 in control | partition 26 of 30, 14 of 20; top 26 of 30, 17 of 20 (26f11c8, with the `reset_map` run) | lane-route-5, `signoff --only mutants` on 26f11c8 |
+| mutants | 26 of 30, 14 of 20 in control | partition 25 of 30 (missed), control passes; top 25 of 30 (missed), control passes; the draw follows the RTL and changed with a28a947 (signoff/pending) | `make ci` at 2b5e64a |
 | setup, partition | no negative slack at SS | +67.5 ps (worst mode and corner) | lane-route-5 sign-off |
 | hold, partition | no negative slack at SS and FF, both modes | +9.0 ps (worst mode and corner) | lane-route-5 sign-off |
 | setup, top | no negative slack at SS | +11.1 ps in func at SS (`fec_data[598]` to its `block_rx` register); top-eco-6 read -3.1 ps, top-route-4 and top-route-5 -22.9 ps, codeword outputs -59.2 ps | top-eco-10 sign-off (runs/top_eco.rst) |
@@ -68,7 +74,7 @@ estimates.
 | SLVT share | at most 32% of cells | partition 11.15%; top 8.51% | lane-route-5, top-eco-10 |
 | static IR drop | 1.0% partition, 2.0% top, per rail | partition 0.19%; top 1.34% VSS (8.46 mV), 1.2% VDD, at 214.6 mW at SS, of which 55.9 mW are the eight partitions' own sign-off figures (top-route-4's 158.4 mW counted them at 0; doc/integration.rst) | lane-route-5, top-eco-4 sign-off |
 | scan chains | at most 600 flops, one root each | partition 8 chains, 257 to 467 flops; top 26 chains of 586 to 587 and 399; all 90 shifted through on the final netlists (787 cycles) | lane-route-5 (`make scan-shift-lane`), top-eco-10 (`make scan-shift-top`) |
-| four-state reset | no control output unknown after reset | every control output known, top and partition (Icarus, RTL) | `make reset-x`, RTL of 1ebb28f |
+| four-state reset | no control output unknown after reset | every control output known, top and partition (Icarus, RTL) | `make reset-x`, RTL of a28a947 (run at 2b5e64a) |
 | flat timing | both modes, SS and FF, across the hierarchy | partition alone: all four sessions met; top, with each partition's exceptions: every port counted from the top's own registers: shift met at SS and FF (hold +19.1 and +0.6 ps); func FF met (hold +2.1 ps); func SS setup +10.8 ps, hold -3.9 ps on 25 SerDes inputs (real paths, signoff/pending) | `make flat-timing-lane`, lane-route-5; `make flat-timing` at bac681f, top-eco-10 |
 | outline | about 4.5:1 | 513.65 x 179.82 um, 2.86:1; 4.38:1 tried with a 72.1 x 67.0 um partition (runs/top_attempts.rst) | top-route-4, doc/top_floorplan.rst |
 | die area | at most 85,200 um2 (sign-off goal) | 92,364 um2; within the goal, global-route overflow 43 at best (gap0_d50) | top-route-4 sign-off (`pcs_rx:goals` pending), runs/top_attempts.rst |
@@ -106,12 +112,11 @@ insertion, the routed skew schedule and flat timing's func SS hold),
 `make signoff` therefore exits non-zero once the own checks have reported
 them. It runs two jobs side by side (the partition's sign-off and own
 checks beside the top's flow, the top's own checks beside its sign-off), and
-takes hours. In record-3 (1fc4f9b, one job at a time) the partition's flow
-took 22 min and its sign-off 18 min, the top's flow 2 h 16 min, and ECO rounds
-one and two 62 and 61 min; the closure runs' top sign-off took 38 to 64 min at 10 jobs.
-runs/record.rst estimates about 5 h for the whole run since the route
-threads, the two jobs and the SDC change; that has not been measured as a
-whole. Every step
+takes hours. In record-4 (a28a947, two jobs) the partition's flow took 23
+min and its sign-off 62 min beside the top's flow, and the top's flow 2 h 10
+min; in record-3 (1fc4f9b) ECO rounds one and two took 62 and 61 min, and the
+closure runs' top sign-off took 38 to 64 min at 10 jobs. A whole run needs
+about 6 h 30 min on this machine (runs/record.rst). Every step
 runs even when an earlier one fails, and the target fails if any did. Each
 level's flow, and each of the top's ECO rounds, starts again only when the
 content of one of its inputs changes, so a stopped run resumes from build/.
@@ -168,7 +173,9 @@ NumPy when they are missing, and stops when Verilator, Yosys, OpenROAD or
 
 ## Closed and open
 
-Closed, by `signoff run` on the runs named in the table: the partition
+On the present RTL (a28a947) the partition's layout and 26 of its sign-off
+checks are closed (record-4); the rest of this paragraph holds for the RTL
+before it. Closed, by `signoff run` on the runs named in the table: the partition
 (SIGNOFF PASS, 27 checks); on the top, lock, design, bench, coverage,
 mutants, slack in both modes at SS and FF, clocks, electrical, routing, drc,
 lvs, ir, power and levels (28 checks). Closed by the project's own checks: the
@@ -176,7 +183,10 @@ hold-buffer and SLVT shares of both levels, scan shift through all 90 chains,
 the four-state reset, flat timing of the partition alone and of the top in
 the shift mode and at FF.
 
-Open, each with its figure, cause and the attempts made in
+Open on the present RTL: the top's layout (ECO round one's route stalls at
+4,782 violations, runs/record.rst), and so the top's sign-off and every own
+check on its routed database, and mutants at both levels (25 of 30 each,
+`signoff/pending`). Open, each with its figure, cause and the attempts made in
 `signoff/pending`: the die-area goal (`pcs_rx:goals`), the outline ratio,
 the top's utilization, the global-route overflow of 3, the SerDes input
 share, `core_clk` insertion and skew, `lane_clk` insertion, flat timing of

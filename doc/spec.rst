@@ -626,12 +626,15 @@ Run                      Case
 ``test=offsets``         all bit offsets 0 to 39 on every PCS lane, the lock time, and copies of the marker pattern before and after lock
 ``test=skew``            skew up to 180 ns with random lock order, a lane clock 2000 ppm fast until its deskew FIFO overflows, and skew beyond the FIFO
 ``test=lane_reset``      lane reset alone in mid-traffic, also with the lane clock stopped, and lane clock pauses either side of the monitor's limit,
-                         then with ``+then=ring_reset_settings`` and a new power-up, a partition's committed ``AM_ROWS`` 16 and ``CONTROL`` 0x7 kept through a ring reset of 4 to 7 cycles,
-                         and lanes 0 to 2 relocked with lane 3 off after a lane reset and after a lane clock stop of 60 core cycles
+                         then with ``+then=ring_reset_settings`` and a new power-up, every partition's committed ``AM_ROWS`` 16 and ``CONTROL`` 0x7 kept through a ring reset of 4 to 7 cycles,
+                         lanes 0 to 2 relocked in every partition with lane 3 off after a lane reset given inside a lane clock pause of 5 cycles and after a lane clock stop of 60 core cycles,
+                         and after ring and core resets together and a lane reset, no lane locked for four marker periods
 ``test=core_reset``      core reset alone in mid-traffic, the restart of the MAC stream, and short core resets on marker rows,
                          then with ``+then=am_rows_range`` and a new power-up, ``AM_ROWS`` 8191 taken and 8192, 9000, 16383 and 65535 refused by node 0 and a partition
 ``test=ring_reset``      ring reset alone in mid-traffic, short ring resets, and a partition commit during a lane reset,
-                         then with ``+then=ring_reset_short`` and a new power-up, a counted lock loss cleared by ring resets of two and three cycles, read four ring cycles after the release
+                         then with ``+then=ring_reset_short`` and a new power-up, a lock loss counted on all four lanes of a partition and cleared by ring resets of two and three cycles,
+                         read from four ring cycles after the release, and a search disable posted at later and later offsets before a two-cycle ring reset,
+                         up to the first offset at which the lanes take it, with no lock loss left counted
 ``test=relock``          a SerDes lane relocks with a slipped word boundary, its lock losses counted, then cleared by a write and a ring reset,
                          then with ``+then=serdes_slip_check`` and a new power-up, a 4-bit SerDes slip with UP1 and UP2 differing in bit 7: no lane-number check failure,
                          and rows back without a commit

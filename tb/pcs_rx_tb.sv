@@ -1816,39 +1816,46 @@ module pcs_rx_tb;
     end
   endtask
 
-  // A lock loss counted, then ring resets of two and three cycles with every lane locked
+  // A lock loss counted on every lane, then ring resets of two and three cycles with every lane locked,
+  // and a search disable committed just before a ring reset
   task automatic test_ring_reset_short();
     int part = $urandom_range(PARTITIONS - 1);
     bit [31:0] lanes = 32'hF << (4 * part);
+    int first_offset = part + 4;
     power_up();
     configure_period(SHORT_ROWS);
     wait_lanes_up(lanes, 12 * period_ns());
 
     for (int cycles = 2; cycles <= 3; cycles++) begin
-      int tag;
-      bit done;
-      bit dropped;
-      int value;
+      int tags [4];
 
       // AM_ROWS is written again because the ring reset put the staged value back to 4096
       u_ring.queue_write(1 + part, LANE_AM_ROWS, SHORT_ROWS);
-      u_ring.queue_write(1 + part, LANE_CONTROL, 16'h000E);
+      u_ring.queue_write(1 + part, LANE_CONTROL, 16'h0000);
       u_ring.queue_write(1 + part, LANE_COMMIT, 1);
       u_ring.finish_writes();
       #(period_ns());
       u_ring.write(1 + part, LANE_CONTROL, 16'h000F);
       u_ring.write(1 + part, LANE_COMMIT, 1);
       wait_lanes_up(lanes, 6 * period_ns());
-      u_ring.expect_value(1 + part, LOCK_LOSSES, 16'hFFFF, 1);
+      for (int k = 0; k < 4; k++)
+        u_ring.queue_expect(1 + part, LOCK_LOSSES + k, 16'hFFFF, 1);
+      u_ring.finish_expects();
 
       pulse_ring_reset(cycles);
       repeat (3) @(posedge ring_clk);
       #0.5;
-      u_ring.post(0, 1 + part, LOCK_LOSSES, 0, tag);
-      u_ring.collect(tag, done, value, dropped);
-      if (!done || value != 0)
-        fail($sformatf("partition %0d LOCK_LOSSES_0 reads %0d four ring cycles after a ring reset of %0d cycles (done %0d), expected 0",
-                       part, value, cycles, done));
+      for (int k = 0; k < 4; k++)
+        u_ring.post(0, 1 + part, LOCK_LOSSES + k, 0, tags[k]);
+      for (int k = 0; k < 4; k++) begin
+        bit done;
+        bit dropped;
+        int value;
+        u_ring.collect(tags[k], done, value, dropped);
+        if (!done || value != 0)
+          fail($sformatf("partition %0d LOCK_LOSSES_%0d reads %0d right after a ring reset of %0d cycles (done %0d), expected 0",
+                         part, k, value, cycles, done));
+      end
 
       #(period_ns());
       u_ring.queue_expect(1 + part, LANE_STATUS, 16'h0F0F, 16'h0F0F);
@@ -1856,7 +1863,49 @@ module pcs_rx_tb;
         u_ring.queue_expect(1 + part, LOCK_LOSSES + k, 16'hFFFF, 0);
       u_ring.finish_expects();
     end
-    $display("partition %0d: a lock loss counted, cleared by ring resets of 2 and 3 cycles", part);
+
+    // A search disable posted d ring cycles before a ring reset of 2 cycles, from an offset at which
+    // the reset cuts the commit up to the first at which the lanes take it. Taken or cut, it leaves
+    // no lock loss counted. The first offset must be cut, or the sweep would start past the boundary.
+    u_ring.allow_drops = 1;
+    u_ring.allow_cuts = 1;
+    for (int d = first_offset; ; d++) begin
+      int tag;
+      int status_tag;
+      bit done;
+      bit dropped;
+      int value;
+      u_ring.queue_write(1 + part, LANE_AM_ROWS, SHORT_ROWS);
+      u_ring.queue_write(1 + part, LANE_CONTROL, 16'h0000);
+      u_ring.finish_writes();
+      @(posedge ring_clk);
+      #0.5;
+      u_ring.post(1, 1 + part, LANE_COMMIT, 1, tag);
+      repeat (d - 1) @(posedge ring_clk);
+      pulse_ring_reset(2);
+      repeat (3) @(posedge ring_clk);
+      #0.5;
+      u_ring.post(0, 1 + part, LANE_STATUS, 0, status_tag);
+      for (int k = 0; k < 4; k++)
+        u_ring.queue_expect(1 + part, LOCK_LOSSES + k, 16'hFFFF, 0);
+      u_ring.collect(tag, done, value, dropped);
+      u_ring.collect(status_tag, done, value, dropped);
+      u_ring.finish_expects();
+      if (!done || ((value & 16'h000F) != 0 && (value & 16'h000F) != 16'h000F))
+        fail($sformatf("partition %0d STATUS reads %h after a search disable of every lane (done %0d)", part, value,
+                       done));
+      if ((value & 16'h000F) == 0) begin
+        if (d == first_offset)
+          fail($sformatf("partition %0d took a search disable posted %0d ring cycles before a ring reset", part, d));
+        break;
+      end
+      if (d == first_offset + 8)
+        fail($sformatf("partition %0d cut a search disable posted %0d ring cycles before a ring reset", part, d));
+    end
+    u_ring.allow_drops = 0;
+    u_ring.allow_cuts = 0;
+    $display("partition %0d: lock losses of four lanes cleared by ring resets of 2 and 3 cycles, none left by a disable before one",
+             part);
   endtask
 
   // Back-to-back frames to the absent node 9 across a ring reset release. Each frame's
@@ -1963,56 +2012,106 @@ module pcs_rx_tb;
     $display("4-bit slip on SerDes lane %0d: no check failure, rows back without a commit", slipped);
   endtask
 
-  // Partition settings committed before a ring reset come back after a lane reset and a lane clock stop
+  // Every partition's register at address under mask
+  task automatic expect_partitions(input int address, input int mask, input int value);
+    for (int g = 0; g < PARTITIONS; g++)
+      u_ring.queue_expect(1 + g, address, mask, value);
+    u_ring.finish_expects();
+  endtask
+
+  // LANES_UP reads exactly wanted
+  task automatic expect_lanes_up(input bit [31:0] wanted, input string what);
+    bit [31:0] up;
+    lanes_up(up);
+    if (up != wanted)
+      fail($sformatf("%s: LANES_UP %h, expected %h", what, up, wanted));
+  endtask
+
+  // Every lane in wanted seen down at least once, not necessarily at the same time
+  task automatic wait_lanes_dropped(input bit [31:0] wanted, input real timeout_ns, input string what);
+    bit [31:0] up;
+    bit [31:0] seen_down = 0;
+    real limit = $realtime + timeout_ns;
+    forever begin
+      lanes_up(up);
+      seen_down |= ~up & wanted;
+      if (seen_down == wanted)
+        return;
+      if ($realtime > limit)
+        fail($sformatf("%s: lanes %h never went down within %0.0f ns", what, wanted & ~seen_down, timeout_ns));
+    end
+  endtask
+
+  // Partition settings committed before a ring reset come back after a lane reset and a lane clock stop,
+  // and return to 4096 and 0xF after a ring reset given together with a core reset
   task automatic test_ring_reset_settings();
-    int part = $urandom_range(PARTITIONS - 1);
-    bit [31:0] running = ~(32'h8 << (4 * part));
+    bit [31:0] running = 32'h77777777;
     power_up();
-    u_ring.queue_write(1 + part, LANE_CONTROL, 16'h0007);
+    for (int g = 0; g < PARTITIONS; g++)
+      u_ring.queue_write(1 + g, LANE_CONTROL, 16'h0007);
     configure_period(SHORT_ROWS);
     wait_lanes_up(running, 12 * period_ns());
     pulse_ring_reset(4 + $urandom_range(3));
     #100;
-    u_ring.expect_value(1 + part, LANE_STATUS, 16'h0F0F, 16'h0F07);
+    expect_partitions(LANE_STATUS, 16'h0F0F, 16'h0F07);
 
+    // Lane clocks stopped with their data held back
     for (int step = 0; step < 2; step++) begin
-      string what = (step == 0) ? "lane reset" : "lane clock stop";
-      real limit;
-      int value;
+      string what = (step == 0) ? "lane reset inside a lane clock pause" : "lane clock stop";
+      for (int g = 0; g < PARTITIONS; g++) begin
+        lane_clock_holds_data[g] = 1;
+        lane_clock_stopped[g] = 1;
+      end
+
+      // The pause of 5 lane cycles is under the clock monitor's 16 core cycles, so only the
+      // core domain's record of the reset can reset the lanes.
       if (step == 0) begin
-        lane_rst_n[part] = 1'b0;
-        #12;
-        lane_rst_n[part] = 1'b1;
+        #1;
+        lane_rst_n = '0;
+        #4;
+        lane_rst_n = '1;
+        #(5 * lane_period_ns - 5);
       end
       else begin
-        lane_clock_stopped[part] = 1;
         wait_core(60);
-        lane_clock_stopped[part] = 0;
+      end
+      for (int g = 0; g < PARTITIONS; g++) begin
+        lane_clock_stopped[g] = 0;
+        lane_clock_holds_data[g] = 0;
       end
 
       // Lanes 0 to 2 go down, then relock on the committed settings, and lane 3 stays off
-      limit = $realtime + 2 * period_ns();
-      do begin
-        read_value(1 + part, LANE_STATUS, value);
-        if ($realtime > limit)
-          fail($sformatf("partition %0d lanes 0 to 2 still locked after a %s", part, what));
-      end while ((value & 16'h0007) == 16'h0007);
-      limit = $realtime + 8 * period_ns();
-      forever begin
-        read_value(1 + part, LANE_STATUS, value);
-        if ((value & 16'h0007) == 16'h0007)
-          break;
-        if ($realtime > limit)
-          fail($sformatf("partition %0d STATUS reads %h 8 marker periods after a %s that followed a ring reset",
-                         part, value, what));
-      end
+      wait_lanes_dropped(running, 2 * period_ns(), what);
+      wait_lanes_up(running, 8 * period_ns());
       #(2 * period_ns());
-      u_ring.queue_expect(1 + part, LANE_STATUS, 16'h0F0F, 16'h0F07);
-      u_ring.queue_expect(1 + part, LANE_INFO + 3, 16'h0001, 0);
-      u_ring.finish_expects();
+      expect_lanes_up(running, what);
     end
-    $display("partition %0d: AM_ROWS 16 and CONTROL 7 kept through a ring reset, lanes back after a lane reset and a clock stop",
-             part);
+
+    // Both resets together. The lane domains keep their copy until the lane reset that follows,
+    // which copies 4096 and 0xF, and no lane can lock on the line's period of 16.
+    rows_forbidden = 1;
+    @(posedge ring_clk);
+    #3;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (8) @(posedge ring_clk);
+    #3;
+    core_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    #100;
+    expect_lanes_up(running, "ring and core resets together");
+
+    lane_rst_n = '0;
+    #12;
+    lane_rst_n = '1;
+    begin
+      real limit = $realtime + 4 * period_ns();
+      while ($realtime < limit)
+        expect_partitions(LANE_STATUS, 16'h000F, 0);
+    end
+    u_ring.expect_value(0, STATUS, 16'h0011, 0);
+    rows_forbidden = 0;
+    $display("every partition: AM_ROWS 16 and CONTROL 7 kept through a ring reset, 4096 and 0xF after ring and core resets together");
   endtask
 
   // AM_ROWS above 8191 refused by node 0 and by a partition

@@ -31,6 +31,7 @@ module ring_master (
   int next_tag = 0;
   bit allow_drops = 0;
   bit whole_drops = 0;
+  bit allow_cuts = 0;
   int drop_left = 0;
   int broken_frames = 0;
   string first_broken = "";
@@ -115,8 +116,25 @@ module ring_master (
     broken_frames++;
   endfunction
 
+  // A frame that a ring reset cut inside the ring comes back as sent up to a flit, then as 0x00
+  function automatic bit cut_frame();
+    int kept = 5;
+    while (kept > 0 && capture[kept - 1] == 8'h00)
+      kept--;
+    if (kept == 5 || kept == 0)
+      return 0;
+    for (int i = 0; i < kept; i++)
+      if (capture[i] != current.flits[i] && (current.flits[0][6] || i < 2))
+        return 0;
+    return 1;
+  endfunction
+
   task automatic finish_frame();
     bit write = current.flits[0][6];
+    if (allow_cuts && cut_frame()) begin
+      lost[current.tag] = 1;
+      return;
+    end
     if (capture[0] != current.flits[0] || capture[1] != current.flits[1])
       fail($sformatf("ring frame came back as %h %h, sent %h %h", capture[0], capture[1],
                      current.flits[0], current.flits[1]));

@@ -139,7 +139,7 @@ Address Name                 Access Reset  Fields
 0x01    ``CONTROL``          RW     0x000F bit k: search enable of PCS lane k
 0x02    ``COMMIT``           W/R    0      write bit 0 = 1: commit ``AM_ROWS`` and ``CONTROL`` to the lane domain; reads give the toggle
 0x03    ``STATUS``           RO/W1C 0      bits 3:0 locked per PCS lane; bit 4 period refused (sticky, write 1 clears); bits 11:8 lane clock running per partition (all four alike)
-0x04+k  ``LANE_<k>``         RO     0      PCS lane k: bit 0 locked; bits 6:1 bit offset, the bit of the received 40-bit word at which the marker starts (0 to 39); bits 11:7 lane number; bit 12 lane number valid, set at the first marker after lock whose code equals that of the last self-consistent marker before it
+0x04+k  ``LANE_<k>``         RO     0      PCS lane k: bit 0 locked; bits 6:1 bit offset, the bit of the received 40-bit word at which the marker starts (0 to 39); bits 11:7 lane number; bit 12 lane number valid: 0 while the lane is unlocked, and set once two successive self-consistent markers after the locking one carry the same code, so at the second marker after lock at the earliest
 0x08+k  ``LOCK_LOSSES_<k>``  RO/W   0      times PCS lane k lost lock (missed markers or a search disable; a lane reset or a noticed clock stop is not counted), saturating; any write clears
 ======= ==================== ====== ====== ===============================================================
 
@@ -180,11 +180,15 @@ a frame boundary, because a header is never 0, and that is how the boundary is
 found after power-up, so ``ring_in`` must be idle for at least four cycles
 before the first frame. A frame passes only if its header arrives after the
 ring's synchronised reset has ended, two ``ring_clk`` edges after
-``ring_rst_n`` rises. A frame whose header arrives earlier, or that a ring
-reset cuts at the input, is dropped whole and 0x00 takes its place at
+``ring_rst_n`` rises. A frame whose header arrives earlier, or that the ring
+reset cuts as it enters, is dropped whole and 0x00 takes its place at
 ``ring_out``. The part of a frame that is already inside the ring when the
 reset is asserted is replaced by 0x00 from the nodes in reset, so ``ring_out``
 can show the start of such a frame and not its end.
+
+``ring_in`` carries whole frames only, also while ``ring_rst_n`` is asserted.
+A master that stops in mid-frame, because it is reset with the ring say, must
+keep ``ring_in`` idle for at least four cycles before its next frame.
 
 Commits
 -------

@@ -89,7 +89,7 @@
   "plusargs": [
    "+test=workload",
    "+test=offsets",
-   "+test=skew",
+   "+test=skew +then=lane_number_timing",
    "+test=lane_reset +then=ring_reset_settings",
    "+test=core_reset +then=am_rows_range",
    "+test=ring_reset +then=ring_reset_short",

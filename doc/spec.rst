@@ -624,7 +624,9 @@ Run                      Case
 ======================== ==============================================================================================================================
 ``test=workload``        sustained traffic at line rate, prints ``row_rate_pct`` and gives the activity for power
 ``test=offsets``         all bit offsets 0 to 39 on every PCS lane, the lock time, and copies of the marker pattern before and after lock
-``test=skew``            skew up to 180 ns with random lock order, a lane clock 2000 ppm fast until its deskew FIFO overflows, and skew beyond the FIFO
+``test=skew``            skew up to 180 ns with random lock order, a lane clock 2000 ppm fast until its deskew FIFO overflows, and skew beyond the FIFO,
+                         then with ``+then=lane_number_timing`` and a new power-up, a partition's ``LANE_<k>`` read back to back through a lock and a relock at ``AM_ROWS`` 48,
+                         with bit 12 (lane number valid) clear up to the second marker after the locking one and set with the right lane number by the third
 ``test=lane_reset``      lane reset alone in mid-traffic, also with the lane clock stopped, and lane clock pauses either side of the monitor's limit,
                          then with ``+then=ring_reset_settings`` and a new power-up, every partition's committed ``AM_ROWS`` 16 and ``CONTROL`` 0x7 kept through a ring reset of 4 to 7 cycles,
                          lanes 0 to 2 relocked in every partition with lane 3 off after a lane reset given inside a lane clock pause of 5 cycles and after a lane clock stop of 60 core cycles,

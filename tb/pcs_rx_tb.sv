@@ -26,6 +26,9 @@ module pcs_rx_tb;
   localparam int SHORT_ROWS = 16;
   localparam int MAX_SKEW_BITS = 4780;
   localparam real FAST_PPM = 2000.0;
+  localparam int TIMING_ROWS = 48;
+  localparam real LOCK_LATENCY_NS = 60.0;
+  localparam int LATEST_VALID_MARKER = 3;
 
   logic core_clk = 1'b0;
   logic core_rst_n = 1'b0;
@@ -2114,6 +2117,135 @@ module pcs_rx_tb;
     $display("every partition: AM_ROWS 16 and CONTROL 7 kept through a ring reset, 4096 and 0xF after ring and core resets together");
   endtask
 
+  // LANE_<k> bit 12 through a lock and a relock of one partition after lane resets, read back to
+  // back on its four lanes. The relock follows a lock on the same codes, so a code kept from before
+  // the lock would show as an early valid bit. A read shows the lane as it was between its post,
+  // less LOCK_LATENCY_NS for the lane pipeline and the synchronisers, and its return.
+  task automatic test_lane_number_timing();
+    int part = $urandom_range(PARTITIONS - 1);
+
+    // Clean markers at the longer period
+    source.am_rows = TIMING_ROWS;
+    source.period_words = TIMING_ROWS * PAIR_ROWS;
+    source.marker_error_pct = 0;
+    source.plan_period = -1;
+    source.opposite_pad_bit7 = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      source.markers_stopped[lane] = 0;
+      source.unique_error_byte[lane] = -1;
+      source.fake_word[lane] = '{-1, -1};
+      source.fake_every_shift[lane] = -1;
+    end
+    power_up();
+    u_ring.write(1 + part, LANE_AM_ROWS, TIMING_ROWS);
+    u_ring.write(1 + part, LANE_COMMIT, 1);
+
+    for (int round = 0; round < 2; round++) begin
+      longint lock_period [4];
+      real unlocked_post [4];
+      int between_reads [4];
+      int valid_marker [4];
+      real posted [4];
+      int tags [4];
+      real release_time;
+      int lanes_done = 0;
+
+      // Reads start inside the lane reset
+      lane_rst_n[part] = 1'b0;
+      #100;
+      for (int k = 0; k < 4; k++) begin
+        lock_period[k] = -1;
+        unlocked_post[k] = -1.0;
+        between_reads[k] = 0;
+        valid_marker[k] = -1;
+        posted[k] = $realtime;
+        u_ring.post(0, 1 + part, LANE_INFO + k, 0, tags[k]);
+      end
+      #100;
+      lane_rst_n[part] = 1'b1;
+      release_time = $realtime;
+
+      while (lanes_done < 4) begin
+        for (int k = 0; k < 4; k++) begin
+          bit done;
+          bit dropped;
+          int value;
+          real returned;
+          longint after_lock;
+          u_ring.collect(tags[k], done, value, dropped);
+          returned = $realtime;
+          if (!done)
+            fail($sformatf("partition %0d LANE_%0d read not done", part, k));
+
+          // Unlocked
+          if (!value[0]) begin
+            if (value[12])
+              fail($sformatf("partition %0d LANE_%0d reads %h, lane number valid with the lane unlocked", part, k,
+                             value));
+            if (lock_period[k] >= 0)
+              fail($sformatf("partition %0d LANE_%0d unlocked again after locking at marker %0d", part, k,
+                             lock_period[k]));
+            if (returned > release_time + 6 * period_ns())
+              fail($sformatf("partition %0d LANE_%0d not locked %0.0f ns after the lane reset", part, k,
+                             returned - release_time));
+            unlocked_post[k] = posted[k];
+          end
+
+          // The locking marker is the last to start before the first locked read returned. It can't
+          // start before the last unlocked read was posted, unless the marker times are wrong.
+          else if (lock_period[k] < 0) begin
+            lock_period[k] = longint'($floor((returned - source.marker_time(part, k, 0)) / period_ns()));
+            if (unlocked_post[k] < 0.0 ||
+                source.marker_time(part, k, lock_period[k]) < unlocked_post[k] - LOCK_LATENCY_NS)
+              fail($sformatf("partition %0d LANE_%0d locked between %0.0f and %0.0f ns, at no marker", part, k,
+                             unlocked_post[k], returned));
+          end
+
+          // Locked, after_lock markers since the locking one
+          if (value[0]) begin
+            real first_after = source.marker_time(part, k, lock_period[k] + 1);
+            real second_after = source.marker_time(part, k, lock_period[k] + 2);
+            after_lock = longint'($floor((returned - source.marker_time(part, k, lock_period[k])) / period_ns()));
+            if (value[12] && returned < second_after)
+              fail($sformatf("partition %0d LANE_%0d: lane number valid at marker %0d after lock, before the second",
+                             part, k, after_lock));
+            if (!value[12] && valid_marker[k] >= 0)
+              fail($sformatf("partition %0d LANE_%0d: lane number valid cleared at marker %0d after lock", part, k,
+                             after_lock));
+            if (!value[12] && posted[k] - LOCK_LATENCY_NS >
+                              source.marker_time(part, k, lock_period[k] + LATEST_VALID_MARKER))
+              fail($sformatf("partition %0d LANE_%0d: lane number still not valid at marker %0d after lock", part,
+                             k, after_lock));
+            if (!value[12] && posted[k] - LOCK_LATENCY_NS > first_after && returned < second_after)
+              between_reads[k]++;
+            if (value[12] && valid_marker[k] < 0) begin
+              if (((value >> 7) & 31) != source.lane_at(part, k))
+                fail($sformatf("partition %0d LANE_%0d reports lane number %0d, the line carries %0d", part, k,
+                               (value >> 7) & 31, source.lane_at(part, k)));
+              if (between_reads[k] == 0)
+                fail($sformatf("partition %0d LANE_%0d: no read between the first and second marker after lock",
+                               part, k));
+              valid_marker[k] = after_lock;
+              lanes_done++;
+            end
+          end
+
+          posted[k] = $realtime;
+          u_ring.post(0, 1 + part, LANE_INFO + k, 0, tags[k]);
+        end
+      end
+      for (int k = 0; k < 4; k++) begin
+        bit done;
+        bit dropped;
+        int value;
+        u_ring.collect(tags[k], done, value, dropped);
+      end
+      $display("partition %0d, %0s: lane number valid first read %0d, %0d, %0d and %0d markers after lock, clear in %0d, %0d, %0d and %0d reads between the first and second",
+               part, round == 0 ? "lock" : "relock", valid_marker[0], valid_marker[1], valid_marker[2],
+               valid_marker[3], between_reads[0], between_reads[1], between_reads[2], between_reads[3]);
+    end
+  endtask
+
   // AM_ROWS above 8191 refused by node 0 and by a partition
   task automatic test_am_rows_range();
     int refused [4] = '{8192, 9000, 16383, 65535};
@@ -2198,6 +2330,7 @@ module pcs_rx_tb;
       "serdes_slip_check": test_serdes_slip_check();
       "ring_reset_settings": test_ring_reset_settings();
       "am_rows_range": test_am_rows_range();
+      "lane_number_timing": test_lane_number_timing();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -2214,6 +2347,7 @@ module pcs_rx_tb;
         "serdes_slip_check": test_serdes_slip_check();
         "ring_reset_settings": test_ring_reset_settings();
         "am_rows_range": test_am_rows_range();
+        "lane_number_timing": test_lane_number_timing();
         default: fail($sformatf("unknown test %s after %s", then_name, test_name));
       endcase
     end

@@ -47,6 +47,8 @@ package pcs_rx_tb_pkg;
     int slot_lane [PARTITIONS][4];
     int delay_bits [LANES];
     longint boundary [PARTITIONS];
+    longint served_cycle [PARTITIONS];
+    real served_time [PARTITIONS];
 
     int marker_error_pct = 0;
     bit common_error_last [LANES];
@@ -363,6 +365,8 @@ package pcs_rx_tb_pkg;
     function bit [159:0] serdes_word(int g, longint n);
       bit [159:0] data;
       longint start = boundary[g] + 160 * n;
+      served_cycle[g] = n;
+      served_time[g] = $realtime;
       for (int m = 0; m < 4; m++) begin
         int first = int'((m - start % 4 + 4) % 4);
         int lane = slot_lane[g][m];
@@ -371,6 +375,13 @@ package pcs_rx_tb_pkg;
           data[first + 4 * j] = lane_bits[j];
       end
       return data;
+    endfunction
+
+    // Time at which PCS lane k of partition g starts to receive the marker of period p, while
+    // its lane clock keeps its rate. Partition lane k takes bits k, k + 4, ... of the SerDes word.
+    function real marker_time(int g, int k, longint p);
+      longint first_bit = ((boundary[g] + 160 * served_cycle[g] + k) >> 2) - delay_bits[lane_at(g, k)];
+      return served_time[g] + (40.0 * p * period_words - first_bit) / 40.0 * lane_period_ns;
     endfunction
 
     function bit [1279:0] row_at(longint w);

@@ -212,9 +212,10 @@ proc touched_nets { cells nets } {
 }
 
 # Route the touched nets again, inside the incremental global route that the
-# round opened, then fill and connect the supplies.
+# round opened, then fill and connect the supplies. The database with the new
+# global route is kept (6_0_eco_groute.odb), so that a detailed route that
+# stops can start again in a session of its own (eco_route.tcl).
 proc eco_route { touched } {
-  set block [ord::get_db_block]
   destroy_wires [dict values $touched]
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
@@ -222,61 +223,89 @@ proc eco_route { touched } {
   # extraction on top-route-4, so a guide only
   estimate_parasitics -global_routing
   eco_report "after incremental global route, estimated"
+  write_db $::env(RESULTS_DIR)/6_0_eco_groute.odb
+  eco_detailed_route
+}
 
+# Pins whose cells' nets an earlier attempt of this round's route freed
+proc eco_route_pins { } {
+  set path $::env(RESULTS_DIR)/eco_route_pins.txt
+  if { ![file exists $path] } {
+    return {}
+  }
+  set stream [open $path]
+  set pins [split [string trim [read $stream]] "\n"]
+  close $stream
+  return $pins
+}
+
+# Every signal net of the cell of each pin loses its wires; the nets keep
+# their global-route guides. Returns the number of nets.
+proc free_pin_nets { pins } {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach pin $pins {
+    # The log gives the database's own name, whose brackets are escaped
+    # (u_deinterleave.cw_data\[1101\]$_DFF_P_/SI in top-eco-7).
+    set iterm [$block findITerm $pin]
+    if { $iterm eq "NULL" } {
+      set iterm [$block findITerm [string map {\\ {}} $pin]]
+    }
+    if { $iterm eq "NULL" } {
+      error "ECO route: the database holds no pin $pin"
+    }
+    foreach other [[$iterm getInst] getITerms] {
+      set net [$other getNet]
+      if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  destroy_wires [dict values $nets]
+  return [dict size $nets]
+}
+
+# The detailed route of a round, on the database as it stands
+# The router can stop on a pin without an access point (DRT-1231) on a net
+# that was not touched, beside a changed cell. Retried in the same session,
+# record-4's round one began its route again at 40,368 violations, against
+# the 4,781 at which its first attempt stopped, and stayed at 4,782 for 64
+# passes, with shorts and end-of-line keep-outs on the round's new nets that
+# no pass moved. A stop of that kind therefore ends the session: each new
+# pin's name, from this session's log (ECO_LOG), is added to
+# eco_route_pins.txt and eco_route_again is written. The make rule then runs
+# eco_route.tcl, which reads 6_0_eco_groute.odb in a new session, frees the
+# nets of every listed pin's cell, and routes again. A stop on no new pin
+# ends the round.
+proc eco_detailed_route { } {
   # The router's result does not follow its thread count (rules.mk)
   set_thread_count $::env(ECO_ROUTE_THREADS)
   set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
-  # The router can stop on a pin without an access point (DRT-1231) on a net
-  # that was not touched, beside a changed cell. The nets of that pin's cell
-  # then lose their wires too, and the route starts again. The pin's name is
-  # only in the log (ECO_LOG), so a stop whose pin is not found there ends
-  # the stage.
-  set seen {}
-  for {set attempt 1} {1} {incr attempt} {
-    file delete -force $drc_report
-    if { ![catch { detailed_route -output_drc $drc_report -verbose 1 } message] } {
-      break
-    }
-    if { ![string match *DRT-1231* $message] || $attempt > $::env(ECO_ROUTE_ATTEMPTS) } {
+  file delete -force $drc_report
+  if { [catch { detailed_route -output_drc $drc_report -verbose 1 } message] } {
+    if { ![string match *DRT-1231* $message] } {
       error "ECO route stopped: $message"
     }
     after 1000
     set stream [open $::env(ECO_LOG)]
-    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
+    set found [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
     close $stream
-    set nets {}
-    foreach {match pin} $pins {
-      if { $pin in $seen } {
-        continue
-      }
-      lappend seen $pin
-      # The log gives the database's own name, whose brackets are escaped
-      # (u_deinterleave.cw_data\[1101\]$_DFF_P_/SI in top-eco-7).
-      set iterm [$block findITerm $pin]
-      if { $iterm eq "NULL" } {
-        set iterm [$block findITerm [string map {\\ {}} $pin]]
-      }
-      if { $iterm eq "NULL" } {
-        error "ECO route stopped on $pin, which the database does not hold"
-      }
-      foreach other [[$iterm getInst] getITerms] {
-        set net [$other getNet]
-        if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
-          lappend nets $net
-        }
+    set seen [eco_route_pins]
+    set new {}
+    foreach {match pin} $found {
+      if { $pin ni $seen && $pin ni $new } {
+        lappend new $pin
       }
     }
-    if { [llength $nets] == 0 } {
+    if { [llength $new] == 0 } {
       error "ECO route stopped with DRT-1231 on no new pin in $::env(ECO_LOG)"
     }
-    puts "ECO route attempt $attempt stopped on a pin without access: [llength $nets] more nets lose their wires"
-    global_route -start_incremental -allow_congestion
-    destroy_wires $nets
-    # Without a report file named, this global route wrote its congestion
-    # report to a file of an unreadable name in the working folder
-    # (top-eco-7 and top-eco-8).
-    global_route -end_incremental -allow_congestion \
-      -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_retry_$attempt.rpt
+    set stream [open $::env(RESULTS_DIR)/eco_route_pins.txt a]
+    puts $stream [join $new "\n"]
+    close $stream
+    close [open $::env(RESULTS_DIR)/eco_route_again w]
+    error "ECO route stopped on [llength $new] pins without access ([join $new]);\
+      eco_route.tcl routes again in a new session"
   }
   set violations [route_violations $drc_report]
   puts "ECO route: $violations violations"

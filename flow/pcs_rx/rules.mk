@@ -109,7 +109,7 @@ TOP_TRIM_SETTINGS = $(ECO_PAD_SITES) $(ECO_ROUTE_ATTEMPTS) $(ECO_TRIM_SETUP_MARG
 # The content that decides a round: its source's results, its script, the
 # shared procedures, the constraints and its settings
 # $(call eco_inputs,source results,script,settings)
-eco_inputs = ( sha256sum $(1)/6_final.odb $(1)/6_final.spef $(1)/6_final.sdc flow/pcs_rx/$(2) flow/pcs_rx/eco_lib.tcl \
+eco_inputs = ( sha256sum $(1)/6_final.odb $(1)/6_final.spef $(1)/6_final.sdc flow/pcs_rx/$(2) flow/pcs_rx/eco_lib.tcl flow/pcs_rx/eco_route.tcl \
                  flow/pcs_rx/route_violations.tcl flow/pcs_rx/slew_violators.tcl constraints/pcs_rx/func.sdc constraints/environment.sdc; \
                echo "margins $(3)" )
 
@@ -127,8 +127,16 @@ $(1): $(4)
 	  mkdir -p $(TOP_WORK)/results/asap7/pcs_rx/$(2) && \
 	  ECO_SOURCE_DIR=$(3) ECO_LOG=$(TOP_WORK)/logs/asap7/pcs_rx/$(2)/6_0_eco.log \
 	  $(TOP_ROUTE_FLOW) FLOW_VARIANT=$(2) NUM_CORES=$(5) run RUN_SCRIPT=$(CURDIR)/flow/pcs_rx/$(6) \
-	    RUN_LOG_NAME_STEM=6_0_eco && \
-	  grep -q '^ECO done' $(TOP_WORK)/logs/asap7/pcs_rx/$(2)/6_0_eco.log && \
+	    RUN_LOG_NAME_STEM=6_0_eco; \
+	  for attempt in $$$$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
+	    [ -f $(TOP_WORK)/results/asap7/pcs_rx/$(2)/eco_route_again ] || break; \
+	    rm $(TOP_WORK)/results/asap7/pcs_rx/$(2)/eco_route_again; \
+	    ECO_LOG=$(TOP_WORK)/logs/asap7/pcs_rx/$(2)/6_0_eco_route_$$$$attempt.log \
+	    $(TOP_ROUTE_FLOW) FLOW_VARIANT=$(2) NUM_CORES=$(5) run RUN_SCRIPT=$(CURDIR)/flow/pcs_rx/eco_route.tcl \
+	      RUN_LOG_NAME_STEM=6_0_eco_route_$$$$attempt; \
+	  done; \
+	  [ ! -f $(TOP_WORK)/results/asap7/pcs_rx/$(2)/eco_route_again ] && \
+	  cat $(TOP_WORK)/logs/asap7/pcs_rx/$(2)/6_0_eco*.log | grep -q '^ECO done' && \
 	  cp $(3)/6_final.sdc $(TOP_WORK)/results/asap7/pcs_rx/$(2)/6_1_fill.sdc && \
 	  cp $(3)/6_final.sdc $(TOP_WORK)/results/asap7/pcs_rx/$(2)/6_final.sdc && \
 	  $(TOP_ROUTE_FLOW) FLOW_VARIANT=$(2) NUM_CORES=$(5) do-6_report && \

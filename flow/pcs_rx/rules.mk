@@ -73,7 +73,7 @@ top-final: top-place
 # SPEF. A round is redone when the content of its inputs changes. Each round
 # runs at 10 threads; a round beside a sign-off run was stopped by the
 # kernel for lack of memory (28 GB in its detailed route).
-TOP_FINAL = $(TOP_WORK)/results/asap7/pcs_rx/eco3
+TOP_FINAL = $(TOP_WORK)/results/asap7/pcs_rx/eco4
 export ECO_SLEW_MARGIN  = 10
 export ECO_CAP_MARGIN   = 10
 export ECO_SETUP_MARGIN = 10
@@ -105,6 +105,12 @@ export ECO_MEND_MAX          = 40
 export ECO_MEND_CELLS        = BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 TOP_TRIM_SETTINGS = $(ECO_PAD_SITES) $(ECO_ROUTE_ATTEMPTS) $(ECO_TRIM_SETUP_MARGIN) $(ECO_TRIM_HOLD_MARGIN) \
                     $(ECO_REPAIR_PASSES) $(ECO_MEND_MAX) $(ECO_MEND_CELLS)
+# Round four: sign-off read -1.1 ps of shift-mode hold at FF on scan_out[63]
+# after round three, whose session had read that output above its 5 ps
+# margin once legalized, so the chain outputs get a margin of their own.
+export ECO_PORT_HOLD_MARGIN = 8
+TOP_PORT_HOLD_SETTINGS = $(ECO_PAD_SITES) $(ECO_ROUTE_ATTEMPTS) $(ECO_TRIM_SETUP_MARGIN) $(ECO_PORT_HOLD_MARGIN) \
+                         $(ECO_MEND_MAX) $(ECO_MEND_CELLS)
 
 # The content that decides a round: its source's results, its script, the
 # shared procedures, the constraints and its settings
@@ -146,7 +152,8 @@ $(1): $(4)
 endef
 $(eval $(call eco_round,top-eco1,eco,$(TOP_RESULTS),top-final,10,eco.tcl,$(TOP_ECO_SETTINGS)))
 $(eval $(call eco_round,top-eco2,eco2,$(TOP_WORK)/results/asap7/pcs_rx/eco,top-eco1,10,eco.tcl,$(TOP_ECO_SETTINGS)))
-$(eval $(call eco_round,top-eco,eco3,$(TOP_WORK)/results/asap7/pcs_rx/eco2,top-eco2,10,eco_trim.tcl,$(TOP_TRIM_SETTINGS)))
+$(eval $(call eco_round,top-eco3,eco3,$(TOP_WORK)/results/asap7/pcs_rx/eco2,top-eco2,10,eco_trim.tcl,$(TOP_TRIM_SETTINGS)))
+$(eval $(call eco_round,top-eco,eco4,$(TOP_WORK)/results/asap7/pcs_rx/eco3,top-eco3,10,eco_port_hold.tcl,$(TOP_PORT_HOLD_SETTINGS)))
 
 # The ECO's route check must count the violations of a report that has two,
 # and refuse a missing report and one with a line it does not understand;

@@ -58,8 +58,13 @@ if { [llength $short_ports] > $::env(ECO_MEND_MAX) } {
 }
 
 # One delay cell ahead of each port buffer
+# insert_buffer crashed in the legalizer's grid (pointOffMacro) on its
+# first call after remove_fillers; repair_design sets the grid up again, as
+# in eco.tcl, and has no slew or capacitance miss to repair here.
 # The flow's dont-use list bars the HB delay cells; they are freed here only.
 set_dont_use $::env(DONT_USE_CELLS)
+repair_design -slew_margin 0 -cap_margin 0
+eco_report "after repair_design"
 set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 unset_dont_use $hold_cells
 set block [ord::get_db_block]

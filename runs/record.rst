@@ -1,4 +1,4 @@
-Record runs of make signoff (record-1 to record-4)
+Record runs of make signoff (record-1 to record-5)
 ==================================================
 
 The release is judged on one run of ``make signoff`` from a clean checkout of
@@ -19,6 +19,113 @@ within 6 hours of its start, and ``make signoff`` at 1fc4f9b runs for about
 7 h 30 min on this machine (record-3's stage times, below), so the record
 run must also become shorter to end in one session (the section "Fitting
 the record into one session").
+
+record-5 (the present RTL, laid out and signed off)
+---------------------------------------------------
+
+record-5 resumed record-4's build folder on the same machine on
+2026-12-25, in a clone brought forward from a28a947 to each new commit as it
+landed. No input of the partition's flow or of the top's base flow changed
+after a28a947, so make found both up to date and only the top's ECO rounds,
+the sign-off of both levels and the own checks ran. The rounds ran with the
+route restart of 85792d9, round four with the files of e075974. It is not a
+release record, since it did not start from an empty build folder.
+
+Partition (record-5)
+~~~~~~~~~~~~~~~~~~~~
+
+``make lane-signoff`` at 85792d9 on record-4's layout, from 01:58 to 02:21
+(23 min, beside ECO round one), with the bench of b9cb987::
+
+   SIGNOFF PASS pcs_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Bench 17 of 17, mutants 27 of 30 in the "all" draw and 16 of 20 in
+control, coverage 100% of lines and 99.2% of branches. The recorded figures
+equal record-4's (setup +59.0 ps, hold +13.5 ps, 6.94 mW, cell area 2,776.9
+um2, runs/signoff.csv).
+
+Top ECO rounds (record-5)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Round one stopped in its route at the same pin and count as in record-4
+(``u_reorder.egress[5].output_port[1].word[15]$_DFF_P_/SE``, DRT-1231, 4,781
+violations at 90% of the first pass). With 85792d9 the session then ended,
+and a new session (``6_0_eco_route_1.log``) freed that cell's 5 nets and
+routed the rest::
+
+   [INFO DRT-0199]   Number of violations = 6236.
+   [INFO DRT-0199]   Number of violations = 255.
+   [INFO DRT-0199]   Number of violations = 166.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The top's sign-off on round three failed one slack item,
+``output_hold/shift/FF: -0.001115 ns, u_lane_4/scan_out[5] to
+scan_out[63]``, 1 of 2,453 endpoints. Round three's session had read that
+output at -1.0 ps before its hold repair and not among its misses once
+legalized, and its mend leaves ports alone. Round four (b36e64b, e075974)
+gave it one HB1xp67 ahead of its port buffer. Its first session stopped
+in the legalizer's grid on the insertion (signal 8), its second once a
+repair_design had set the grid up again went through.
+
+======= ============ =============================== ============================ ============
+Round   Start        Changed                         Route, violations a pass     Setup (flow)
+======= ============ =============================== ============================ ============
+one     01:02        697 cells, 1,357 nets           stop, then 6,236 to 0 in 5   -3.45 ps
+two     02:04        70 cells, 157 nets              652, 39, 29, 0               +9.29 ps
+three   02:44        3 delay cells, 2 buffers gone   8 nets, 19 to 0 in 6 passes  +14.11 ps
+four    04:24        1 delay cell, 2 nets            0 after 1 pass               +14.11 ps
+======= ============ =============================== ============================ ============
+
+Rounds one to three took 1 h 0 min, 40 min and 40 min, round four 26 min
+(its first two sessions, of about 11 min each, stopped before the route and are not counted).
+The routes peaked at 28.9, 31.9, 32.5 and 31.4 GB at 14 threads. The final
+DEF and netlist of round four have the MD5 sums
+e3453b4a868701e9648909a7a4cda5fe and b2dc92d0536171061296c6c92f6e8b53.
+
+Top sign-off and own checks (record-5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make -k -j 2 top-signoff own-checks`` from 04:50 to 05:52 (1 h 2 min)::
+
+   SIGNOFF FAIL pcs_rx (not signed off): 27 passed; failed: clocks; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+- clocks: ``slew/func/TT: 63.482 ps (at most 60),
+  u_check.lane_code[139]$_SDFF_PP0_/CLK; 2 of 15079 pins over``, and the same
+  in shift. The ECO's clock-pin slew step reads the flow's SS and FF corners
+  against 75 ps and found no pin over that in rounds one and two. No round
+  for these two pins was run, for lack of time; the row ``pcs_rx:clocks``
+  in signoff/pending lists the miss since.
+- goals: the die area, 92,364 um2 against at most 85,200, open as before.
+- slack 36 of 36: setup +10.6 ps in func at SS (``u_block_rx.data_in[603]``),
+  hold +2.2 ps at FF (an input of the SRAM of deskew lane 31) and +11.7 ps at
+  SS. ``scan_out[63]`` is no longer among the five worst shift-mode hold
+  endpoints at FF (the fifth at +6.0 ps).
+- mutants 27 of 30 in the "all" draw and 17 of 20 in control; bench 24 of
+  24, gate-level 24 of 24, drc 3 of 3 (188 of 936 windows), ir 1.19% VDD
+  and 1.34% VSS, power 213.9 mW at SS.
+
+The own checks on round four:
+
+================================ ============================== ===========
+Check                            Figure                         Target
+================================ ============================== ===========
+hold-buffer share, top           7.69% (9,870 cells)            under 10%
+SLVT share, top                  8.73%                          at most 32%
+``core_clk`` insertion, skew     677.1 ps, 133.5 ps             600 ps, 100
+``lane_clk`` insertion           384.9 to 386.5 ps              350 ps
+scheduled offsets within 15 ps   84 of 96                       96
+flat timing, func SS hold        -7.5 ps, 104 endpoints         0 ps
+flat timing, other sessions      met (hold +1.4 ps at least)    0 ps
+scan shift                       90 chains, 787 cycles          all pass
+four-state reset                 every control output known     all known
+================================ ============================== ===========
+
+The partition's own checks passed (hold buffers 4.75%, SLVT 11.79%,
+``lane_clk`` 295.3 ps with 7.7 ps of skew, ``core_clk`` skew 3.6 ps). The
+misses are the pending rows ``top_core_clk_insertion``,
+``top_lane_clk_insertion``, ``top_skew_schedule_routed`` and
+``top_flat_timing``; ``make signoff`` therefore exits non-zero.
 
 record-4 (a28a947, the mended RTL)
 ----------------------------------
@@ -237,6 +344,14 @@ a route that did not converge. With three rounds of about an hour and the
 top's sign-off of about an hour, a whole run needs about 6 h 30 min on this
 machine, so the estimate above was short by about 1 h 30 min, and a record
 run still cannot end within one session.
+
+record-5 measured the rest. Its four ECO rounds took 2 h 26 min (1 h 0 min,
+40 min, 40 min and 26 min) and the top's sign-off with the own checks beside
+it 1 h 2 min. With record-4's partition and base flow (23 min and 2 h 10
+min, the partition's sign-off beside them), a whole run from an empty build
+folder comes to about 6 h on this machine, as long as the 6 hours in which
+a session must land, so a record run still cannot be counted on to end in
+one session.
 
 record-2 (lost in round three)
 ------------------------------

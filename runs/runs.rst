@@ -799,6 +799,16 @@ names the commit it ran.
      - 0 router violations after 9 passes (base); 4,782 (round one, failed)
      - partition 2,776.9 um2
      - runs/record.rst
+   * - record-5
+     - both levels, the present RTL: record-4's partition and top base flow (a28a947) reused, make top-eco (four ECO rounds) at 85792d9 to e075974, sign-off of both levels and the own checks
+     - partition sign-off (SIGNOFF PASS, 27 pass, mutants 27 of 30); top ECO rounds one to four to GDS, top sign-off (SIGNOFF FAIL, 27 pass, clocks failed on the clock-pin slew of 2 pins at TT, goals open) and own checks
+     - partition +59.0 by sign-off; top -3.45 (round one), +9.29 (round two), +14.11 (rounds three and four) by the flow's report, +10.6 by sign-off
+     - top -5.33 (round one), 0 after it
+     - partition +13.5, top +2.2 by sign-off
+     - partition 0; top 2 (FLW-960, record-4's base)
+     - 0 router violations: round one 6,236 to 0 in 5 passes in a new session after DRT-1231, round two 652 to 0, round three 19 to 0, round four 0
+     - top 12,780.2 um2 (own shares check)
+     - runs/record.rst
    * - sdc-cache-1
      - pcs_rx func SDC of 1fc4f9b and d82c5e1, each read on record-3's routed base database with its extraction, on its database after the tree (placement parasitics) and after placement (ideal clocks), then write_sdc
      - constraints only

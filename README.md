@@ -2,38 +2,12 @@
 
 Daventry-PCS is the 800GBASE-R receive PCS of an 800G NIC, in ASAP7 at a core
 clock of 1.0625 GHz: eight hardened lane partitions (`pcs_lane`) under a top
-(`pcs_rx`) with 32 deskew SRAMs. **Neither level is signed off on the
-present RTL.** Commit a28a947 mends five faults seen at the ports of `pcs_rx`
-(ring reset and lock-loss count, ring framing after a ring reset, the
-lane-number check on a slipped lane, committed settings after a ring reset,
-and the top's `AM_ROWS` range); each has a bench test that fails on the RTL
-before it and passes after (d8646cf). On that RTL, record-4
-(runs/record.rst) laid out both levels: the partition routes clean and its
-sign-off passes 26 checks and fails only mutants (25 of 30 caught, one short
-at both levels, so listed in `signoff/pending`). The top's base flow routes to GDS (setup -67.02 ps by
-the flow's report), but ECO round one's route stalls at 4,782 violations in
-the logic band above the SRAM row, so there is no routed top of the present
-RTL, and the top's later rounds, sign-off and the own checks on it have not
-run. Every top figure below therefore comes from top-eco-10 (437f2f4), on
-the RTL before a28a947. There the top's whole `signoff run` gives SIGNOFF
-OPEN: 28 checks pass and only the die-area goal is open (92,364 um2 against
-at most 85,200), because the strip's wiring needs a taller logic band than a
-die within the goal holds with this reorder network. Besides the goal, these
-items stand open in `signoff/pending`, with top-eco-10's figures: the outline
-ratio (2.86:1 against about 4.5:1), the top's utilization (24.0% against 52%
-to start), a global-route overflow of 3 before detailed routing (gate:
-none), the SerDes input share in the top (56 to 61 ps against 40),
-`core_clk` insertion and skew through the hierarchy (679.6 ps against 600,
-154.6 ps against 100), `lane_clk` insertion through the hierarchy (382.8 to
-384.5 ps against 350), flat timing (func SS hold -3.9 ps on 25 SerDes
-inputs) and the routed skew schedule (85 of 96 offsets within 15 ps). The
-best routed database is top-eco-10's third ECO round (variant `eco3`), built
-from the RTL before a28a947 (437f2f4, and record-1 to record-3 up to round
-two). No record run of
-`make signoff` has reached the top's sign-off: the machine's cache did not
-survive between sessions, and a whole run takes longer than a session.
+(`pcs_rx`) with 32 deskew SRAMs. Both levels are laid out from the present
+RTL (record-5, runs/record.rst). The partition is signed off: **SIGNOFF PASS,
+27 checks.** The top's `signoff run` gives **SIGNOFF FAIL: 27 checks pass, and only clocks fails (the clock-pin slew of 2 of 15,079 pins at TT, 63.5 ps against 60) with the die-area goal open**. Open in
+`signoff/pending`, each with its figure and cause: that clock-pin slew (`pcs_rx:clocks`, listed after the run), the die-area goal (92,364 um2 against at most 85,200), the outline ratio (2.86:1 against about 4.5:1), the top's utilization (30.7% routed against 52% to start), a global-route overflow of 2 before detailed routing, the SerDes input share in the top, `core_clk` insertion and skew through the hierarchy (677.1 ps against 600, 133.5 ps against 100), `lane_clk` insertion through the hierarchy (384.9 to 386.5 ps against 350), flat timing (func SS hold -7.5 ps on 104 SerDes inputs) and the routed skew schedule (84 of 96 offsets within 15 ps).
 
-<img src="runs/pcs_rx_routed.png" alt="pcs_rx routed after the ECO (top-eco-10)" width="720">
+<img src="runs/pcs_rx_routed.png" alt="pcs_rx routed after ECO round four (record-5)" width="720">
 
 The partitions take the 160-bit SerDes lanes on the south edge, split each
 into four PCS lanes, lock them on their alignment markers and hand aligned
@@ -44,42 +18,44 @@ blocks come back, and the top removes markers, descrambles and transcodes
 them into the 66-bit block stream for the MAC on the east edge
 (doc/spec.rst, doc/interface.rst). The RTL was frozen at commit 1ebb28f; a
 later RTL change needs a reason from a report, a review finding or a failing
-test, given in its commit message, as a28a947 gives one for each of its five
-mends.
+test, given in its commit message.
 
 ## Targets and results
 
 Figures name the run and commit that made them; `runs/runs.rst` has the table
-of runs and a record of each run that decided something. Top figures before
-routing use placement parasitics and the SRAM's typical-only view, so they are
-estimates.
+of runs and a record of each run that decided something. record-5 laid out
+the present RTL: the partition's flow and the top's base flow of record-4
+(a28a947, whose flow inputs are those of the present commit), then the
+top's four ECO rounds, the sign-off of both levels and the own checks
+(runs/record.rst).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sign-off, partition | SIGNOFF PASS | SIGNOFF FAIL on the present RTL: 26 checks pass, mutants 25 of 30 (pending); SIGNOFF PASS, 27 checks, on the RTL before a28a947 | record-4 at 2b5e64a (runs/record.rst); lane-route-5, 4825980 |
-| sign-off, top | SIGNOFF PASS | not run on the present RTL (ECO round one's route stalled, record-4); SIGNOFF OPEN on the RTL before a28a947: 28 checks pass, slack, clocks, routing, drc, lvs, ir and levels among them; goals (die area) open | top-eco-10, 437f2f4 (runs/top_eco.rst, runs/signoff.csv) |
-| function, 12 bench runs | every run passes | 12 of 12 pass on the RTL of a28a947 with the bench of d8646cf, five of them with a second step (`+then`) for the five mended faults, each seen to fail on the RTL before a28a947; 17 of 17 bench items and 24 gate-level runs pass in the partition's sign-off | record-4's partition sign-off at 2b5e64a; `make ci` at 2b5e64a |
-| throughput | at least 62.4 rows per 100 core cycles | 62.5 | `test=workload`, lane-route-5 and record-4 |
-| coverage | 90% of lines and branches | 100% lines, 99.2% branches | lane-route-5 sign-off |
-| mutants | 26 of 30, 14 of 20 in control | partition 25 of 30 (missed), control passes; top 25 of 30 (missed), control passes; the draw follows the RTL and changed with a28a947 (signoff/pending) | `make ci` at 2b5e64a |
-| setup, partition | no negative slack at SS | +67.5 ps (worst mode and corner) | lane-route-5 sign-off |
-| hold, partition | no negative slack at SS and FF, both modes | +9.0 ps (worst mode and corner) | lane-route-5 sign-off |
-| setup, top | no negative slack at SS | +11.1 ps in func at SS (`fec_data[598]` to its `block_rx` register); top-eco-6 read -3.1 ps, top-route-4 and top-route-5 -22.9 ps, codeword outputs -59.2 ps | top-eco-10 sign-off (runs/top_eco.rst) |
-| hold, top | no negative slack at SS and FF | +4.8 ps at FF in shift, +5.1 ps in func (`fec_data[686]` to its `block_rx` register), +19.1 ps at SS; shift-mode chain outputs met (-103.9 ps in top-route-4); top-eco-9 read +0.7 ps, top-eco-6 -2.8 ps | top-eco-10 sign-off |
-| insertion, `core_clk` | 600 ps within 5% through the hierarchy | 679.6 ps routed | top-eco-10 (`make top-clock-report`) |
-| insertion, `lane_clk` | 350 ps within 5% | partition 293.1 ps routed (270.5 ps without the SDC's pin driver); 382.8 to 384.5 ps through the hierarchy routed | lane-route-5 (`make lane-clock-report`), top-route-4 |
-| skew | 100 ps `core_clk`, 80 ps `lane_clk` | partition 4.2 and 8.6 ps; top `core_clk` 154.6 ps through the hierarchy routed (132.0 ps before the ECO); sign-off's clocks check passes (port-register skew within 47.1 ps), `lane_clk` 8.6 ps | lane-route-5, top-eco-10 |
-| scheduled offsets | at most 150 ps, within 15 ps of target after routing | 85 of 96 within 15 ps routed, 95 of 96 at the tree | top-eco-10 (doc/skew_schedule.rst) |
-| hold-buffer share | under 8% partition, 10% top | partition 4.73% (1,282 buffers); top 8.86% routed (11,664 cells, the ECO's delay cells included) | lane-route-5, top-eco-10 (`make lane-shares top-shares`) |
-| SLVT share | at most 32% of cells | partition 11.15%; top 8.51% | lane-route-5, top-eco-10 |
-| static IR drop | 1.0% partition, 2.0% top, per rail | partition 0.19%; top 1.34% VSS (8.46 mV), 1.2% VDD, at 214.6 mW at SS, of which 55.9 mW are the eight partitions' own sign-off figures (top-route-4's 158.4 mW counted them at 0; doc/integration.rst) | lane-route-5, top-eco-4 sign-off |
-| scan chains | at most 600 flops, one root each | partition 8 chains, 257 to 467 flops; top 26 chains of 586 to 587 and 399; all 90 shifted through on the final netlists (787 cycles) | lane-route-5 (`make scan-shift-lane`), top-eco-10 (`make scan-shift-top`) |
-| four-state reset | no control output unknown after reset | every control output known, top and partition (Icarus, RTL) | `make reset-x`, RTL of a28a947 (run at 2b5e64a) |
-| flat timing | both modes, SS and FF, across the hierarchy | partition alone: all four sessions met; top, with each partition's exceptions: every port counted from the top's own registers: shift met at SS and FF (hold +19.1 and +0.6 ps); func FF met (hold +2.1 ps); func SS setup +10.8 ps, hold -3.9 ps on 25 SerDes inputs (real paths, signoff/pending) | `make flat-timing-lane`, lane-route-5; `make flat-timing` at bac681f, top-eco-10 |
-| outline | about 4.5:1 | 513.65 x 179.82 um, 2.86:1; 4.38:1 tried with a 72.1 x 67.0 um partition (runs/top_attempts.rst) | top-route-4, doc/top_floorplan.rst |
-| die area | at most 85,200 um2 (sign-off goal) | 92,364 um2; within the goal, global-route overflow 43 at best (gap0_d50) | top-route-4 sign-off (`pcs_rx:goals` pending), runs/top_attempts.rst |
-| utilization | 58% partition, 52% top to start | partition 56.9% at floorplan, 61.9% routed (lane-route-5); top 24.0% of the area it owns at synthesis, 31.1% after the ECO | lane-route-3, top-place-18, top-eco-4 |
-| global route | no overflow | partition 0; top 3 on its tree by the congestion report (30 by the router's table), then 0 detailed-route violations | lane-route-5, top-route-4 (runs/top_outline.rst) |
+| sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks | record-5, 85792d9 |
+| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, slack, electrical, routing, drc, lvs, ir, power, mutants and levels among them; clocks fails on clock-pin slew at TT (63.5 ps against 60, 2 pins; pending since); goals (die area) open | record-5, e075974 |
+| function, 12 bench runs | every run passes | 12 of 12 at both levels, eight with a second step (`+then`); 17 of 17 bench items in the partition's sign-off, 24 of 24 in the top's, and 24 gate-level runs at each level | record-5 |
+| throughput | at least 62.4 rows per 100 core cycles | 62.5 | `test=workload`, record-5 |
+| coverage | 90% of lines and branches | 100% lines, 99.2% branches | record-5 |
+| mutants | 26 of 30, 14 of 20 in control | partition 27 of 30, control 16 of 20; top 27 of 30, control 17 of 20 | record-5 |
+| setup, partition | no negative slack at SS | +59.0 ps (worst mode and corner) | record-5 |
+| hold, partition | no negative slack at SS and FF, both modes | +13.5 ps (worst mode and corner) | record-5 |
+| setup, top | no negative slack at SS | +10.6 ps in func at SS (`u_block_rx.data_in[603]`) | record-5 |
+| hold, top | no negative slack at SS and FF | +2.2 ps at FF in both modes (an input of the SRAM of deskew lane 31), +11.7 ps at SS; `scan_out[63]` no longer among the five worst shift-mode endpoints at FF (the fifth +6.0 ps) after round four, -1.1 ps after round three | record-5 |
+| insertion, `core_clk` | 600 ps within 5% through the hierarchy | 677.1 ps routed | record-5 (`make top-clock-report`) |
+| insertion, `lane_clk` | 350 ps within 5% | partition 295.3 ps routed; 384.9 to 386.5 ps through the hierarchy routed | record-5 (`make lane-clock-report top-clock-report`) |
+| skew | 100 ps `core_clk`, 80 ps `lane_clk` | partition 3.6 and 7.7 ps; top `core_clk` 133.5 ps through the hierarchy routed, `lane_clk` 7.6 to 7.7 ps; sign-off's clocks check fails on clock-pin slew alone (63.5 ps at TT against 60 at `u_check.lane_code[139]`), its port-register skew item passes | record-5 |
+| scheduled offsets | at most 150 ps, within 15 ps of target after routing | 84 of 96 within 15 ps routed (doc/skew_schedule.rst) | record-5 |
+| hold-buffer share | under 8% partition, 10% top | partition 4.75% (1,293 buffers); top 7.69% routed (9,870 cells) | record-5 (`make lane-shares top-shares`) |
+| SLVT share | at most 32% of cells | partition 11.79%; top 8.73% | record-5 |
+| static IR drop | 1.0% partition, 2.0% top, per rail | partition 0.23% VDD, 0.19% VSS; top 1.19% VDD (7.51 mV), 1.34% VSS (8.41 mV) | record-5 sign-off |
+| power | reported | partition 6.94 mW; top 213.9 mW at SS, the eight partitions counted at their own 6.94 mW | record-5 sign-off |
+| scan chains | at most 600 flops, one root each | partition 8 chains; top 26 chains of at most 587; all 90 shifted through on the final netlists (787 cycles) | record-5 (`make scan-shift-lane scan-shift-top`) |
+| four-state reset | no control output unknown after reset | every control output known, top and partition (Icarus, RTL) | record-5 (`make reset-x`) |
+| flat timing | both modes, SS and FF, across the hierarchy | partition alone: all four sessions met (hold +13.5 ps at least); top, with each partition's exceptions: func SS setup +9.7 ps, hold -7.5 ps on 104 SerDes inputs (pending); func FF +201.7 and +2.2 ps; shift SS +89.5 and +26.6 ps; shift FF +457.5 and +1.4 ps | record-5 (`make flat-timing-lane flat-timing`) |
+| outline | about 4.5:1 | 513.65 x 179.82 um, 2.86:1; 4.38:1 tried with a 72.1 x 67.0 um partition (runs/top_attempts.rst) | record-5, doc/top_floorplan.rst |
+| die area | at most 85,200 um2 (sign-off goal) | 92,364 um2; within the goal, global-route overflow 43 at best (gap0_d50) | record-5 (`pcs_rx:goals` pending), runs/top_attempts.rst |
+| utilization | 58% partition, 52% top to start | partition 56.9% at floorplan, 62.3% routed; top 24.0% of the area it owns at synthesis, 30.7% routed | lane-route-3, top-place-18, record-5 |
+| global route | no overflow | partition 0; top 2 on its tree (FLW-0960), then 0 detailed-route violations | record-4's base flow, reused by record-5 |
 | latency, read enable to codeword | at most 5 core cycles | 3 by construction | RTL |
 
 ## Commands
@@ -97,7 +73,7 @@ route and slew report readers (`top-eco-bad`). It takes 10 to 15 minutes.
     make signoff
 
 rebuilds both levels from a clean checkout to GDS, runs the top's ECO stage on
-its routed database in three rounds, runs the whole `signoff run` on each
+its routed database in four rounds, runs the whole `signoff run` on each
 level (recording its figures in runs/signoff.csv), and then the project's own
 checks: hold-buffer and SLVT shares and utilization (`lane-shares`,
 `top-shares`), clock insertion, skew and the skew schedule
@@ -112,11 +88,10 @@ insertion, the routed skew schedule and flat timing's func SS hold),
 `make signoff` therefore exits non-zero once the own checks have reported
 them. It runs two jobs side by side (the partition's sign-off and own
 checks beside the top's flow, the top's own checks beside its sign-off), and
-takes hours. In record-4 (a28a947, two jobs) the partition's flow took 23
-min and its sign-off 62 min beside the top's flow, and the top's flow 2 h 10
-min; in record-3 (1fc4f9b) ECO rounds one and two took 62 and 61 min, and the
-closure runs' top sign-off took 38 to 64 min at 10 jobs. A whole run needs
-about 6 h 30 min on this machine (runs/record.rst). Every step
+takes hours: the partition's flow 23 min and the top's flow 2 h 10 min
+(record-4), the four ECO rounds 2 h 26 min and the top's sign-off with the
+own checks 1 h 2 min (record-5), about 6 h in all on this machine
+(runs/record.rst). Every step
 runs even when an earlier one fails, and the target fails if any did. Each
 level's flow, and each of the top's ECO rounds, starts again only when the
 content of one of its inputs changes, so a stopped run resumes from build/.
@@ -143,16 +118,20 @@ The level rules pass `-o check-klayout` to the flow, so a GDS newer than its
 inputs is not written again (the flow's phony check once rewrote the
 partition's GDS and broke the top's `levels` check).
 
-The top's ECO stage works on the routed database in three rounds. Each is a
+The top's ECO stage works on the routed database in four rounds. Each is a
 flow variant of its own, legalizes only the cells that it changed, routes
 again only the nets that they touch, and hands its database to the flow's
-final report and GDS steps (runs/top_eco.rst).
+final report and GDS steps (runs/top_eco.rst). A route that stops on a pin
+without an access point (DRT-1231) ends its session, and flow/pcs_rx/eco_route.tcl
+routes again in a new one with that cell's nets freed, up to
+`ECO_ROUTE_ATTEMPTS` times.
 
 | round | target, variant | script | repairs |
 |---|---|---|---|
 | one | `top-eco1`, `eco` | flow/pcs_rx/eco.tcl | port registers' clock arrival, slew, clock-pin slew, setup, and hold with the shift mode's chain outputs, on the flow's extraction |
 | two | `top-eco2`, `eco2` | flow/pcs_rx/eco.tcl | the same, on round one's extraction |
-| three | `top-eco`, `eco3` | flow/pcs_rx/eco_trim.tcl | setup and hold only, in passes: hold repair keeps the setup margin, an input that it leaves short gets a delay cell, and the slack is read again after legalization |
+| three | `top-eco3`, `eco3` | flow/pcs_rx/eco_trim.tcl | setup and hold only, in passes: hold repair keeps the setup margin, an input that it leaves short gets a delay cell, and the slack is read again after legalization |
+| four | `top-eco`, `eco4` | flow/pcs_rx/eco_port_hold.tcl | a delay cell ahead of the port buffer of each chain output under 8 ps of shift-mode hold |
 
 ## Tools
 
@@ -173,26 +152,22 @@ NumPy when they are missing, and stops when Verilator, Yosys, OpenROAD or
 
 ## Closed and open
 
-On the present RTL (a28a947) the partition's layout and 26 of its sign-off
-checks are closed (record-4); the rest of this paragraph holds for the RTL
-before it. Closed, by `signoff run` on the runs named in the table: the partition
-(SIGNOFF PASS, 27 checks); on the top, lock, design, bench, coverage,
-mutants, slack in both modes at SS and FF, clocks, electrical, routing, drc,
-lvs, ir, power and levels (28 checks). Closed by the project's own checks: the
-hold-buffer and SLVT shares of both levels, scan shift through all 90 chains,
-the four-state reset, flat timing of the partition alone and of the top in
-the shift mode and at FF.
+Closed, by `signoff run` on record-5's layout of the present RTL: the
+partition (SIGNOFF PASS, 27 checks); on the top, 27 checks, among them lock, design, bench, coverage, mutants, slack in both modes at SS and FF, electrical, routing, drc, lvs, ir, power and levels; its clocks check fails on the clock-pin slew of two pins at TT. Closed by
+the project's own checks on the same layout: the hold-buffer and SLVT shares
+of both levels, the partition's clock insertion and skew, scan shift
+through all 90 chains, the four-state reset, flat timing of the partition
+alone and of the top in the shift mode and at FF.
 
-Open on the present RTL: the top's layout (ECO round one's route stalls at
-4,782 violations, runs/record.rst), and so the top's sign-off and every own
-check on its routed database, and mutants at both levels (25 of 30 each,
-`signoff/pending`). Open, each with its figure, cause and the attempts made in
-`signoff/pending`: the die-area goal (`pcs_rx:goals`), the outline ratio,
-the top's utilization, the global-route overflow of 3, the SerDes input
-share, `core_clk` insertion and skew, `lane_clk` insertion, flat timing of
-the func mode at SS, and the routed skew schedule. Three attempts at the
-die-area goal are in runs/top_attempts.rst; the best within the goal
-reached a global-route overflow of 43 (gap0_d50).
+Open, each with its figure, cause and the attempts made in
+`signoff/pending`: the clock-pin slew at TT (`pcs_rx:clocks`), the die-area
+goal (`pcs_rx:goals`), the outline ratio,
+the top's utilization, the global-route overflow of 2, the SerDes input
+share, `core_clk` insertion and skew through the hierarchy, `lane_clk`
+insertion through the hierarchy, flat timing of the func mode at SS (hold
+-7.5 ps on 104 SerDes inputs), and the routed skew schedule (84 of 96
+offsets). Three attempts at the die-area goal are in runs/top_attempts.rst;
+the best within the goal reached a global-route overflow of 43 (gap0_d50).
 
 ## Repository
 
@@ -229,7 +204,7 @@ reached a global-route overflow of 43 (gap0_d50).
   The probe's result was not reproduced and its cause is not known.
 - Words that a lane produces before it locks are not observable at the ports,
   so no test covers them.
-- The top's routed database (top-route-4) sits on a die of 92,364 um2,
+- The top sits on a die of 92,364 um2 (record-5, the floorplan of top-route-4),
   8.4% over the sign-off goal of 85,200 um2. The strip's east-west wiring
   needs the 56.58 um logic band, because the reorder's middle stage
   broadcasts every ingress word to every column, and within the goal the
@@ -263,21 +238,12 @@ reached a global-route overflow of 43 (gap0_d50).
   Hold repair itself made no change on the 17 `fec_` inputs under its
   5 ps margin (RSZ-0064), though each has over 116 ps of setup at SS; why
   was not read.
-- The same passes in round one (5d7f294, 1eb5a73), where they changed over
-  1,000 cells, stopped twice in the route on a pin without access,
-  `u_deinterleave.cw_data[1101]$_DFF_P_/SI` (DRT-1231), and both retries
-  stalled at 330 violations (top-eco-7, top-eco-8). Why that pin lost its
-  access was not read. The passes now run only after round two, where they
-  change a few cells.
-- Rounds one and two take their procedures and route from
-  flow/pcs_rx/eco_lib.tcl since 437f2f4. The record run (record-1,
-  runs/record.rst) rebuilt both through it and repeated top-eco-5 and
-  top-eco-6 in every figure read, the flow's final report included
-  (-14.45 and -8.82 ps).
-- The lookup of a pin named in DRT-1231 stripped the escaped brackets from
-  the database's name and so could not find any bracketed pin. It is
-  mended; a start of the rework just before top-eco-7 was the first to
-  stop there (runs/top_eco.rst).
+- A round's route can stop on a pin without an access point (DRT-1231) on a
+  net that the round did not touch, beside a changed cell: `u_deinterleave.cw_data[1101]$_DFF_P_/SI`
+  in top-eco-7 and top-eco-8, `u_reorder.egress[5].output_port[1].word[15]$_DFF_P_/SE`
+  in record-4 and record-5. Retried in the same session the route stalled
+  (at 330 and 4,782 violations); in a new session with that cell's nets
+  freed it routed (record-5). Why the pin loses its access was not read.
 - The slew miss of `scan_in_buffer_55` (331.8 ps in top-eco-4) did not
   recur: on the rebuild, `repair_design` left no pin over its limit in
   either round (round two cleared the two misses of its extraction, where
@@ -296,15 +262,14 @@ reached a global-route overflow of 43 (gap0_d50).
 - The databases of top-place-9 to top-grt-8 were lost with the machine that
   held them. top-place-12, top-cts-8 and top-grt-12 rebuilt them and gave the
   same figures, so the top's flow repeats exactly at its thread counts.
-- Flat timing of the top in the func mode at SS misses hold by 3.9 ps on 25
-  SerDes inputs (top-eco-10, `make flat-timing` at bac681f): the data reach
-  the partition pin through the top's port buffer at 84.3 ps, and the top's
-  three lane-clock delay buffers bring the clock there at 97.0 ps. Sign-off
-  times the same path through the partition's SS view at +27.5 ps, about
-  31 ps better than the netlist. Until bac681f the flat sessions took the
-  ports' reference register among all the registers that they saw, mostly
-  the partitions', which showed shift-mode hold misses of up to 259.2 ps
-  and hid these 25.
+- Flat timing of the top in the func mode at SS misses hold by up to 7.5 ps
+  on 104 SerDes inputs (record-5, `make flat-timing`): the data reach the
+  partition pin through the top's port buffer before the top's lane-clock
+  delay buffers bring the clock there. Sign-off times the same paths through
+  the partition's SS view and passes them. Until bac681f the flat sessions
+  took the ports' reference register among all the registers that they saw,
+  mostly the partitions', which showed shift-mode hold misses of up to 259.2
+  ps and hid these.
 - The port slack sessions of `make handoff` (scripts/handoff/port_slack.tcl)
   also replace that helper's macro list (`clock_arrival::macros`) in their
   own session, since sta has no database to find the SRAMs and partitions
@@ -315,6 +280,11 @@ reached a global-route overflow of 43 (gap0_d50).
   a procedure of the sign-off SDC helper (`clock_arrival::latencies`) inside
   their own session only. If the helper renames it, the session stops on its
   partition-reference check rather than passing.
-- The skew schedule held at the tree (95 of 96 offsets within 15 ps), for
-  83 of 96 after routing (top-route-4) and for 85 of 96 after the ECO
-  (top-eco-4), which trims no offset.
+- The skew schedule held at the tree (95 of 96 offsets within 15 ps on
+  top-route-4), for 84 of 96 after record-5's routing and ECO, which trims no
+  offset.
+- Round three's session read the shift-mode hold of `scan_out[63]` at -1.0 ps
+  before its hold repair and not among its misses once legalized, and sign-off
+  read -1.1 ps on the routed result. Round four gives the chain outputs a
+  margin of 8 ps of their own; why the route of round three's 8 nets moved
+  that output was not read.

@@ -194,7 +194,18 @@ the best within the goal reached a global-route overflow of 43 (gap0_d50).
   ITU-T G.709 Annex E tabulates only 40GBASE-R and 100GBASE-R. The vendor
   layout also shows UP0 fixed per lane, which the testbench randomises.
 - Surviving mutants are listed in each `signoff --only mutants` run's
-  mutants.csv. A probe run, not kept, once dropped markers on all 32 lanes at
+  mutants.csv. In record-5 three of 30 survive at each level. In the
+  partition: `flush_seen` stuck at 1 in `lane_reset_control.v`'s flush echo,
+  a constant of `am_search.v`'s reset condition inverted for `hit_seen` in
+  lane 3, and `commit_seen` inverted in `lane_config_shadow.v`'s copy
+  condition. In the top: a match bit of `am_search.v` stuck at 0 in
+  `u_lane_4`, `commit_copy` stuck at 0 in `u_lane_4`, and `aligned_valid`
+  stuck at 1 in `u_lane_7`. The two commit mutants change when a copy is
+  taken but, as read in an earlier session, stay inside the documented copy
+  time of 8 cycles; `aligned_valid` stuck at 1 should only change words
+  before alignment, which the ports do not show (below). The other three
+  were not read.
+- A probe run, not kept, once dropped markers on all 32 lanes at
   once and saw one lane count a lock loss after runs of at most three missed
   markers. The test `marker_drop_all` (run after `test=period` with
   `+then=marker_drop_all`, since a bench may have twelve runs) now drops

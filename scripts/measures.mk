@@ -5,8 +5,8 @@ MEASURES_LANE        = $(MEASURES_WORK)/pcs_lane
 MEASURES_TOP         = $(MEASURES_WORK)/pcs_rx
 MEASURES_LANE_LOGS   = $(MEASURES_LANE)/logs/asap7/pcs_lane/base
 MEASURES_LANE_SOURCE = $(CURDIR)/build/pcs_lane/results/asap7/pcs_lane/base
-# The top's final database is the second ECO round's; earlier stages are the base flow's.
-MEASURES_TOP_SOURCE  = $(CURDIR)/build/pcs_rx/results/asap7/pcs_rx/$(if $(filter 6_final,$(TOP_MEASURE_STAGE)),eco4,base)
+# The top's final database is the last ECO round's; earlier stages are the base flow's.
+MEASURES_TOP_SOURCE  = $(CURDIR)/build/pcs_rx/results/asap7/pcs_rx/$(if $(filter 6_final,$(TOP_MEASURE_STAGE)),eco5,base)
 
 # Stage and parasitics
 # Any stage from 4_1_cts on can be named, e.g. make lane-shares LANE_MEASURE_STAGE=4_1_cts.

@@ -175,51 +175,10 @@ foreach pin_name $violators {
 puts "ECO slew buffers: $index"
 eco_report "after slew buffers"
 
-# Clock-pin slew
-# A register hung on an upper net of the tree far from its driver gets a
-# slow edge (u_ring_node.flit_out[4] at (4, 112) um on a ring_clk net that
-# spans 113 um). Each such group of clock pins gets a buffer of its own at
-# its centroid; the buffer's delay counts in the repairs that follow. (Placed
-# before any repair, insert_buffer crashed in the legalizer's grid.)
-set slow_nets {}
-set slow_pins [dict create]
-foreach pin [all_registers -clock_pins] {
-  # SRAMs keep their gated, scheduled clocks.
-  if { [[[sta::sta_to_db_pin $pin] getInst] isBlock] } {
-    continue
-  }
-  # The property is in the SDC's unit (ps), the worst over the corners.
-  set slew [get_property $pin slew_max]
-  if { $slew > $::env(ECO_CLOCK_SLEW) } {
-    set net [get_full_name [get_nets -of_objects $pin]]
-    if { $net ni $slow_nets } {
-      lappend slow_nets $net
-    }
-    dict lappend slow_pins $net $pin
-    puts [format "ECO clock pin %s: %.1f ps on %s" [get_full_name $pin] $slew $net]
-  }
-}
-if { [llength $slow_nets] > $::env(ECO_CLOCK_BUFFERS_MAX) } {
-  error "ECO would buffer [llength $slow_nets] clock nets, more than $::env(ECO_CLOCK_BUFFERS_MAX)"
-}
-set units [$block getDbUnitsPerMicron]
-set index 0
-foreach net $slow_nets {
-  set pins [dict get $slow_pins $net]
-  set x 0.0
-  set y 0.0
-  foreach pin $pins {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found px py
-    set x [expr { $x + $px }]
-    set y [expr { $y + $py }]
-  }
-  set x [expr { $x / [llength $pins] / $units }]
-  set y [expr { $y / [llength $pins] / $units }]
-  insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -net $net -load_pins $pins \
-    -location [list $x $y] -buffer_name eco_clock_slew_$index -net_name eco_clock_slew_net_$index
-  incr index
-}
-puts "ECO clock-pin slew: $index buffers"
+# Clock-pin slew, at sign-off's corners (eco_lib.tcl)
+# The buffers' delay counts in the repairs that follow. (Placed before any
+# repair, insert_buffer crashed in the legalizer's grid.)
+buffer_slow_clock_pins
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 eco_report "after setup repair"

@@ -324,3 +324,344 @@ proc eco_finish { } {
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
   puts "ECO done"
 }
+
+# The incremental global route that a round opens, with the extraction in
+# force for every net that the round does not touch
+proc eco_open_route { source_dir } {
+  remove_fillers
+  set_propagated_clock [all_clocks]
+  global_route -start_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  read_extraction $source_dir/6_final.spef
+}
+
+# Route what a round changed; a round that changed nothing keeps the routing
+proc eco_close { before_cells before_nets } {
+  set touched [touched_nets $before_cells $before_nets]
+  puts "ECO nets to route again: [dict size $touched]"
+  if { [dict size $touched] == 0 } {
+    global_route -end_incremental -allow_congestion \
+      -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+    puts "ECO route: nothing changed, nothing routed"
+  } else {
+    eco_route $touched
+  }
+  eco_finish
+}
+
+# The worst endpoints as the session reads them, to set beside sign-off's
+proc worst_endpoints { label } {
+  foreach {kind count} {max 5 min 5} {
+    foreach end [find_timing_paths -path_delay $kind -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+      # The property is in the SDC's unit (ps).
+      puts "ECO $label: [expr { $kind eq {max} ? {setup} : {hold} }]\
+        [get_full_name [get_property $end endpoint]] [get_property $end slack] ps"
+    }
+  }
+}
+
+# Clock-pin slew at sign-off's corners
+# Sign-off judges the slew at registers' clock pins at the typical corner
+# only, against ECO_CLOCK_SLEW (60 ps). Each pin over that less
+# ECO_CLOCK_SLEW_MARGIN at a corner of ECO_CLOCK_SLEW_CORNERS is returned
+# with its worst slew there, by net. The session must have those corners
+# loaded. A register hung on an upper net of the tree far from its driver
+# gets a slow edge (u_ring_node.flit_out[4] at (4, 112) um on a ring_clk net
+# that spans 113 um); in record-5, u_check.lane_code[139] read 74.2 ps at
+# SS, under the 75 ps that this step once applied to SS and FF, and 63.5 ps
+# at TT.
+proc corner_slew { pin corner } {
+  sta::redirect_string_begin
+  report_slews -corner $corner $pin
+  set report [string trim [sta::redirect_string_end]]
+  set worst {}
+  foreach line [split $report "\n"] {
+    if { ![regexp {^\S+ \^ ([0-9.]+):([0-9.]+) v ([0-9.]+):([0-9.]+)$} $line -> rise_min rise_max fall_min fall_max] } {
+      error "ECO clock-pin slew: line not understood for [get_full_name $pin] at $corner: $line"
+    }
+    set worst [expr { $worst eq {} ? max($rise_max, $fall_max) : max($worst, $rise_max, $fall_max) }]
+  }
+  if { $worst eq {} } {
+    error "ECO clock-pin slew: no slew reported for [get_full_name $pin] at $corner"
+  }
+  return $worst
+}
+proc slow_clock_pins { } {
+  set loaded [sta::scenes]
+  foreach corner $::env(ECO_CLOCK_SLEW_CORNERS) {
+    if { $corner ni $loaded } {
+      error "ECO clock-pin slew: corner $corner is not loaded (loaded: $loaded)"
+    }
+  }
+  set limit [expr { $::env(ECO_CLOCK_SLEW) - $::env(ECO_CLOCK_SLEW_MARGIN) }]
+  set slow [dict create]
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    # SRAMs keep their gated, scheduled clocks.
+    if { [[[sta::sta_to_db_pin $pin] getInst] isBlock] } {
+      continue
+    }
+    incr count
+    # The worst over all corners bounds each corner's, so most pins stop here.
+    if { [get_property $pin slew_max] <= $limit } {
+      continue
+    }
+    foreach corner $::env(ECO_CLOCK_SLEW_CORNERS) {
+      set slew [corner_slew $pin $corner]
+      if { $slew > $limit } {
+        set net [get_full_name [get_nets -of_objects $pin]]
+        dict lappend slow $net $pin
+        puts [format "ECO clock pin %s: %.1f ps at %s on %s" [get_full_name $pin] $slew $corner $net]
+        break
+      }
+    }
+  }
+  if { $count == 0 } {
+    error "ECO clock-pin slew: no register clock pin found"
+  }
+  puts "ECO clock pins read: $count, over $limit ps: [llength [concat {*}[dict values $slow]]]"
+  return $slow
+}
+
+# Each net's slow pins get a buffer of their own at their centroid
+proc buffer_slow_clock_pins { } {
+  set slow [slow_clock_pins]
+  if { [dict size $slow] > $::env(ECO_CLOCK_BUFFERS_MAX) } {
+    error "ECO would buffer [dict size $slow] clock nets, more than $::env(ECO_CLOCK_BUFFERS_MAX)"
+  }
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set index 0
+  dict for {net pins} $slow {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found px py
+      set x [expr { $x + $px }]
+      set y [expr { $y + $py }]
+    }
+    set x [expr { $x / [llength $pins] / $units }]
+    set y [expr { $y / [llength $pins] / $units }]
+    insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -net $net -load_pins $pins \
+      -location [list $x $y] -buffer_name eco_clock_slew_$index -net_name eco_clock_slew_net_$index
+    incr index
+  }
+  puts "ECO clock-pin slew: $index buffers"
+  foreach pins [dict values $slow] {
+    foreach pin $pins {
+      foreach corner $::env(ECO_CLOCK_SLEW_CORNERS) {
+        puts [format "ECO clock pin %s: %.1f ps at %s after buffering" [get_full_name $pin] [corner_slew $pin $corner] $corner]
+      }
+    }
+  }
+  return $index
+}
+
+# Nets of the cells that legalization moved, estimated again from their
+# placement. The estimate leaves the delays already computed in place (on the
+# partition's database a driver moved by 40 um read the same slack until they
+# were invalidated, then 66 ps less), so they are computed again. Returns the
+# number of nets.
+proc estimate_moved { label cells } {
+  set moved_nets [moved_cell_nets $cells]
+  foreach net [dict values $moved_nets] {
+    set sta_net [sta::find_net [$net getName]]
+    if { $sta_net in {NULL {}} } {
+      error "ECO found no timing net for [$net getName]"
+    }
+    est::estimate_parasitic_net $sta_net
+  }
+  sta::delays_invalid
+  puts "ECO $label: [dict size $moved_nets] nets estimated again after legalization"
+  return [dict size $moved_nets]
+}
+
+# Setup and hold in passes
+# A pass repairs setup, then hold while keeping the setup margin, gives a
+# register input that hold repair leaves short a delay cell of its own,
+# legalizes the cells that it changed, and estimates their nets again from
+# the legal placement. A further pass runs while that estimate misses setup
+# or hold. The HB delay cells are freed for hold only (hold_cells).
+#
+# On top-eco-6 sign-off read setup -3.1 ps (fec_data[366]) and hold -2.8 ps
+# (fec_data[600]) where round two's session had read +8.2 and -1.3 ps: its
+# hold repair had no setup margin, and its legalization followed the last
+# reading (up to 26.9 um). The passes mend both.
+#
+# repair_timing also leaves hold short (RSZ-0064): on top-eco-6 it made no
+# change on the 17 fec_ inputs under the hold margin, though each has over
+# 116 ps of setup at SS. Each register input still under the hold margin gets
+# a delay cell just ahead of it, the first of ECO_MEND_CELLS (fast to slow)
+# that meets the margin, or else the slowest that keeps the setup margin;
+# where none keeps it, the input is left and counted. At most ECO_MEND_MAX
+# inputs a pass; slacks are the session's, in ps. (Mending only inputs below
+# zero left fec_data[729] at +0.7 ps by sign-off, top-eco-9.)
+proc hold_misses { } {
+  set pins {}
+  foreach end [find_timing_paths -path_delay min -slack_max $::env(ECO_TRIM_HOLD_MARGIN) \
+                 -group_path_count 100000 -endpoint_path_count 1] {
+    lappend pins [get_property $end endpoint]
+  }
+  return $pins
+}
+proc mend_hold { pass } {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set mended 0
+  set left 0
+  foreach pin [hold_misses] {
+    set name [get_full_name $pin]
+    if { [get_ports -quiet $name] ne "" || $mended >= $::env(ECO_MEND_MAX) } {
+      puts "ECO mend at $name left: [expr { $mended >= $::env(ECO_MEND_MAX) ? {over ECO_MEND_MAX} : {a port} }]"
+      incr left
+      continue
+    }
+    set net [get_full_name [get_nets -of_objects $pin]]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    # insert_buffer returns the cell; the name it is given is only a stem.
+    set inserted [insert_buffer -buffer_cell [lindex $::env(ECO_MEND_CELLS) 0] -net $net -load_pins $pin \
+      -location [list [expr { double($x) / $units }] [expr { double($y) / $units }]] \
+      -buffer_name eco_mend_${pass}_$mended -net_name eco_mend_${pass}_${mended}_net]
+    if { $inserted in {NULL {}} } {
+      error "ECO mend at $name made no cell"
+    }
+    set cell_name [get_full_name $inserted]
+    set kept {}
+    foreach cell $::env(ECO_MEND_CELLS) {
+      replace_cell $inserted $cell
+      if { [get_property $pin slack_max] < $::env(ECO_TRIM_SETUP_MARGIN) } {
+        break
+      }
+      set kept $cell
+      if { [get_property $pin slack_min] >= $::env(ECO_TRIM_HOLD_MARGIN) } {
+        break
+      }
+    }
+    if { $kept eq {} } {
+      remove_buffers $inserted
+      puts "ECO mend at $name left: no delay cell keeps the setup margin"
+      incr left
+      continue
+    }
+    replace_cell $inserted $kept
+    puts [format "ECO mend at %s: %s (%s), hold %.1f ps, setup %.1f ps" $name $cell_name $kept \
+      [get_property $pin slack_min] [get_property $pin slack_max]]
+    incr mended
+  }
+  puts "ECO mend, pass $pass: $mended delay cells, $left inputs left"
+}
+proc trim_passes { hold_cells } {
+  for {set pass 1} {$pass <= $::env(ECO_REPAIR_PASSES)} {incr pass} {
+    set pass_cells [cell_snapshot]
+    repair_timing -setup -setup_margin $::env(ECO_TRIM_SETUP_MARGIN) -verbose
+    eco_report "pass $pass, after setup repair"
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $::env(ECO_TRIM_HOLD_MARGIN) -setup_margin $::env(ECO_TRIM_SETUP_MARGIN) -verbose
+    eco_report "pass $pass, after hold repair"
+    mend_hold $pass
+    set_dont_use $hold_cells
+    eco_report "pass $pass, after mending"
+    legalize_changed "pass $pass" $pass_cells
+    set moved [estimate_moved "pass $pass" $pass_cells]
+    eco_report "pass $pass, legalized"
+    worst_endpoints "pass $pass, legalized"
+    if { $moved == 0 || ([sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0) } {
+      break
+    }
+  }
+}
+
+# Hold at the chain outputs
+# Sign-off read shift-mode hold at FF of -1.1 ps on scan_out[63] (from
+# u_lane_4/scan_out[5]) after round three, whose session had read the same
+# output at -1.0 ps before its hold repair and above its 5 ps margin after
+# legalization; the route of its changed nets moved it. Each chain output
+# under ECO_PORT_HOLD_MARGIN, as the session reads it with the shift mode's
+# output delays (shift_hold_outputs), gets a delay cell just ahead of its
+# port buffer: the first of ECO_MEND_CELLS (fast to slow) that meets the
+# margin while keeping ECO_TRIM_SETUP_MARGIN. Returns the number of cells.
+proc port_slack { port kind } {
+  set paths [find_timing_paths -to $port -path_delay $kind -group_path_count 1 -endpoint_path_count 1]
+  if { [llength $paths] == 0 } {
+    error "ECO chain output [get_full_name $port] has no $kind path"
+  }
+  # One end a path group, so the worst of them
+  set worst {}
+  foreach end $paths {
+    set slack [get_property $end slack]
+    if { $worst eq {} || $slack < $worst } {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+proc mend_chain_outputs { hold_cells } {
+  set margin $::env(ECO_PORT_HOLD_MARGIN)
+  set short_ports {}
+  foreach port [get_ports {scan_out[*]}] {
+    set slack [port_slack $port min]
+    if { $slack < $margin } {
+      lappend short_ports $port
+      puts [format "ECO chain output %s: hold %.1f ps" [get_full_name $port] $slack]
+    }
+  }
+  puts "ECO chain outputs under $margin ps of hold: [llength $short_ports]"
+  if { [llength $short_ports] > $::env(ECO_MEND_MAX) } {
+    error "ECO would mend [llength $short_ports] chain outputs, more than $::env(ECO_MEND_MAX)"
+  }
+  unset_dont_use $hold_cells
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set index 0
+  foreach port $short_ports {
+    set name [get_full_name $port]
+    # The port's driver, from the database, since sta finds no net of a port
+    set bterm [$block findBTerm $name]
+    if { $bterm eq "NULL" } {
+      error "ECO chain output $name: the database holds no such port"
+    }
+    set drivers {}
+    foreach iterm [[$bterm getNet] getITerms] {
+      if { [$iterm isOutputSignal] } {
+        lappend drivers [$iterm getInst]
+      }
+    }
+    set inputs {}
+    foreach iterm [[lindex $drivers 0] getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend inputs "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    if { [llength $drivers] != 1 || [llength $inputs] != 1 } {
+      error "ECO chain output $name is not driven by a one-input buffer"
+    }
+    set buffer_in [get_pins [lindex $inputs 0]]
+    lassign [[sta::sta_to_db_pin $buffer_in] getAvgXY] found x y
+    set inserted [insert_buffer -buffer_cell [lindex $::env(ECO_MEND_CELLS) 0] \
+      -net [get_full_name [get_nets -of_objects $buffer_in]] -load_pins $buffer_in \
+      -location [list [expr { double($x) / $units }] [expr { double($y) / $units }]] \
+      -buffer_name eco_port_hold_$index -net_name eco_port_hold_net_$index]
+    if { $inserted in {NULL {}} } {
+      error "ECO chain output $name: no delay cell made"
+    }
+    set kept {}
+    foreach cell $::env(ECO_MEND_CELLS) {
+      replace_cell $inserted $cell
+      if { [port_slack $port max] < $::env(ECO_TRIM_SETUP_MARGIN) } {
+        break
+      }
+      set kept $cell
+      if { [port_slack $port min] >= $margin } {
+        break
+      }
+    }
+    if { $kept eq {} } {
+      error "ECO chain output $name: no delay cell keeps the setup margin"
+    }
+    replace_cell $inserted $kept
+    puts [format "ECO chain output %s: %s (%s), hold %.1f ps, setup %.1f ps" $name [get_full_name $inserted] \
+      $kept [port_slack $port min] [port_slack $port max]]
+    incr index
+  }
+  set_dont_use $hold_cells
+  return $index
+}

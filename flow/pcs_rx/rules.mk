@@ -61,7 +61,7 @@ top-final: top-place
 	$(TOP_ROUTE_FLOW) NUM_CORES=$(DETAILED_ROUTE_THREADS) 5_2_route
 	$(TOP_ROUTE_FLOW) finish
 
-# ECO on the routed top, in three rounds, each a flow variant of its own
+# ECO on the routed top, in rounds, each a flow variant of its own
 # flow/pcs_rx/eco.tcl repairs a routed database on its extraction and routes
 # again what it changed; the flow's final report and GDS steps then run on
 # its result. Round one (variant eco) starts from the base flow's result,
@@ -69,16 +69,23 @@ top-final: top-place
 # changes left on the new extraction. Round three (eco3,
 # flow/pcs_rx/eco_trim.tcl) repairs only setup and hold, in passes that keep
 # the setup margin in hold repair and read the slack again after
-# legalization. TOP_FINAL holds the top's final database, GDS, netlist and
-# SPEF. A round is redone when the content of its inputs changes. Each round
-# runs at 10 threads; a round beside a sign-off run was stopped by the
-# kernel for lack of memory (28 GB in its detailed route).
-TOP_FINAL = $(TOP_WORK)/results/asap7/pcs_rx/eco4
+# legalization. Round four (eco4, eco_port_hold.tcl) mends the chain
+# outputs, and round five (eco5, eco_clock.tcl) the clocks. TOP_FINAL holds
+# the top's final database, GDS, netlist and SPEF. A round is redone when the
+# content of its inputs changes. Each round runs at 10 threads; a round
+# beside a sign-off run was stopped by the kernel for lack of memory (28 GB
+# in its detailed route). Every round's session has the three corners that
+# sign-off judges loaded, so that its repairs and its clock-pin slew step
+# read the typical corner too.
+TOP_FINAL = $(TOP_WORK)/results/asap7/pcs_rx/eco5
 export ECO_SLEW_MARGIN  = 10
 export ECO_CAP_MARGIN   = 10
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN  = 8
-export ECO_CLOCK_SLEW   = 75
+# Sign-off's clock-pin slew limit and the corners at which it judges it
+export ECO_CLOCK_SLEW   = 60
+export ECO_CLOCK_SLEW_MARGIN  = 5
+export ECO_CLOCK_SLEW_CORNERS = typical
 export ECO_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export ECO_CLOCK_BUFFERS_MAX = 20
 export ECO_BRANCH_BUFFER = BUFx16f_ASAP7_75t_L
@@ -92,7 +99,7 @@ export ECO_PAD_SITES        = 1
 # Threads of the round's detailed route alone (see DETAILED_ROUTE_THREADS)
 export ECO_ROUTE_THREADS    = $(DETAILED_ROUTE_THREADS)
 TOP_ECO_SETTINGS = $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) \
-                   $(ECO_CLOCK_SLEW) $(ECO_CLOCK_BUFFER) $(ECO_CLOCK_BUFFERS_MAX) $(ECO_BRANCH_BUFFER) $(ECO_SLEW_BUFFER) \
+                   $(ECO_CLOCK_SLEW) $(ECO_CLOCK_SLEW_MARGIN) $(ECO_CLOCK_SLEW_CORNERS) $(ECO_CLOCK_BUFFER) $(ECO_CLOCK_BUFFERS_MAX) $(ECO_BRANCH_BUFFER) $(ECO_SLEW_BUFFER) \
                    $(ECO_PORT_SKEW_SHARE) $(ECO_PORT_SKEW_MARGIN) $(ECO_PORT_SKEW_PASSES) \
                    $(ECO_PORT_SKEW_SKIP) $(ECO_ROUTE_ATTEMPTS) $(ECO_PAD_SITES)
 # Round three: sign-off read one setup endpoint under 10 ps at SS and 17 hold
@@ -111,20 +118,36 @@ TOP_TRIM_SETTINGS = $(ECO_PAD_SITES) $(ECO_ROUTE_ATTEMPTS) $(ECO_TRIM_SETUP_MARG
 export ECO_PORT_HOLD_MARGIN = 8
 TOP_PORT_HOLD_SETTINGS = $(ECO_PAD_SITES) $(ECO_ROUTE_ATTEMPTS) $(ECO_TRIM_SETUP_MARGIN) $(ECO_PORT_HOLD_MARGIN) \
                          $(ECO_MEND_MAX) $(ECO_MEND_CELLS)
+# Round five: sign-off's clock check read 63.5 ps of clock-pin slew at TT
+# on u_check.lane_code[139] after round four, and the own clock report read
+# the lane clocks' insertion 35 ps over its target and 12 of 96 scheduled
+# offsets outside 15 ps. The round reads the partition's clock figures and
+# round four's own clock report.
+export ECO_SCHEDULE_WINDOW  = 15
+export ECO_PARTITION_CLOCKS = $(CURDIR)/build/measures/pcs_lane/clock_6_final.txt
+export ECO_SCHEDULE_FIGURES = $(TOP_WORK)/results/asap7/pcs_rx/eco4/clock_6_final.txt
+TOP_CLOCK_SETTINGS = $(TOP_TRIM_SETTINGS) $(ECO_PORT_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) \
+                     $(ECO_CLOCK_SLEW) $(ECO_CLOCK_SLEW_MARGIN) $(ECO_CLOCK_SLEW_CORNERS) $(ECO_CLOCK_BUFFER) \
+                     $(ECO_CLOCK_BUFFERS_MAX) $(ECO_SCHEDULE_WINDOW) $(LANE_CLOCK_INSERTION)
 
 # The content that decides a round: its source's results, its script, the
 # shared procedures, the constraints and its settings
 # $(call eco_inputs,source results,script,settings)
 eco_inputs = ( sha256sum $(1)/6_final.odb $(1)/6_final.spef $(1)/6_final.sdc flow/pcs_rx/$(2) flow/pcs_rx/eco_lib.tcl flow/pcs_rx/eco_route.tcl \
-                 flow/pcs_rx/route_violations.tcl flow/pcs_rx/slew_violators.tcl constraints/pcs_rx/func.sdc constraints/environment.sdc; \
+                 flow/pcs_rx/route_violations.tcl flow/pcs_rx/slew_violators.tcl constraints/pcs_rx/func.sdc constraints/environment.sdc \
+                 flow/common/clock_arrival.tcl $(4); \
                echo "margins $(3)" )
+# The corners that sign-off judges, with the typical libraries named in the
+# config's own variables
+ECO_CORNERS = CORNERS='slow fast typical' \
+              'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(PARTITION_VIEWS)/pcs_lane_typical.lib $$(SRAM_LIB)'
 
-# $(call eco_round,target,variant,source results,prerequisite,threads,script,settings)
+# $(call eco_round,target,variant,source results,prerequisite,threads,script,settings,further inputs)
 define eco_round
 .PHONY: $(1)
 $(1): $(4)
 	mkdir -p $(TOP_WORK)/results/asap7/pcs_rx/$(2)
-	$(call eco_inputs,$(3),$(6),$(7)) > $(TOP_WORK)/results/asap7/pcs_rx/$(2)/inputs.sha256.new
+	$(call eco_inputs,$(3),$(6),$(7),$(8)) > $(TOP_WORK)/results/asap7/pcs_rx/$(2)/inputs.sha256.new
 	if cmp -s $(TOP_WORK)/results/asap7/pcs_rx/$(2)/inputs.sha256.new $(TOP_WORK)/results/asap7/pcs_rx/$(2)/inputs.sha256 \
 	   && [ -f $(TOP_WORK)/results/asap7/pcs_rx/$(2)/6_final.gds ]; then \
 	  rm $(TOP_WORK)/results/asap7/pcs_rx/$(2)/inputs.sha256.new; \
@@ -132,7 +155,7 @@ $(1): $(4)
 	  rm -rf $(addsuffix /asap7/pcs_rx/$(2),$(addprefix $(TOP_WORK)/,results logs reports objects)) && \
 	  mkdir -p $(TOP_WORK)/results/asap7/pcs_rx/$(2) && \
 	  ECO_SOURCE_DIR=$(3) ECO_LOG=$(TOP_WORK)/logs/asap7/pcs_rx/$(2)/6_0_eco.log \
-	  $(TOP_ROUTE_FLOW) FLOW_VARIANT=$(2) NUM_CORES=$(5) run RUN_SCRIPT=$(CURDIR)/flow/pcs_rx/$(6) \
+	  $(TOP_ROUTE_FLOW) FLOW_VARIANT=$(2) NUM_CORES=$(5) $$(ECO_CORNERS) run RUN_SCRIPT=$(CURDIR)/flow/pcs_rx/$(6) \
 	    RUN_LOG_NAME_STEM=6_0_eco; \
 	  for attempt in $$$$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
 	    [ -f $(TOP_WORK)/results/asap7/pcs_rx/$(2)/eco_route_again ] || break; \
@@ -147,22 +170,38 @@ $(1): $(4)
 	  cp $(3)/6_final.sdc $(TOP_WORK)/results/asap7/pcs_rx/$(2)/6_final.sdc && \
 	  $(TOP_ROUTE_FLOW) FLOW_VARIANT=$(2) NUM_CORES=$(5) do-6_report && \
 	  $(TOP_ROUTE_FLOW) FLOW_VARIANT=$(2) NUM_CORES=$(5) do-gds && \
-	  $(call eco_inputs,$(3),$(6),$(7)) > $(TOP_WORK)/results/asap7/pcs_rx/$(2)/inputs.sha256; \
+	  $(call eco_inputs,$(3),$(6),$(7),$(8)) > $(TOP_WORK)/results/asap7/pcs_rx/$(2)/inputs.sha256; \
 	fi
 endef
 $(eval $(call eco_round,top-eco1,eco,$(TOP_RESULTS),top-final,10,eco.tcl,$(TOP_ECO_SETTINGS)))
 $(eval $(call eco_round,top-eco2,eco2,$(TOP_WORK)/results/asap7/pcs_rx/eco,top-eco1,10,eco.tcl,$(TOP_ECO_SETTINGS)))
 $(eval $(call eco_round,top-eco3,eco3,$(TOP_WORK)/results/asap7/pcs_rx/eco2,top-eco2,10,eco_trim.tcl,$(TOP_TRIM_SETTINGS)))
-$(eval $(call eco_round,top-eco,eco4,$(TOP_WORK)/results/asap7/pcs_rx/eco3,top-eco3,10,eco_port_hold.tcl,$(TOP_PORT_HOLD_SETTINGS)))
+$(eval $(call eco_round,top-eco4,eco4,$(TOP_WORK)/results/asap7/pcs_rx/eco3,top-eco3,10,eco_port_hold.tcl,$(TOP_PORT_HOLD_SETTINGS)))
+$(eval $(call eco_round,top-eco,eco5,$(TOP_WORK)/results/asap7/pcs_rx/eco4,top-eco4-clocks,10,eco_clock.tcl,$(TOP_CLOCK_SETTINGS),$(ECO_PARTITION_CLOCKS) $(ECO_SCHEDULE_FIGURES)))
+
+# Round four's own clock report, for round five's schedule step. The report
+# fails on the misses that round five mends, after writing its figures.
+.PHONY: top-eco4-clocks
+top-eco4-clocks: top-eco4 lane-clock-report
+	rm -f $(ECO_SCHEDULE_FIGURES)
+	-CLOCK_ODB=$(TOP_WORK)/results/asap7/pcs_rx/eco4/6_final.odb CLOCK_SDC=$(CURDIR)/constraints/pcs_rx/func.sdc \
+	  CLOCK_SPEF=$(TOP_WORK)/results/asap7/pcs_rx/eco4/6_final.spef CLOCK_PARTITION=$(ECO_PARTITION_CLOCKS) \
+	  CLOCK_SCHEDULE=$(CURDIR)/flow/pcs_rx/skew_schedule.tcl \
+	  CLOCK_REPORT=$(TOP_WORK)/results/asap7/pcs_rx/eco4/clock_6_final.rpt CLOCK_OUT=$(ECO_SCHEDULE_FIGURES) \
+	  $(TOP_MEASURE_FLOW) FLOW_VARIANT=eco4_clocks run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl \
+	  RUN_LOG_NAME_STEM=clock_eco4
+	test -s $(ECO_SCHEDULE_FIGURES)
 
 # The ECO's route check must count the violations of a report that has two,
 # and refuse a missing report and one with a line it does not understand;
 # its slew report reader likewise lists two pins and refuses a garbled row
-# and an empty report beside a count of violations.
+# and an empty report beside a count of violations, and its clock-pin slew
+# reader refuses a garbled line and an empty report.
 .PHONY: top-eco-bad
 top-eco-bad:
 	tclsh tests/cases/route_violations_bad.tcl
 	tclsh tests/cases/slew_report_bad.tcl
+	tclsh tests/cases/clock_slew_bad.tcl
 
 # Worst slack of each clock on the placed top, from the partitions' views
 top-timing: top-place

@@ -95,7 +95,7 @@
    "+test=ring_reset +then=ring_reset_short",
    "+test=relock +then=serdes_slip_check",
    "+test=commit",
-   "+test=marker_errors",
+   "+test=marker_errors +then=lock_periods",
    
    "+test=period +then=marker_drop_all",
    "+test=ring +then=ring_frame_reset",

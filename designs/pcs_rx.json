@@ -162,7 +162,7 @@
    "+test=ring_reset +then=ring_reset_short",
    "+test=relock +then=serdes_slip_check",
    "+test=commit +then=reset_map",
-   "+test=marker_errors",
+   "+test=marker_errors +then=lock_periods",
    
    "+test=period +then=marker_drop_all",
    "+test=ring +then=ring_frame_reset",

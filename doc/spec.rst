@@ -623,7 +623,7 @@ argument.
 Run                      Case
 ======================== ==============================================================================================================================
 ``test=workload``        sustained traffic at line rate, prints ``row_rate_pct`` and gives the activity for power
-``test=offsets``         all bit offsets 0 to 39 on every PCS lane, the lock time, and copies of the marker pattern before and after lock
+``test=offsets``         all bit offsets 0 to 39 on every PCS lane, each read back from ``LANE_<k>``, the lock time, and copies of the marker pattern before and after lock
 ``test=skew``            skew up to 180 ns with random lock order, a lane clock 2000 ppm fast until its deskew FIFO overflows, and skew beyond the FIFO,
                          then with ``+then=lane_number_timing`` and a new power-up, a partition's ``LANE_<k>`` read back to back through a lock and a relock at ``AM_ROWS`` 48,
                          with bit 12 (lane number valid) clear up to the second marker after the locking one and set with the right lane number by the third
@@ -643,7 +643,9 @@ Run                      Case
 ``test=commit``          power-up, and a new reorder setting committed in mid-traffic,
                          then with ``+then=reset_map`` and a new power-up, lanes in physical order: no row and no status bit before a commit,
                          and after one commit of the reset switch settings every row in order
-``test=marker_errors``   bit errors in markers, single-bit errors on UM0 to UM5, runs of missed markers, and one forged marker
+``test=marker_errors``   bit errors in markers, single-bit errors on UM0 to UM5, runs of missed markers, and one forged marker,
+                         then with ``+then=lock_periods`` and a new power-up, every lane of every partition locked by its third marker after a lane reset release
+                         and after a search enable, each given half a marker period before a marker at ``AM_ROWS`` 48, in rounds at bit offsets 21 to 39 and 1 to 19
 ``test=period``          a short legal marker period, a refused one, and partition ``AM_ROWS`` and ``CONTROL`` staged, then committed, in mid-traffic,
                          then with ``+then=marker_drop_all`` and a new power-up, markers missed on all 32 lanes at once in runs of at most three,
                          at 180 ns of skew, with no lock loss counted

@@ -380,23 +380,48 @@ module pcs_rx_tb;
       int g = p / 4;
       int k = p % 4;
       int lane = (value[p] >> 7) & 31;
-      int offset = (value[p] >> 1) & 63;
-      int sent = source.offset_at(g, k);
       if (!value[p][0] || !value[p][12])
         fail($sformatf("partition %0d lane %0d: LANE reads %h, not locked with a valid number", g, k, value[p]));
       if (lane != source.lane_at(g, k))
         fail($sformatf("partition %0d lane %0d reports lane number %0d, the line carries %0d", g, k, lane,
                        source.lane_at(g, k)));
-      if (offset > 39)
-        fail($sformatf("partition %0d lane %0d reports offset %0d", g, k, offset));
-      if (offset_sense == 0)
-        offset_sense = (offset == sent) ? 1 : (offset == (40 - sent) % 40) ? 2 : 3;
-      if ((offset_sense == 1 && offset != sent) || (offset_sense == 2 && offset != (40 - sent) % 40) ||
-          offset_sense == 3)
-        fail($sformatf("partition %0d lane %0d reports offset %0d, marker starts at word bit %0d", g, k,
-                       offset, sent));
+      check_offset(p, value[p]);
       lane_of[p] = lane;
-      reported_offset[p] = offset;
+      reported_offset[p] = (value[p] >> 1) & 63;
+    end
+  endtask
+
+  function automatic void check_offset(input int p, input int value);
+    int g = p / 4;
+    int k = p % 4;
+    int offset = (value >> 1) & 63;
+    int sent = source.offset_at(g, k);
+    if (offset > 39)
+      fail($sformatf("partition %0d lane %0d reports offset %0d", g, k, offset));
+    if (offset_sense == 0)
+      offset_sense = (offset == sent) ? 1 : (offset == (40 - sent) % 40) ? 2 : 3;
+    if ((offset_sense == 1 && offset != sent) || (offset_sense == 2 && offset != (40 - sent) % 40) ||
+        offset_sense == 3)
+      fail($sformatf("partition %0d lane %0d reports offset %0d, marker starts at word bit %0d", g, k,
+                     offset, sent));
+  endfunction
+
+  // Lock and offset of every lane, read once, without waiting for the lane numbers
+  task automatic read_offsets(output int reported_offset [LANES]);
+    int tags [LANES];
+    for (int p = 0; p < LANES; p++)
+      u_ring.post(0, 1 + p / 4, LANE_INFO + p % 4, 0, tags[p]);
+    for (int p = 0; p < LANES; p++) begin
+      bit done;
+      bit dropped;
+      int value;
+      u_ring.collect(tags[p], done, value, dropped);
+      if (!done)
+        fail("LANE register read not done");
+      if (!value[0])
+        fail($sformatf("partition %0d lane %0d: LANE reads %h with its lane up", p / 4, p % 4, value));
+      check_offset(p, value);
+      reported_offset[p] = (value >> 1) & 63;
     end
   endtask
 
@@ -585,8 +610,9 @@ module pcs_rx_tb;
         $display("offset step %0d: all lanes up within %0.0f ns (%0.2f marker periods)", step,
                  $realtime - release_time, ($realtime - release_time) / period_ns());
 
-      // Offsets and lane numbers of all lanes on every fourth step, which still reads every offset on each PCS lane k.
-      // A copy of the common bytes in every period must not move a locked lane's offset.
+      // Offsets of all lanes on every step, so that each lane reports each of the 40 offsets. Lane numbers
+      // are read on every fourth step, while a copy of the common bytes in every period must not move a
+      // locked lane's offset.
       if (step % 4 == 0 || step == 39) begin
         if (step > 0)
           for (int p = 0; p < LANES; p++)
@@ -594,6 +620,9 @@ module pcs_rx_tb;
         read_lane_map(offsets);
         for (int lane = 0; lane < LANES; lane++)
           source.fake_every_shift[lane] = -1;
+      end
+      else begin
+        read_offsets(offsets);
       end
       for (int p = 0; p < LANES; p++)
         seen[p][source.offset_at(p / 4, p % 4)] = 1;
@@ -603,7 +632,7 @@ module pcs_rx_tb;
       for (int o = 0; o < 40; o++)
         if (!seen[p][o])
           fail($sformatf("offset %0d never seen on partition %0d lane %0d", o, p / 4, p % 4));
-    $display("all 40 offsets locked on every PCS lane, offset field %s", offset_sense == 1 ?
+    $display("all 40 offsets locked and reported on every PCS lane, offset field %s", offset_sense == 1 ?
              "counts the marker's first bit in the word" : "counts back from the word end");
   endtask
 
@@ -2117,16 +2146,10 @@ module pcs_rx_tb;
     $display("every partition: AM_ROWS 16 and CONTROL 7 kept through a ring reset, 4096 and 0xF after ring and core resets together");
   endtask
 
-  // LANE_<k> bit 12 through a lock and a relock of one partition after lane resets, read back to
-  // back on its four lanes. The relock follows a lock on the same codes, so a code kept from before
-  // the lock would show as an early valid bit. A read shows the lane as it was between its post,
-  // less LOCK_LATENCY_NS for the lane pipeline and the synchronisers, and its return.
-  task automatic test_lane_number_timing();
-    int part = $urandom_range(PARTITIONS - 1);
-
-    // Clean markers at the longer period
-    source.am_rows = TIMING_ROWS;
-    source.period_words = TIMING_ROWS * PAIR_ROWS;
+  // Clean markers at a period of rows
+  task automatic clean_markers_at(input int rows);
+    source.am_rows = rows;
+    source.period_words = rows * PAIR_ROWS;
     source.marker_error_pct = 0;
     source.plan_period = -1;
     source.opposite_pad_bit7 = 0;
@@ -2136,6 +2159,126 @@ module pcs_rx_tb;
       source.fake_word[lane] = '{-1, -1};
       source.fake_every_shift[lane] = -1;
     end
+  endtask
+
+  // Every lane locked between its third and fourth marker after a lane reset release, and after a
+  // search enable, each placed half a period before a marker. Rounds with bit offsets from 21 to 39
+  // and from 1 to 19 put each lane's marker in both offset groups, whichever way the offset counts.
+  // A search that kept its first group for two periods would lock a lane on its fourth marker.
+  task automatic test_lock_periods();
+    real period;
+    int high_half [4];
+    clean_markers_at(TIMING_ROWS);
+    period = period_ns();
+    power_up();
+    for (int g = 0; g < PARTITIONS; g++) begin
+      u_ring.queue_write(1 + g, LANE_AM_ROWS, TIMING_ROWS);
+      u_ring.queue_write(1 + g, LANE_COMMIT, 1);
+    end
+    u_ring.finish_writes();
+
+    for (int round = 0; round < 4; round++) begin
+      bit by_enable = round >= 2;
+      string what = by_enable ? "search enable" : "lane reset release";
+      longint first_period;
+      real first_marker;
+      real start_time;
+      real latest_third = 0.0;
+      real earliest_fourth = 1.0e12;
+      int tags [PARTITIONS];
+      int offsets [LANES];
+
+      // Lanes held off while their markers move
+      if (by_enable) begin
+        for (int g = 0; g < PARTITIONS; g++) begin
+          u_ring.queue_write(1 + g, LANE_CONTROL, 16'h0000);
+          u_ring.queue_write(1 + g, LANE_COMMIT, 1);
+        end
+        u_ring.finish_writes();
+      end
+      else begin
+        lane_rst_n = '0;
+      end
+      for (int g = 0; g < PARTITIONS; g++)
+        for (int k = 0; k < 4; k++)
+          source.place_lane(g, k, (round % 2 == 0 ? 21 : 1) + $urandom_range(18), $urandom_range(3));
+      if (by_enable) begin
+        for (int g = 0; g < PARTITIONS; g++)
+          u_ring.queue_write(1 + g, LANE_CONTROL, 16'h000F);
+        u_ring.finish_writes();
+      end
+      #100;
+
+      // The first marker that every lane can find, half a period after the start. The eight commits
+      // reach their partitions from about 65 to 485 ns after they are posted, so they are posted
+      // 275 ns earlier than a lane reset release would be.
+      first_period = source.next_period();
+      forever begin
+        first_marker = 1.0e12;
+        for (int g = 0; g < PARTITIONS; g++)
+          for (int k = 0; k < 4; k++)
+            if (source.marker_time(g, k, first_period) < first_marker)
+              first_marker = source.marker_time(g, k, first_period);
+        start_time = first_marker - period / 2 - (by_enable ? 275.0 : 0.0);
+        if (start_time > $realtime + 10.0)
+          break;
+        first_period++;
+      end
+      #(start_time - $realtime);
+      if (by_enable) begin
+        for (int g = 0; g < PARTITIONS; g++)
+          u_ring.queue_write(1 + g, LANE_COMMIT, 1);
+        u_ring.finish_writes();
+      end
+      else begin
+        lane_rst_n = '1;
+      end
+
+      // One STATUS read per partition, all inside the gap between the third and fourth markers.
+      // The eight reads take about 510 ns from the first post to the last return.
+      for (int g = 0; g < PARTITIONS; g++)
+        for (int k = 0; k < 4; k++) begin
+          if (source.marker_time(g, k, first_period + 2) > latest_third)
+            latest_third = source.marker_time(g, k, first_period + 2);
+          if (source.marker_time(g, k, first_period + 3) < earliest_fourth)
+            earliest_fourth = source.marker_time(g, k, first_period + 3);
+        end
+      #((latest_third + earliest_fourth) / 2 - 255.0 - $realtime);
+      if ($realtime < latest_third + LOCK_LATENCY_NS || $realtime + 510.0 > earliest_fourth)
+        fail($sformatf("lock period round %0d: STATUS reads at %0.0f ns do not fit between markers at %0.0f and %0.0f ns",
+                       round, $realtime, latest_third, earliest_fourth));
+      for (int g = 0; g < PARTITIONS; g++)
+        u_ring.post(0, 1 + g, LANE_STATUS, 0, tags[g]);
+      for (int g = 0; g < PARTITIONS; g++) begin
+        bit done;
+        bit dropped;
+        int value;
+        u_ring.collect(tags[g], done, value, dropped);
+        if (!done)
+          fail("partition STATUS read not done");
+        if ((value & 16'h000F) != 16'h000F)
+          fail($sformatf("partition %0d lanes %b not locked between the third and fourth marker after a %s",
+                         g, ~value[3:0], what));
+      end
+
+      wait_lanes_up('1, 2 * period);
+      read_offsets(offsets);
+      high_half[round] = 0;
+      for (int p = 0; p < LANES; p++)
+        high_half[round] += offsets[p] >= 20;
+    end
+    $display("lane reset release and search enable: all 32 lanes locked by their third marker, %0d, %0d, %0d and %0d lanes at offsets 20 to 39",
+             high_half[0], high_half[1], high_half[2], high_half[3]);
+  endtask
+
+  // LANE_<k> bit 12 through a lock and a relock of one partition after lane resets, read back to
+  // back on its four lanes. The relock follows a lock on the same codes, so a code kept from before
+  // the lock would show as an early valid bit. A read shows the lane as it was between its post,
+  // less LOCK_LATENCY_NS for the lane pipeline and the synchronisers, and its return.
+  task automatic test_lane_number_timing();
+    int part = $urandom_range(PARTITIONS - 1);
+
+    clean_markers_at(TIMING_ROWS);
     power_up();
     u_ring.write(1 + part, LANE_AM_ROWS, TIMING_ROWS);
     u_ring.write(1 + part, LANE_COMMIT, 1);
@@ -2331,6 +2474,7 @@ module pcs_rx_tb;
       "ring_reset_settings": test_ring_reset_settings();
       "am_rows_range": test_am_rows_range();
       "lane_number_timing": test_lane_number_timing();
+      "lock_periods": test_lock_periods();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -2348,6 +2492,7 @@ module pcs_rx_tb;
         "ring_reset_settings": test_ring_reset_settings();
         "am_rows_range": test_am_rows_range();
         "lane_number_timing": test_lane_number_timing();
+        "lock_periods": test_lock_periods();
         default: fail($sformatf("unknown test %s after %s", then_name, test_name));
       endcase
     end

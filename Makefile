@@ -90,10 +90,10 @@ top-signoff: top-eco
 	signoff run signoff/pcs_rx.toml --record --out build/signoff/pcs_rx -j $(TOP_SIGNOFF_RUN_JOBS)
 
 lane-shares lane-clock-report scan-shift-lane: lane-final
-top-shares top-clock-report scan-shift-top flat-timing flat-spefs: top-eco
+top-shares top-clock-report top-serdes-share scan-shift-top flat-timing flat-spefs: top-eco
 top-clock-report: lane-clock-report
 
-own-checks: lane-shares lane-clock-report top-shares top-clock-report flat-timing \
+own-checks: lane-shares lane-clock-report top-shares top-clock-report top-serdes-share flat-timing \
             scan-shift-lane scan-shift-top reset-x
 
 # Two jobs run side by side: the partition's sign-off and its own checks

@@ -8,7 +8,7 @@ FLAT_PLATFORM = $(FLOW_HOME)/platforms/asap7
 
 FLAT_LANE_RESULTS = $(CURDIR)/build/pcs_lane/results/asap7/pcs_lane/base
 # The top's final results are those of its last ECO round.
-FLAT_TOP_RESULTS  = $(CURDIR)/build/pcs_rx/results/asap7/pcs_rx/eco5
+FLAT_TOP_RESULTS  = $(CURDIR)/build/pcs_rx/results/asap7/pcs_rx/eco6
 
 # Final views
 FLAT_LANE_NETLIST ?= $(FLAT_LANE_RESULTS)/6_final.v

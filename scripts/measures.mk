@@ -6,7 +6,7 @@ MEASURES_TOP         = $(MEASURES_WORK)/pcs_rx
 MEASURES_LANE_LOGS   = $(MEASURES_LANE)/logs/asap7/pcs_lane/base
 MEASURES_LANE_SOURCE = $(CURDIR)/build/pcs_lane/results/asap7/pcs_lane/base
 # The top's final database is the last ECO round's; earlier stages are the base flow's.
-MEASURES_TOP_SOURCE  = $(CURDIR)/build/pcs_rx/results/asap7/pcs_rx/$(if $(filter 6_final,$(TOP_MEASURE_STAGE)),eco5,base)
+MEASURES_TOP_SOURCE  = $(CURDIR)/build/pcs_rx/results/asap7/pcs_rx/$(if $(filter 6_final,$(TOP_MEASURE_STAGE)),eco6,base)
 
 # Stage and parasitics
 # Any stage from 4_1_cts on can be named, e.g. make lane-shares LANE_MEASURE_STAGE=4_1_cts.
@@ -27,7 +27,7 @@ LANE_MEASURE_FLOW = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 TOP_MEASURE_FLOW  = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
                     DESIGN_CONFIG=$(CURDIR)/flow/pcs_rx/config.mk WORK_HOME=$(MEASURES_TOP) NUM_CORES=2
 
-.PHONY: lane-shares top-shares lane-clock-report top-clock-report measures-bad
+.PHONY: lane-shares top-shares lane-clock-report top-clock-report top-serdes-share measures-bad
 
 # Hold-buffer share, SLVT share and utilization
 lane-shares:
@@ -39,6 +39,14 @@ top-shares:
 	SHARES_ODB=$(TOP_MEASURE_ODB) SHARES_OUT=$(MEASURES_TOP)/shares_$(TOP_MEASURE_STAGE).txt \
 	  $(TOP_MEASURE_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/cell_shares.tcl \
 	  RUN_LOG_NAME_STEM=shares_$(TOP_MEASURE_STAGE)
+
+# The top's share of the SerDes input path at SS (doc/lane_partition.rst)
+TOP_SERDES_SHARE_PS = 40
+top-serdes-share:
+	SHARE_ODB=$(TOP_MEASURE_ODB) SHARE_SDC=$(CURDIR)/constraints/pcs_rx/func.sdc SHARE_SPEF=$(TOP_MEASURE_SPEF) \
+	  SHARE_LIMIT_PS=$(TOP_SERDES_SHARE_PS) SHARE_OUT=$(MEASURES_TOP)/serdes_share_$(TOP_MEASURE_STAGE).txt \
+	  $(TOP_MEASURE_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/serdes_share.tcl \
+	  RUN_LOG_NAME_STEM=serdes_share_$(TOP_MEASURE_STAGE)
 
 # Insertion delay and skew at SS
 lane-clock-report:
@@ -122,4 +130,13 @@ measures-bad:
 	  $(MEASURES_TOP_LOGS)/check_clock_targets_bad.log
 	grep -Eq 'lane 3 write +[0-9]+ +100\.0 .* MISS ' $(MEASURES_TOP_LOGS)/check_clock_targets_bad.log
 	grep -q '[0-9] clock targets and [1-9][0-9]* of 96 scheduled offsets missed in pcs_rx' $(MEASURES_TOP_LOGS)/check_clock_targets_bad.log
-	@echo "cell_shares and clock_report rejected the damaged databases, as expected"
+	! SHARE_ODB=$(MEASURES_LANE_SOURCE)/6_final.odb SHARE_SDC=$(CURDIR)/constraints/pcs_rx/func.sdc \
+	  SHARE_SPEF=$(MEASURES_LANE_SOURCE)/6_final.spef SHARE_LIMIT_PS=$(TOP_SERDES_SHARE_PS) \
+	  SHARE_OUT=$(MEASURES_CASES)/serdes_share_lane.txt \
+	  $(TOP_MEASURE_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/serdes_share.tcl RUN_LOG_NAME_STEM=check_serdes_share_lane
+	grep -q 'pcs_lane holds 0 pcs_lane partitions, not 8' $(MEASURES_TOP_LOGS)/check_serdes_share_lane.log
+	! SHARE_ODB=$(TOP_MEASURE_ODB) SHARE_SDC=$(CURDIR)/constraints/pcs_rx/func.sdc SHARE_SPEF=$(TOP_MEASURE_SPEF) \
+	  SHARE_LIMIT_PS=1 SHARE_OUT=$(MEASURES_CASES)/serdes_share_tight.txt \
+	  $(TOP_MEASURE_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/serdes_share.tcl RUN_LOG_NAME_STEM=check_serdes_share_tight
+	grep -q 'limit 1 ps: MISS' $(MEASURES_TOP_LOGS)/check_serdes_share_tight.log
+	@echo "cell_shares, clock_report and serdes_share rejected the damaged databases, as expected"

@@ -3,7 +3,7 @@
 SIMS_DIR       = $(CURDIR)/build/sims
 SIMS_LANE_BASE = $(CURDIR)/build/pcs_lane/results/asap7/pcs_lane/base
 SIMS_TOP_BASE  = $(CURDIR)/build/pcs_rx/results/asap7/pcs_rx/base
-SIMS_TOP_FINAL = $(CURDIR)/build/pcs_rx/results/asap7/pcs_rx/eco5
+SIMS_TOP_FINAL = $(CURDIR)/build/pcs_rx/results/asap7/pcs_rx/eco6
 SIMS_LIBERTY   = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SIMS_MODELS    = $(CURDIR)/tb/ICGx1_ASAP7_75t_L.v $(CURDIR)/tb/ICGx4_ASAP7_75t_L.v $(CURDIR)/tb/ICGx4_ASAP7_75t_R.v \
                  $(CURDIR)/tb/ICGx4_ASAP7_75t_SL.v $(CURDIR)/tb/fakeregfile_128x64.v

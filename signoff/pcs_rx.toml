@@ -4,9 +4,9 @@ patience = 4
 
 [files]
 synth = "build/pcs_rx/results/asap7/pcs_rx/base/1_2_yosys.v"
-# The routed top after its fifth ECO round (make top-eco)
-odb = "build/pcs_rx/results/asap7/pcs_rx/eco5/6_final.odb"
-gds = "build/pcs_rx/results/asap7/pcs_rx/eco5/6_final.gds"
+# The routed top after its sixth ECO round (make top-eco)
+odb = "build/pcs_rx/results/asap7/pcs_rx/eco6/6_final.odb"
+gds = "build/pcs_rx/results/asap7/pcs_rx/eco6/6_final.gds"
 
 [[mode]]
 name = "func"

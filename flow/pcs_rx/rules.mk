@@ -70,14 +70,15 @@ top-final: top-place
 # flow/pcs_rx/eco_trim.tcl) repairs only setup and hold, in passes that keep
 # the setup margin in hold repair and read the slack again after
 # legalization. Round four (eco4, eco_port_hold.tcl) mends the chain
-# outputs, and round five (eco5, eco_clock.tcl) the clocks. TOP_FINAL holds
+# outputs, round five (eco5, eco_clock.tcl) the clocks, and round six (eco6)
+# the chain outputs again, with a wider margin. TOP_FINAL holds
 # the top's final database, GDS, netlist and SPEF. A round is redone when the
 # content of its inputs changes. Each round runs at 10 threads; a round
 # beside a sign-off run was stopped by the kernel for lack of memory (28 GB
 # in its detailed route). Every round's session has the three corners that
 # sign-off judges loaded, so that its repairs and its clock-pin slew step
 # read the typical corner too.
-TOP_FINAL = $(TOP_WORK)/results/asap7/pcs_rx/eco5
+TOP_FINAL = $(TOP_WORK)/results/asap7/pcs_rx/eco6
 export ECO_SLEW_MARGIN  = 10
 export ECO_CAP_MARGIN   = 10
 export ECO_SETUP_MARGIN = 10
@@ -126,6 +127,14 @@ TOP_PORT_HOLD_SETTINGS = $(ECO_PAD_SITES) $(ECO_ROUTE_ATTEMPTS) $(ECO_TRIM_SETUP
 export ECO_SCHEDULE_WINDOW  = 15
 export ECO_PARTITION_CLOCKS = $(CURDIR)/build/measures/pcs_lane/clock_6_final.txt
 export ECO_SCHEDULE_FIGURES = $(TOP_WORK)/results/asap7/pcs_rx/eco4/clock_6_final.txt
+# Round six: after round five, sign-off read +1.0 ps of shift-mode hold at
+# FF on scan_out[63] (launched in u_lane_4, whose lane clock round five
+# brings about 12 ps earlier at FF), where round five's session had read it
+# above 8 ps, and flat timing read -6.3 ps through the partition's netlist.
+# Round four's mend runs again with a margin that covers both gaps.
+export ECO_LAST_PORT_HOLD_MARGIN = 20
+TOP_LAST_HOLD_SETTINGS = $(ECO_PAD_SITES) $(ECO_ROUTE_ATTEMPTS) $(ECO_TRIM_SETUP_MARGIN) $(ECO_LAST_PORT_HOLD_MARGIN) \
+                         $(ECO_MEND_MAX) $(ECO_MEND_CELLS)
 TOP_CLOCK_SETTINGS = $(TOP_TRIM_SETTINGS) $(ECO_PORT_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) \
                      $(ECO_CLOCK_SLEW) $(ECO_CLOCK_SLEW_MARGIN) $(ECO_CLOCK_SLEW_CORNERS) $(ECO_CLOCK_BUFFER) \
                      $(ECO_CLOCK_BUFFERS_MAX) $(ECO_SCHEDULE_WINDOW) $(LANE_CLOCK_INSERTION)
@@ -142,7 +151,7 @@ eco_inputs = ( sha256sum $(1)/6_final.odb $(1)/6_final.spef $(1)/6_final.sdc flo
 ECO_CORNERS = CORNERS='slow fast typical' \
               'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(PARTITION_VIEWS)/pcs_lane_typical.lib $$(SRAM_LIB)'
 
-# $(call eco_round,target,variant,source results,prerequisite,threads,script,settings,further inputs)
+# $(call eco_round,target,variant,source results,prerequisite,threads,script,settings,further inputs,environment)
 define eco_round
 .PHONY: $(1)
 $(1): $(4)
@@ -154,7 +163,7 @@ $(1): $(4)
 	else \
 	  rm -rf $(addsuffix /asap7/pcs_rx/$(2),$(addprefix $(TOP_WORK)/,results logs reports objects)) && \
 	  mkdir -p $(TOP_WORK)/results/asap7/pcs_rx/$(2) && \
-	  ECO_SOURCE_DIR=$(3) ECO_LOG=$(TOP_WORK)/logs/asap7/pcs_rx/$(2)/6_0_eco.log \
+	  ECO_SOURCE_DIR=$(3) ECO_LOG=$(TOP_WORK)/logs/asap7/pcs_rx/$(2)/6_0_eco.log $(9) \
 	  $(TOP_ROUTE_FLOW) FLOW_VARIANT=$(2) NUM_CORES=$(5) $$(ECO_CORNERS) run RUN_SCRIPT=$(CURDIR)/flow/pcs_rx/$(6) \
 	    RUN_LOG_NAME_STEM=6_0_eco; \
 	  for attempt in $$$$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
@@ -177,7 +186,8 @@ $(eval $(call eco_round,top-eco1,eco,$(TOP_RESULTS),top-final,10,eco.tcl,$(TOP_E
 $(eval $(call eco_round,top-eco2,eco2,$(TOP_WORK)/results/asap7/pcs_rx/eco,top-eco1,10,eco.tcl,$(TOP_ECO_SETTINGS)))
 $(eval $(call eco_round,top-eco3,eco3,$(TOP_WORK)/results/asap7/pcs_rx/eco2,top-eco2,10,eco_trim.tcl,$(TOP_TRIM_SETTINGS)))
 $(eval $(call eco_round,top-eco4,eco4,$(TOP_WORK)/results/asap7/pcs_rx/eco3,top-eco3,10,eco_port_hold.tcl,$(TOP_PORT_HOLD_SETTINGS)))
-$(eval $(call eco_round,top-eco,eco5,$(TOP_WORK)/results/asap7/pcs_rx/eco4,top-eco4-clocks,10,eco_clock.tcl,$(TOP_CLOCK_SETTINGS),$(ECO_PARTITION_CLOCKS) $(ECO_SCHEDULE_FIGURES)))
+$(eval $(call eco_round,top-eco5,eco5,$(TOP_WORK)/results/asap7/pcs_rx/eco4,top-eco4-clocks,10,eco_clock.tcl,$(TOP_CLOCK_SETTINGS),$(ECO_PARTITION_CLOCKS) $(ECO_SCHEDULE_FIGURES)))
+$(eval $(call eco_round,top-eco,eco6,$(TOP_WORK)/results/asap7/pcs_rx/eco5,top-eco5,10,eco_port_hold.tcl,$(TOP_LAST_HOLD_SETTINGS),,ECO_PORT_HOLD_MARGIN=$(ECO_LAST_PORT_HOLD_MARGIN)))
 
 # Round four's own clock report, for round five's schedule step. The report
 # fails on the misses that round five mends, after writing its figures.

@@ -7,9 +7,10 @@ above are left to the NIC. The ports, registers and reset behaviour are
 specified in doc/interface.rst, and the design in doc/spec.rst. This page lists
 what chip integration needs in order to place, connect and time the block.
 
-Figures on this page come from the routed databases of the top (top-eco-10)
-and the partition (lane-route-5), and from the views that ``make handoff``
-wrote from them. Each figure names the run that made it.
+Figures on this page come from the routed databases of the top (record-5
+after its sixth ECO round) and the partition (record-4's layout, which
+record-5 reuses), and from the views that ``make handoff`` wrote from them.
+Each figure names the run that made it.
 
 Clocks
 ------
@@ -76,8 +77,8 @@ have no budget. Reset pins go straight to their synchronisers.
 
 The routed slack of each interface against these budgets, at SS and FF and in
 both modes, is in doc/port_slack.rst. ``make handoff-top-port-slack`` wrote it
-from the hand-off views of top-eco-10 and lane-route-5, and every interface
-meets its budget there.
+from the hand-off views of record-5's round six, and every interface meets
+its budget there.
 
 Supply
 ------
@@ -93,9 +94,9 @@ above M8 is not part of it. Chip integration must confirm the strap pitch, or
 give us the real one, before our IR run counts for sign-off.
 
 The 32 SRAMs take about 3.6 mW each at line rate, from their Liberty model, and
-the grid is sized for that. The block takes 214.5 mW at SS in the bench's
-workload run (``test=workload``, func mode), by the sign-off of top-eco-10.
-That figure counts each partition at the 6.98 mW of its own sign-off run,
+the grid is sized for that. The block takes 213.9 mW at SS in the bench's
+workload run (``test=workload``, func mode), by the sign-off of record-5's
+round six. That figure counts each partition at the 6.94 mW of its own sign-off run,
 leaves out glitch power, because the activity comes from a simulation without
 cell delays, and rests on the SRAMs' Liberty model, so it is an estimate.
 
@@ -168,10 +169,9 @@ pin order     ``pcs_rx/pin_order.rst``, also written to doc/pin_order.rst       
 port slack    ``pcs_rx/port_slack.rst``, also written to doc/port_slack.rst          yes
 ============= ====================================================================== ======================
 
-``make handoff`` wrote all 26 files from the routed databases of
-top-eco-10 and lane-route-5 in 34 minutes, two threads a session, and
-every check of its own passed. The port slack table came later, and its four
-sessions took about 8 minutes at two threads each on the same views. The
+``make handoff`` wrote all 27 files, the port slack table among them, from
+the routed databases of record-5's round six and of the partition in 19
+minutes, two threads a session, and every check of its own passed. The
 views are not released, since the top is not signed off.
 
 The GDS is the flow's own. In ``pcs_rx.gds`` the flow has merged the
@@ -219,29 +219,23 @@ its typical-only timing view with a 10% derate, and are estimates.
 Open items
 ----------
 
-The block is not signed off: its sign-off fails only on the die-area goal.
-These open items (signoff/pending) affect integration:
+The block is not signed off: its sign-off leaves only the die-area goal
+open (record-5 after round six). These open items (signoff/pending) affect
+integration:
 
-- The top is routed and mended by the ECO's three rounds (top-eco-10).
-  Setup and hold meet in both modes at every corner, the codeword outputs
-  and the shift mode's chain outputs included. The ``fec_`` inputs hold the
-  least margin: setup +11.1 ps at SS and hold +4.8 ps at FF, so the
-  block meets the ``fec_`` budgets above with little to spare, and the
-  NIC should not count on more.
-- ``core_clk`` insertion through the hierarchy is 679.6 ps routed, with
-  154.6 ps of skew, against 600 ps (top-eco-10), and ``lane_clk`` is 382.8 to 384.5 ps
-  against 350 ps. The NIC should balance its trees to the routed figures,
-  not to the targets.
-- The top's static drop is 1.34% (8.46 mV, VSS) at 214.5 mW at SS, within
-  its 2.0% share (top-eco-10; 1.15% at 158.4 mW on top-route-4). The rise in
-  power is the eight partitions, 6.98 mW each by their own sign-off run,
-  which sign-off counts from top-eco-4 on. top-route-4's check found no run
-  of the partition on the GDS that its flow had just rewritten, so each
-  partition counted the power its Liberty view states, none. The cells and
-  SRAMs give 158.69 mW on top-eco-10 against 158.41 mW, and the ECO rounds'
-  1,039 added cells draw 0.49 mW (an OpenSTA replay of both databases with
-  sign-off's SS Liberty, SPEF and activity). The rise in drop was not
-  analysed and probably has the same cause.
+- Setup and hold meet in both modes at every corner. The ``fec_`` inputs
+  hold the least margin: setup +9.6 ps at SS and hold +4.8 ps at FF
+  (doc/port_slack.rst). The block meets the ``fec_`` budgets above with
+  little to spare, and the NIC should not count on more.
+- ``core_clk`` insertion through the hierarchy is 677.2 ps routed, with
+  154.8 ps of skew, against 600 ps. ``lane_clk`` is 362.0 to 363.7 ps,
+  within 5% of 350 ps. The NIC should balance its trees to the routed
+  figures, not to the targets.
+- The top's input buffer and wire take 39.7 to 42.8 ps of the SerDes input
+  path at SS, against the 40 ps that the partition leaves the top. The path
+  still meets by +618.4 ps at SS.
+- The top's static drop is 1.34% (8.41 mV, VSS) at 213.9 mW at SS, within
+  its 2.0% share.
 - The die is 92,364 um2, over the 85,200 um2 goal, because the strip's
   wiring needs the 56.58 um logic band.
 - The outline ratio is 2.86:1 against about 4.5:1, and the die is 55 um

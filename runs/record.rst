@@ -20,6 +20,111 @@ within 6 hours of its start, and ``make signoff`` at 1fc4f9b runs for about
 run must also become shorter to end in one session (the section "Fitting
 the record into one session").
 
+record-5, rounds five and six (the final layout)
+------------------------------------------------
+
+On 2026-12-25 a new session resumed record-5's build folder on the same
+machine, from a fresh checkout of 81d5f43 with build/ linked to it. It ran
+the top's ECO rounds five and six on round four's database (6d22429 and
+46e5958), the sign-off of both levels, the own checks and ``make handoff``
+(runs/top_eco.rst gives the rounds). Rounds one to four were not run again.
+
+The fresh checkout's files were newer than the build's results, so the
+first ``make -k -j 2 top-signoff own-checks`` (07:40) ran the partition's
+flow again from synthesis, by the flow's file dates, although its inputs'
+content had not changed. The partition's database, GDS, netlist and SPEF
+were written again between 07:55 and 08:15. The new partition equals
+record-4's, as far as it was read:
+
+- its sign-off at 08:33 recorded the same figures in runs/signoff.csv
+  (setup +59.0 ps, hold +13.5 ps, 6.94 mW, cell area 2,776.86 um2, wire
+  77,534.4 um);
+- its GDS and DEF have the same sizes as before;
+- the three timing views and the LEF written again from it
+  (``make lane-views``) are byte for byte the ones that the top's rounds
+  read;
+- the top's ``levels`` check passed on it.
+
+The old files were not kept, so their contents were not compared directly.
+The views were then touched, so that ``make handoff``'s date check takes them.
+
+Partition (record-5, round six)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make lane-signoff`` from 08:33 to 08:58, with the bench of 93c48c2::
+
+   SIGNOFF PASS pcs_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Bench 17 of 17, mutants 28 of 30 in the "all" draw and 16 of 20 in control,
+coverage 100% of lines and 99.2% of branches. The mutant of am_search.v's
+reset condition for ``hit_seen`` no longer survives.
+
+Top rounds five and six
+~~~~~~~~~~~~~~~~~~~~~~~
+
+======= ============ ================================================ ============================ ============
+Round   Start        Changed                                          Route, violations a pass     Setup (flow)
+======= ============ ================================================ ============================ ============
+five    07:04        8 delay cells out, 10 gates swapped, 2 clock     359 nets, 371 to 0 in 6      +14.10 ps
+                     buffers, 153 cells in hold repair, 2 delay cells
+six     08:25        10 delay cells at chain outputs                  20 nets, 18 to 0 in 2        +14.10 ps
+======= ============ ================================================ ============================ ============
+
+Round five took 35 min with its report and GDS, round six 37 min, most of it
+in two slow passes of the detailed route (11 and 20 minutes). Both routes
+peaked at about 32 GB. The sign-off and own checks on round five ran from
+07:40 to 08:30 (runs/top_eco.rst). The final DEF and netlist of round six
+have the MD5 sums 56bbbf653551a63fff0a424661669740 and
+4d6e3aeea335e9f47b5e03048b304884.
+
+Top sign-off and own checks (record-5, round six)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make -k -j 2 -o top-eco5 top-signoff own-checks`` from 09:02 to 10:07 (1 h 5 min, beside ``make handoff`` from 09:36)::
+
+   SIGNOFF OPEN pcs_rx (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+- goals: the die area, 92,364 um2 against at most 85,200, open as before and
+  listed in signoff/pending (``pcs_rx:goals``).
+- clocks 13 of 13: clock-pin slew 52.5 ps at TT at most
+  (``u_deskew.lane[8].u_write.write_data[16]``), 0 of 15,079 pins over 60.
+- slack 36 of 36: setup +9.6 ps in func at SS (``fec_data[972]``), hold
+  +2.2 ps at FF in both modes (a write pin of the SRAM of deskew lane 31),
+  chain outputs +21.0 ps at FF (``scan_out[71]``).
+- mutants 28 of 30 in the "all" draw and 17 of 20 in control; the stuck
+  match bit of am_search.v in ``u_lane_4`` no longer survives. Bench 24 of
+  24, gate-level 24 of 24, coverage 98.1% of lines and 97.9% of branches,
+  drc 3 of 3, ir 1.19% VDD and 1.34% VSS, power 213.9 mW at SS.
+
+The own checks on round six:
+
+================================ ============================== ==================
+Check                            Figure                         Target
+================================ ============================== ==================
+hold-buffer share, top           7.80% (10,023 cells)           under 10%
+SLVT share, top                  8.71%                          at most 32%
+utilization, top                 30.75% routed                  52% to start
+``core_clk`` insertion, skew     677.2 ps, 154.8 ps             600 ps, 100 ps
+``lane_clk`` insertion, skew     362.0 to 363.7 ps, 7.7 ps      350 ps +- 5%, 80
+scheduled offsets within 15 ps   94 of 96                       96
+SerDes input share               39.7 to 42.8 ps                40 ps
+flat timing, func SS             setup +9.5, hold +11.8 ps      0 ps
+flat timing, func FF             setup +201.6, hold +2.2 ps     0 ps
+flat timing, shift SS            setup +89.5, hold +25.8 ps     0 ps
+flat timing, shift FF            setup +457.5, hold +7.1 ps     0 ps
+scan shift                       90 chains, 787 cycles          all pass
+four-state reset                 every control output known     all known
+================================ ============================== ==================
+
+The partition's own checks passed as before (hold buffers 4.75%, SLVT
+11.79%, ``lane_clk`` 295.3 ps with 7.7 ps of skew, ``core_clk`` skew 3.6 ps).
+The misses are the pending rows ``top_core_clk_insertion``,
+``top_skew_schedule_routed`` and ``top_serdes_input_share``, and
+``make signoff`` therefore exits non-zero. ``make handoff`` then wrote the views of
+both levels, all 27 files in 19 minutes (09:36 to 09:57), every check of
+its own passing, and doc/port_slack.rst, doc/pin_order.rst and
+doc/skew_schedule.rst from them.
+
 record-5 (the present RTL, laid out and signed off)
 ---------------------------------------------------
 

@@ -809,6 +809,16 @@ names the commit it ran.
      - 0 router violations: round one 6,236 to 0 in 5 passes in a new session after DRT-1231, round two 652 to 0, round three 19 to 0, round four 0
      - top 12,780.2 um2 (own shares check)
      - runs/record.rst
+   * - record-5, rounds five and six
+     - pcs_rx, ECO rounds five (6d22429) and six (46e5958) on record-5's round four; partition's sign-off again with the bench of 93c48c2
+     - top rounds five and six to GDS, sign-off of both levels (partition SIGNOFF PASS, 27 pass; top SIGNOFF OPEN, 28 pass, goals open), own checks, make handoff
+     - partition +59.0 by sign-off; top +14.10 (both rounds) by the flow's report, +9.6 by sign-off
+     - 0
+     - partition +13.5, top +2.2 by sign-off
+     - partition 0; top 2 (FLW-960, record-4's base)
+     - 0 router violations: round five 371 to 0 in 6 passes, round six 18 to 0 in 2
+     - top 12,796.4 um2 (sign-off)
+     - runs/record.rst, runs/top_eco.rst
    * - sdc-cache-1
      - pcs_rx func SDC of 1fc4f9b and d82c5e1, each read on record-3's routed base database with its extraction, on its database after the tree (placement parasitics) and after placement (ideal clocks), then write_sdc
      - constraints only

@@ -16,16 +16,16 @@ pcs_lane,timed_endpoints,13664
 pcs_lane,wire_length_um,77534.4
 pcs_rx,bench_cycles,17129
 pcs_rx,bench_row_rate_pct,62.5
-pcs_rx,cell_area_um2,12780.2
+pcs_rx,cell_area_um2,12796.4
 pcs_rx,core_area_um2,90871
 pcs_rx,die_area_um2,92364.2
 pcs_rx,excepted_endpoints,879
 pcs_rx,exceptions,13
-pcs_rx,hold_slack_ns,0.002216
+pcs_rx,hold_slack_ns,0.002218
 pcs_rx,max_delays_ns,0.94
 pcs_rx,period_ns,0.94118
-pcs_rx,power_mw,213.871
-pcs_rx,setup_slack_ns,0.010573
+pcs_rx,power_mw,213.882
+pcs_rx,setup_slack_ns,0.009572
 pcs_rx,synth_cells,64206
 pcs_rx,timed_endpoints,71728
-pcs_rx,wire_length_um,1.16541e+06
+pcs_rx,wire_length_um,1.16564e+06

@@ -1,5 +1,5 @@
-ECO on the routed top (top-eco-1 to top-eco-10)
-===============================================
+ECO on the routed top (top-eco-1 to top-eco-10, record-5)
+=========================================================
 
 top-route-4 (ea33cb7) routed clean but missed sign-off on slack, clocks and
 electrical (runs/top_outline.rst). Its misses are small and local: codeword
@@ -18,7 +18,9 @@ What the stage does
 -------------------
 
 1. Read the source variant's 6_final.odb and the flow's extraction
-   (6_final.spef) for each of the flow's corners (``read_spef -corner``),
+   (6_final.spef) for each corner that sign-off judges, slow, fast and
+   typical (``read_spef -corner``; up to record-5's round four, slow and
+   fast only),
    then the level's func SDC with the tree built, so that the port budgets
    count from the mean arrival of the tree that stands, as sign-off chooses
    them; the chain inputs and shift enable are left free, as in the flow's
@@ -50,9 +52,12 @@ What the stage does
    ``scan_in_buffer_55``, which both rounds of top-eco-2 and top-eco-4 left
    at 331.8 ps by sign-off. In top-eco-5 and top-eco-6 ``repair_design``
    left no pin over its limit, so the step added nothing.
-6. Register clock pins with more than 75 ps of slew at either corner (the
-   limit is 60 ps at TT) get a BUFx4 at the centroid of their pins on that
-   net. SRAM clock pins are left alone.
+6. Register clock pins whose slew at a corner at which sign-off judges it
+   (the typical corner alone) is over sign-off's 60 ps less a 5 ps margin
+   get a BUFx4 at the centroid of their pins on that net. SRAM clock pins
+   are left alone. Up to round four (record-5) the step read the worst
+   slew over the flow's SS and FF corners against 75 ps, and so missed
+   ``u_check.lane_code[139]``, at 74.2 ps at SS and 63.5 ps at TT.
 7. ``repair_timing -setup`` with a 10 ps margin.
 8. Shift-mode hold at the chain outputs in this functional session: each
    chain output that a partition launches on its lane clock gets a second
@@ -592,20 +597,114 @@ Own checks on top-eco-10:
 - ``make handoff``: all 26 views of both levels in 34 min, every check of
   its own passing (doc/integration.rst).
 
+Rounds five and six (record-5)
+------------------------------
+
+record-5's round four left the top's sign-off failing its clocks check on
+the slew of three clock pins at TT (63.5 ps at
+``u_check.lane_code[139]``, against 60), and three listed misses of the
+own checks worse than on top-eco-10: flat timing's func SS hold (-7.5 ps on
+104 SerDes inputs), ``lane_clk`` insertion through the hierarchy (384.9 to
+386.5 ps against 350 within 5%) and the routed skew schedule (84 of 96
+offsets within 15 ps). Rounds five and six ran on record-5's round four in
+its own build folder, at 6d22429 and 46e5958.
+
+The clock-pin slew step read the worst slew over SS and FF against 75 ps,
+and ``u_check.lane_code[139]`` had 74.2 ps at SS. Every round's session now
+loads the three corners that sign-off judges, and the step reads each pin
+at the typical corner against sign-off's 60 ps less a 5 ps margin (step 6).
+
+The lane clocks were late because the flow delayed each partition's
+``lane_clk`` pin toward the 350 ps target on placement estimates, with
+three BUFx2 delay cells, and the routed tree came out about 35 ps later.
+The same cells brought the clock to the partitions' first SerDes registers
+after data that the partition's own hold repair had timed against an
+earlier clock, which is the cause of flat timing's func SS hold misses.
+Round five takes out the delay cell nearest a pin while the insertion is
+more than 15 ps over the target and the cell's input is nearer it, counting
+the insertion as ``make top-clock-report`` does (the pin's arrival at SS
+plus the partition's own mean from ``make lane-clock-report``).
+
+The schedule's misses were SRAM clock gates and read-address stages some
+15 to 22 ps off their targets. Round five reads round four's own clock
+report (``make top-eco4-clocks``) and gives the driver of each group more
+than 15 ps off the threshold flavour that brings the group's mean arrival
+at SS nearest its target. A flavour keeps the footprint, so no wire moves.
+
+Round five (eco5, ``flow/pcs_rx/eco_clock.tcl``), 07:04 to 07:39:
+
+- Lane clocks: one delay cell out of each partition's chain, insertion
+  384.9 to 386.5 ps before, 362.5 to 364.2 ps after, by the session.
+- Schedule: ten SRAM clock gates swapped, nine ICGx4 from L to R and one to
+  SL. The two read-address groups of lanes 16 and 17 were left, since
+  their registers hang on three nets each.
+- Clock pins: three over 55 ps at TT (63.5, 60.0 and 60.0 ps) on two
+  leaf nets got two BUFx4, after which they read 10.2 to 10.7 ps.
+- Hold after legalization read -47.7 ps at the write pins of lane 1's SRAM.
+  The R gates made the write clocks of lanes 1 to 3 about 25 ps later at SS,
+  not the 6 ps that the scheduler counts for an R stage, and the write
+  pins' hold margin went with them. Hold repair then gave those pins 153
+  hold buffers in one pass (the top's count rose from 9,870 to 10,023). Two chain
+  outputs under 8 ps got a BUFx2.
+- Route: 359 nets, 371 violations after the first pass, 0 after six.
+
+Sign-off on round five (``make -k -j 2 top-signoff own-checks``, 07:40 to
+08:30)::
+
+   SIGNOFF FAIL pcs_rx (not signed off): 27 passed; failed: clocks; open: goals
+
+The clocks check failed on one item alone: the pending row
+``pcs_rx:clocks`` had nothing left to hold ("remove the row"). Clock-pin
+slew at TT read 52.5 ps at most, 0 of 15,079 pins over 60. Slack passed, with
+setup +9.6 ps in func at SS and hold +1.0 ps in shift at FF, on
+``scan_out[63]``. The own checks on round five:
+
+================================= ========================== ========================
+Check                             Round four (record-5)      Round five
+================================= ========================== ========================
+``lane_clk`` insertion            384.9 to 386.5 ps (MISS)   362.0 to 363.7 ps (PASS)
+``core_clk`` insertion, skew      677.1 ps, 133.5 ps         677.2 ps, 154.8 ps
+scheduled offsets within 15 ps    84 of 96                   94 of 96
+flat timing, func SS hold         -7.5 ps, 104 endpoints     +11.8 ps
+flat timing, func FF hold         +2.2 ps                    +2.2 ps
+flat timing, shift FF hold        +1.4 ps                    -6.3 ps at ``scan_out[63]``
+hold-buffer share, top            7.69%                      7.80%
+SerDes input share (new check)    not measured               39.7 to 42.8 ps (MISS)
+================================= ========================== ========================
+
+The ``core_clk`` skew through the hierarchy grew by the three
+``u_check.lane_code`` registers behind the new clock-pin buffers, which
+arrive 21 ps later (max 759.5 ps before, 780.8 ps after). ``scan_out[63]``
+is launched in ``u_lane_4``, whose lane clock now reaches the partition
+about 12 ps earlier at FF. Sign-off read its shift-mode hold at +1.0 ps
+through the partition's view, round five's session had read it above its
+8 ps margin before the route, and flat timing read -6.3 ps through the
+partition's netlist.
+
+Round six (eco6, ``flow/pcs_rx/eco_port_hold.tcl`` with a 20 ps margin) runs
+round four's chain-output mend again, with a margin that covers both gaps.
+Its session read ten chain outputs under 20 ps (``scan_out[63]`` at 0.9 ps)
+and gave each a delay cell. Nine then read 21.2 to 27.5 ps. ``scan_out[30]``
+read 15.5 ps before its HB4xp67 and 0.8 ps after it, and why a slower cell
+read less hold was not found. The route took 20 nets from 18 violations to 0
+in two passes.
+
+Sign-off on round six (09:02 to 10:07) gave ``SIGNOFF OPEN pcs_rx: 28
+passed; open: goals``. The chain outputs read +21.0 ps of shift-mode hold at
+FF at least (``scan_out[71]``), ``scan_out[30]`` among the passing ones, and
+flat timing met in all four sessions, shift FF hold at +7.1 ps. The other
+figures are those of round five (runs/record.rst).
+
 Where the stage stands
 ----------------------
 
-The stage runs in three rounds: two structural rounds of b02cebf's logic,
-then the trim round in passes. Round three is the top's final database
-(``TOP_FINAL``), which sign-off, the own checks and the hand-off read, and
-top-eco-10 is its record. Slack now meets in every mode and corner, and
-the top's sign-off fails only on the die-area goal.
+The stage runs in six rounds: two structural rounds, the trim round, the
+chain-output mend, the clock round and the mend again with a wider margin.
+Round six is the top's final database (``TOP_FINAL``), which sign-off, the
+own checks and the hand-off read, and record-5 is its record. The top's
+sign-off leaves only the die-area goal open.
 
-In a rebuild from an empty build folder, rounds one and two run again with
-the code now in eco_lib.tcl. The commands that they run, and their order,
-are those of b02cebf, which made top-eco-5 and top-eco-6. That rebuild has
-not been run since the change.
-
-The stop of top-eco-7 and top-eco-8 on a pin without access was not read
-further. The passes now change only a few cells, after round two, and
-have not met that stop again.
+The final database's rounds one to four ran with the scripts of 85792d9 to
+e075974. At 6d22429 every round's session loads the typical corner too, and
+the clock-pin slew step reads it, so a rebuild from an empty build folder
+runs all six rounds with that code. That rebuild has not been run.

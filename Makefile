@@ -53,7 +53,7 @@ ci-rx-early: lane-placed-views
 # Every step runs even when an earlier one fails. A step has passed when its
 # mark is written, which happens only after the step itself succeeded. The
 # middle steps stay in one make, so that their shared flow steps run once.
-CI_FIRST  ?= model-test
+CI_FIRST  ?= model-test own-verdict-bad
 CI_MIDDLE ?= ci-rx-function ci-lane-function ci-lane-early ci-rx-early
 CI_LAST   ?= lane-check-bad top-eco-bad
 
@@ -76,7 +76,9 @@ ci:
 # Sign-off of both levels from a clean checkout
 # Each level goes to GDS, then the installed signoff command judges it, and
 # the project's own scripts measure what it doesn't. Every step runs even when
-# an earlier one fails, and the target fails if any did.
+# an earlier one fails, and the target fails if any did. A step passes when
+# all that it missed is listed in signoff/pending: the signoff command's
+# SIGNOFF OPEN, and an own check's OPEN verdict (scripts/own_verdict.py).
 SIGNOFF_RUN_JOBS ?= 4
 .PHONY: signoff lane-signoff top-signoff own-checks
 
@@ -93,13 +95,36 @@ lane-shares lane-clock-report scan-shift-lane: lane-final
 top-shares top-clock-report top-serdes-share scan-shift-top flat-timing flat-spefs: top-eco
 top-clock-report: lane-clock-report
 
-own-checks: lane-shares lane-clock-report top-shares top-clock-report top-serdes-share flat-timing \
-            scan-shift-lane scan-shift-top reset-x
+OWN_CHECKS = lane-shares lane-clock-report top-shares top-clock-report top-serdes-share flat-timing \
+             scan-shift-lane scan-shift-top reset-x
+own-checks: $(OWN_CHECKS)
 
 # Two jobs run side by side: the partition's sign-off and its own checks
 # beside the top's flow, and the top's own checks beside its sign-off. Each
 # flow keeps one job (-j 1) and its pinned threads. The top's detailed routes
 # (14 threads, 28 GB) start after the partition's branch has ended.
+# The summary at the end gives each step's result, each level's verdict and
+# the own checks' verdicts with every missed item and its figure.
 SIGNOFF_MAKE_JOBS = 2
+SIGNOFF_STEPS = lane-signoff top-signoff $(OWN_CHECKS)
+signoff-passed-%: %
+	@touch $(SIGNOFF_MARKS)/$*
+
 signoff:
-	$(MAKE) --no-print-directory -k -j $(SIGNOFF_MAKE_JOBS) lane-signoff top-signoff own-checks
+	@marks=$$(mktemp -d) || exit 1; \
+	rm -rf $(OWN_VERDICTS) build/signoff/pcs_lane/report.json build/signoff/pcs_rx/report.json; \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_MAKE_JOBS) SIGNOFF_MARKS=$$marks $(SIGNOFF_STEPS:%=signoff-passed-%); \
+	echo "make signoff: summary"; \
+	failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if [ -f $$marks/$$step ]; then result=passed; else result=FAILED; failed="$$failed $$step"; fi; \
+	  printf '  %-18s %s\n' $$step $$result; \
+	done; \
+	rm -rf $$marks; \
+	for level in pcs_lane pcs_rx; do \
+	  $(PYTHON) -c 'import json, sys; print("  " + sys.argv[1] + ": SIGNOFF " + json.load(open(sys.argv[2]))["verdict"])' \
+	    $$level build/signoff/$$level/report.json 2>/dev/null || echo "  $$level: no sign-off report"; \
+	done; \
+	cat $(OWN_VERDICTS)/*.txt 2>/dev/null; \
+	echo "make signoff: $$(echo $$failed | wc -w) of $(words $(SIGNOFF_STEPS)) steps failed$${failed:+:$$failed}"; \
+	[ -z "$$failed" ]

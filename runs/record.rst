@@ -120,7 +120,7 @@ The partition's own checks passed as before (hold buffers 4.75%, SLVT
 11.79%, ``lane_clk`` 295.3 ps with 7.7 ps of skew, ``core_clk`` skew 3.6 ps).
 The misses are the pending rows ``top_core_clk_insertion``,
 ``top_skew_schedule_routed`` and ``top_serdes_input_share``, and
-``make signoff`` therefore exits non-zero. ``make handoff`` then wrote the views of
+``make signoff`` at 6c5b205 therefore exited non-zero. ``make handoff`` then wrote the views of
 both levels, all 27 files in 19 minutes (09:36 to 09:57), every check of
 its own passing, and doc/port_slack.rst, doc/pin_order.rst and
 doc/skew_schedule.rst from them.
@@ -230,7 +230,8 @@ The partition's own checks passed (hold buffers 4.75%, SLVT 11.79%,
 ``lane_clk`` 295.3 ps with 7.7 ps of skew, ``core_clk`` skew 3.6 ps). The
 misses are the pending rows ``top_core_clk_insertion``,
 ``top_lane_clk_insertion``, ``top_skew_schedule_routed`` and
-``top_flat_timing``; ``make signoff`` therefore exits non-zero.
+``top_flat_timing``; ``make signoff`` at record-5's commits therefore
+exited non-zero.
 
 record-4 (a28a947, the mended RTL)
 ----------------------------------

@@ -115,6 +115,13 @@ proc keep { key value } {
   global keys
   lappend keys "$key=$value"
 }
+# Each missed item, as miss.ITEM=FIGURE in a file of its own beside the
+# figures, for make's verdict (scripts/own_verdict.py)
+set miss_lines {}
+proc keep_miss { item figure } {
+  global miss_lines
+  lappend miss_lines "miss.$item=$figure"
+}
 
 proc mean { values } {
   return [expr { [tcl::mathop::+ {*}$values] / double([llength $values]) }]
@@ -490,6 +497,7 @@ foreach clock_name $clock_names {
     keep target.$clock_name.mean_result $mean_result
     if { $mean_result == "MISS" } {
       incr misses
+      keep_miss $clock_name.mean [format "mean %.1f ps, target %d ps +- 5%%" $mean_value $mean_target]
     }
   } else {
     say [format "  %-12s mean %6.1f ps, target %d at the top    skew %5.1f ps, limit %d  %s" \
@@ -500,6 +508,7 @@ foreach clock_name $clock_names {
   keep target.$clock_name.skew_result $skew_result
   if { $skew_result == "MISS" } {
     incr misses
+    keep_miss $clock_name.skew [format "skew %.1f ps, limit %d ps" $skew_value $skew_limit]
   }
 }
 
@@ -553,6 +562,8 @@ if { $design == "pcs_rx" } {
     set result [expr { abs($difference) <= 15 && abs($measured) <= $offset_limit ? "PASS" : "MISS" }]
     if { $result == "MISS" } {
       incr schedule_misses
+      keep_miss schedule.[expr { $row_number + 1 }] [format "%s at %.1f ps against %.1f ps, %+.1f ps off, limit 15 ps and %d ps either way" \
+        $group $measured $target $difference $offset_limit]
     }
     say [format "  %-16s %5d %8.1f %9.1f %8.1f %9.1f  %-6s %s" $group [llength $pins] $target \
       $measured $difference $worst $result [lindex $pins 0]]
@@ -577,6 +588,13 @@ puts $stream [join $lines \n]
 close $stream
 set stream [open $out_file w]
 puts $stream [join $keys \n]
+close $stream
+set stream [open [file rootname $out_file].misses w]
+puts $stream "result=[expr { [llength $miss_lines] > 0 ? "MISS" : "PASS" }]"
+puts $stream "miss_count=[llength $miss_lines]"
+foreach line $miss_lines {
+  puts $stream $line
+}
 close $stream
 puts "Report in $report_file, figures in $out_file"
 

@@ -104,6 +104,16 @@ puts $stream "worst_port=[lindex $worst 2]"
 puts $stream "limit_ps=$limit"
 puts $stream "result=$result"
 close $stream
+# The verdict's file beside the figures, for make's verdict (scripts/own_verdict.py)
+set stream [open [file rootname $out_file].misses w]
+puts $stream "result=$result"
+if { $result eq "MISS" } {
+  puts $stream "miss_count=1"
+  puts $stream [format "miss.share=%.1f ps at %s from %s, limit %s ps" $high [lindex $worst 1] [lindex $worst 2] $limit]
+} else {
+  puts $stream "miss_count=0"
+}
+close $stream
 puts [format "SerDes input share of %s: %.1f to %.1f ps over %d pins (worst %s from %s), limit %s ps: %s" \
   $design $low $high [llength $shares] [lindex $worst 1] [lindex $worst 2] $limit $result]
 if { $result eq "MISS" } {

@@ -5,19 +5,14 @@ import argparse
 import os
 import sys
 
+from key_value import read_pairs
+
 
 def read_keys(path):
-    keys = {}
-    with open(path, encoding="utf-8") as stream:
-        for number, line in enumerate(stream, 1):
-            line = line.rstrip("\n")
-            if not line:
-                continue
-            key, sign, value = line.partition("=")
-            if not sign or not key:
-                sys.exit(f"skew_schedule: line {number} of {path} is not key=value: {line}")
-            keys[key] = value
-    return keys
+    try:
+        return {key: value for _, key, value in read_pairs(path)}
+    except ValueError as error:
+        sys.exit(f"skew_schedule: {error}")
 
 
 def local(path):

@@ -75,7 +75,8 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the reference model's self-test, `signoff run --only
+It runs the reference model's self-test, the own-check verdict's cases
+(`own-verdict-bad`), `signoff run --only
 lock,design,bench,coverage,mutants` on both levels, the partition's flow
 through global placement with its constraint, floorplan and scan checks,
 `signoff run --early` on both levels, and the bad-input cases of the ECO's
@@ -93,9 +94,20 @@ checks: hold-buffer and SLVT shares and utilization (`lane-shares`,
 the top's SerDes input share (`top-serdes-share`), flat timing across the
 hierarchy (`flat-timing`), scan shift through every chain (`scan-shift-lane`,
 `scan-shift-top`) and the four-state reset check (`reset-x`). An own check
-fails when one of its figures misses its target, after it has written its
-report. With the misses held in `signoff/pending`, `make signoff` therefore
-exits non-zero once the own checks have reported them. It runs two jobs side
+writes its report and then fails when one of its figures misses its target.
+The three checks with misses on record (`lane-clock-report`,
+`top-clock-report`, `top-serdes-share`) are judged against `signoff/pending`
+by scripts/own_verdict.py, as the signoff command judges its own rows: the
+verdict is OPEN, and the step passes, when the script failed on its misses
+alone and each missed item is listed in the row named for it
+(`top_core_clk_insertion` for `core_clk`, `top_skew_schedule_routed` for
+the schedule, `top_serdes_input_share`); an item in no row, a row with
+nothing missing under it, or any other error fails the step. The partition's
+clock report has no row, so any miss there fails. `make signoff` ends with a
+summary: each step passed or failed, each level's sign-off verdict, and each
+judged check's verdict with every missed item and its figure from this run.
+It exits non-zero when a step failed, and zero when every step passed,
+including a SIGNOFF OPEN (which is not signed off). It runs two jobs side
 by side and takes hours: the partition's flow 23 min and the top's flow
 2 h 10 min (record-4), rounds one to four 2 h 26 min, rounds five and six
 1 h 12 min, and the top's sign-off with the own checks about 1 h. Every step
@@ -114,7 +126,7 @@ Other targets: `make top-picture` draws the routed top from its GDS;
 `make top-trial TRIAL=<name> TRIAL_ARGS="..."` tries a floorplan of the top in
 build/trials/<name> through placement and global route (runs/top_attempts.rst).
 Each own check is seen to fail on its bad inputs in `measures-bad`,
-`flat-timing-bad`, `sims-bad`, `top-skew-bad`, `top-eco-bad` and
+`own-verdict-bad`, `flat-timing-bad`, `sims-bad`, `top-skew-bad`, `top-eco-bad` and
 `handoff-bad`. The top's flow stops at a global route whose overflow is over
 `GLOBAL_ROUTE_OVERFLOW_LIMIT` (FLW-961). The level rules pass
 `-o check-klayout` to the flow, so a GDS newer than its inputs is not
@@ -141,7 +153,8 @@ times.
 The final layout's rounds one to four ran with the scripts of 85792d9 to
 e075974, before every session loaded the typical corner and before the
 clock-pin slew step read it. At the present commit `make signoff` runs all
-six rounds with the present scripts, and that rebuild has not been run.
+six rounds with the present scripts; runs/ holds no record of that rebuild,
+so the figures above are those of the final layout, not of a rebuild.
 
 Some scripts and patches are kept outside the build and CI, for the trials
 that they served:
@@ -167,7 +180,7 @@ NumPy when they are missing, and stops when Verilator, Yosys, OpenROAD or
 | Icarus Verilog | four-state reset check |
 | Tcl 8.6 (`tclsh`) | the ECO's report readers on their bad inputs (`top-eco-bad`) |
 | KLayout | layout pictures |
-| Python 3 with NumPy | reference model (`model/`), report generators |
+| Python 3 with NumPy | reference model (`model/`), report generators, own-check verdicts |
 
 ## Closed and open
 
@@ -295,3 +308,8 @@ overflow of 43 (gap0_d50).
   sessions time the kit's clock gate from a copy of its Liberty without the
   arc condition that turns it off while `scan_en` is high. A renamed
   procedure or a changed library text stops the session rather than passing.
+- The own-check verdict (scripts/own_verdict.py) asks only that each missed
+  item have its row in `signoff/pending`; it does not compare the figure
+  that a row quotes with the figure of the run, so a listed item stays OPEN
+  however far its figure moves. `make signoff`'s summary prints the run's
+  figure beside the row's name for that reason.

@@ -73,6 +73,10 @@ def log_errors(path):
         return re.findall(r"\[ERROR ([A-Z]+-[0-9]+)\]", stream.read())
 
 
+def counted(number, noun):
+    return f"{number} {noun}" + ("" if number == 1 else "s")
+
+
 def judge(arguments):
     patterns = []
     for text in arguments.row:
@@ -131,9 +135,10 @@ def judge(arguments):
         verdict = "PASS"
     head = f"{arguments.check}: {verdict}"
     if verdict == "OPEN":
-        head += f", {len(misses)} missed items, each listed in {arguments.pending}"
+        head += f", {counted(len(misses), 'missed item')}, each listed in {arguments.pending}"
     elif misses or stale:
-        head += f", {len(unlisted)} missed items in no row, {len(stale)} rows with nothing missing"
+        head += (f", {counted(len(unlisted), 'missed item')} in no row, "
+                 f"{counted(len(stale), 'row')} with nothing missing")
     return verdict, [head] + lines
 
 

@@ -20,6 +20,42 @@ within 6 hours of its start, and ``make signoff`` at 1fc4f9b runs for about
 run must also become shorter to end in one session (the section "Fitting
 the record into one session").
 
+Own-check verdicts on a partial rebuild (7edd318, dc097d7)
+----------------------------------------------------------
+
+On 2026-12-27 a replaced machine, with build/ linked to an empty cache
+folder, ran from a checkout of 7edd318, the commit that judges the own
+checks' misses against ``signoff/pending`` (README, "Commands"); the top's
+measures below ran at dc097d7, which changes only the verdict's wording. It
+is not a record run of ``make signoff``:
+
+- ``make top-final`` ran the partition's flow from synthesis, its three
+  views (01:33 to about 02:05) and then the top's base flow; the top's
+  4_1_cts.odb was written by 02:35.
+- ``make -o lane-final lane-clock-report``: ``lane-clock-report: PASS``,
+  with ``lane_clk`` 295.3 ps mean and 7.7 ps of skew and ``core_clk``
+  328.8 ps mean and 3.6 ps of skew, record-5's figures.
+- measures-bad's partition cases (shares bad and empty, clock on the placed,
+  damaged and skewed databases) passed; on the skewed database the verdict
+  failed the ``lane_clk`` skew of 551.7 ps as in no row.
+- measures-bad's top cases on the top's 4_1_cts.odb (shares bad, clock
+  targets with a bad partition file and a bad schedule) passed; the verdict
+  failed 16 items in no row (``lane_clk_0`` to ``lane_clk_7``, mean and
+  skew) beside 2 ``core_clk`` items and 32 schedule items that rows list.
+- ``make top-clock-report TOP_MEASURE_STAGE=4_1_cts`` (placement estimate)
+  read ``core_clk`` at 658.0 ps mean and 101.5 ps of skew, the eight lane
+  clocks at 387.2 to 387.5 ps mean (a miss that round five mends) and all 96
+  scheduled offsets within their window. Its verdict was FAIL: 8 items in no
+  row, and ``top_skew_schedule_routed`` with nothing missing under it at
+  that stage. doc/skew_schedule.rst, which the run wrote, was restored to
+  the final layout's.
+
+Not run here: the top's routed flow to its end, the six ECO rounds, either
+level's sign-off, and the own checks on the final layout, so the OPEN
+verdicts of ``top-clock-report`` and ``top-serdes-share`` on the final
+layout were not seen; nor were measures-bad's two SerDes share cases, which
+read the final databases.
+
 record-5, rounds five and six (the final layout)
 ------------------------------------------------
 

@@ -48,7 +48,9 @@ top-shares:
 # misses are all listed in the rows named by PATTERN=ROW is OPEN and passes,
 # an item in no row or a row with nothing missing under it fails, and so does
 # a run that stopped on any other error. The verdicts are kept in
-# build/measures/verdicts for make signoff's summary.
+# build/measures/verdicts for make signoff's summary. The rows describe the
+# final layout, so at an earlier TOP_MEASURE_STAGE the verdict can fail on
+# items that the later ECO rounds mend, or on a row whose items meet there.
 OWN_VERDICTS = $(MEASURES_WORK)/verdicts
 # $(call own_verdict,target,figures,log,miss error,PATTERN=ROW ...), after the check's status is in $$status
 own_verdict = $(PYTHON) scripts/own_verdict.py --check $(1) --status $$status --misses $(basename $(2)).misses --log $(3) \

@@ -31,7 +31,8 @@ is not a record run of ``make signoff``:
 
 - ``make top-final`` ran the partition's flow from synthesis, its three
   views (01:33 to about 02:05) and then the top's base flow; the top's
-  4_1_cts.odb was written by 02:35.
+  4_1_cts.odb was written by 02:35. Its rounds ran at the commits above,
+  whose changes are not inputs of any flow stage or ECO round.
 - ``make -o lane-final lane-clock-report``: ``lane-clock-report: PASS``,
   with ``lane_clk`` 295.3 ps mean and 7.7 ps of skew and ``core_clk``
   328.8 ps mean and 3.6 ps of skew, record-5's figures.
@@ -50,11 +51,18 @@ is not a record run of ``make signoff``:
   that stage. doc/skew_schedule.rst, which the run wrote, was restored to
   the final layout's.
 
-Not run here: the top's routed flow to its end, the six ECO rounds, either
-level's sign-off, and the own checks on the final layout, so the OPEN
-verdicts of ``top-clock-report`` and ``top-serdes-share`` on the final
-layout were not seen; nor were measures-bad's two SerDes share cases, which
-read the final databases.
+- The top's base flow ended its detailed route at about 03:44, and ``make
+  top-eco`` began round one (variant ``eco``, 03:44 to 04:46, with one route
+  restart). On round one's database and extraction, ``make top-serdes-share
+  TOP_MEASURE_ODB=... TOP_MEASURE_SPEF=...`` read 39.7 to 42.8 ps over 1280
+  pins, worst ``u_lane_4/serdes_data[37]`` (record-5's final figures), and
+  its verdict was ``top-serdes-share: OPEN, 1 missed item``, listed as
+  ``top_serdes_input_share``; the step exited 0.
+
+Not run here: ECO rounds two to six, either level's sign-off, and the own
+checks on the final layout, so the OPEN verdict of ``top-clock-report`` on
+the final layout was not seen; nor were measures-bad's two SerDes share
+cases, which read the final databases.
 
 record-5, rounds five and six (the final layout)
 ------------------------------------------------

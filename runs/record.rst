@@ -20,11 +20,11 @@ within 6 hours of its start, and ``make signoff`` at 1fc4f9b runs for about
 run must also become shorter to end in one session (the section "Fitting
 the record into one session").
 
-Own-check verdicts on a partial rebuild (7edd318, dc097d7)
+Own-check verdicts on a partial rebuild (412d7b0, dc097d7)
 ----------------------------------------------------------
 
 On 2026-12-27 a replaced machine, with build/ linked to an empty cache
-folder, ran from a checkout of 7edd318, the commit that judges the own
+folder, ran from a checkout of 412d7b0, the commit that judges the own
 checks' misses against ``signoff/pending`` (README, "Commands"); the top's
 measures below ran at dc097d7, which changes only the verdict's wording. It
 is not a record run of ``make signoff``:

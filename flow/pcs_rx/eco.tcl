@@ -11,6 +11,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source [file join [file dirname [file normalize [info script]]] route_violations.tcl]
 source [file join [file dirname [file normalize [info script]]] slew_violators.tcl]
 source [file join [file dirname [file normalize [info script]]] eco_lib.tcl]
+source [file join [file dirname [file normalize [info script]]] .. common clock_arrival.tcl]
 set source_dir $::env(ECO_SOURCE_DIR)
 source_env_var_if_exists PLATFORM_TCL
 eco_open $source_dir
@@ -176,9 +177,8 @@ puts "ECO slew buffers: $index"
 eco_report "after slew buffers"
 
 # Clock-pin slew, at sign-off's corners (eco_lib.tcl)
-# The buffers' delay counts in the repairs that follow. (Placed before any
-# repair, insert_buffer crashed in the legalizer's grid.)
-buffer_slow_clock_pins
+# The leaf drivers that it changes count in the repairs that follow.
+mend_slow_clock_pins
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 eco_report "after setup repair"

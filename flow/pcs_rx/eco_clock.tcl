@@ -2,9 +2,10 @@
 # Takes delay cells off the lane clocks' partition pins where the insertion
 # through the hierarchy is over its target, gives the driver of each
 # scheduled SRAM clock group outside its window the threshold flavour that
-# brings it nearest its target, and buffers the clock pins over sign-off's
-# slew limit at its corners. Setup and hold are then repaired in the trim
-# round's passes, and the chain outputs mended as in round four.
+# brings it nearest its target, and mends the clock pins over sign-off's
+# slew limit at its corners by a stronger leaf driver or a copy of it, no
+# later than their branch's latest pin. Setup and hold are then repaired in
+# the trim round's passes, and the chain outputs mended as in round four.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source [file join [file dirname [file normalize [info script]]] route_violations.tcl]
@@ -194,7 +195,7 @@ puts "ECO schedule cells swapped: $swapped"
 eco_report "schedule"
 
 # Clock-pin slew, at sign-off's corners (eco_lib.tcl)
-buffer_slow_clock_pins
+mend_slow_clock_pins
 
 legalize_changed "clocks" $before_cells
 estimate_moved "clocks" $before_cells

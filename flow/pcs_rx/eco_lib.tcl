@@ -423,37 +423,288 @@ proc slow_clock_pins { } {
   return $slow
 }
 
-# Each net's slow pins get a buffer of their own at their centroid
-proc buffer_slow_clock_pins { } {
-  set slow [slow_clock_pins]
-  if { [dict size $slow] > $::env(ECO_CLOCK_BUFFERS_MAX) } {
-    error "ECO would buffer [dict size $slow] clock nets, more than $::env(ECO_CLOCK_BUFFERS_MAX)"
-  }
-  set units [[ord::get_db_block] getDbUnitsPerMicron]
-  set index 0
-  dict for {net pins} $slow {
-    set x 0.0
-    set y 0.0
-    foreach pin $pins {
-      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found px py
-      set x [expr { $x + $px }]
-      set y [expr { $y + $py }]
+# Mending a slow clock pin
+# A buffer stage in front of the slow pins (this step up to commit 97829aa)
+# met the slew limit and made those pins later than every other sink of
+# their clock: in record-5's round five, three u_check.lane_code pins on two
+# leaf nets of core_clk went from 63.5 ps to 10.2 ps at TT and arrived 21.3 ps
+# after the tree's latest sink, which raised the core_clk skew through the
+# hierarchy from 133.5 to 154.8 ps. Each slow net is now mended without a
+# stage:
+#   1. its leaf driver takes the next stronger size of ECO_CLOCK_DRIVERS
+#      (same threshold flavour), the first that does;
+#   2. else a copy of the driver, fed from the driver's own input net and
+#      placed at the slow pins' centroid, takes the slow pins, in the first
+#      size from the driver's own upward that does.
+# A change does when every clock pin on the mended nets is within the slew
+# limit less its margin at ECO_CLOCK_SLEW_CORNERS, and every register clock
+# pin of the branch (the driver's input net and the nets of all buffers on
+# it) arrives at SS no later than the branch's latest pin just before the
+# change and no earlier than the clock's earliest register pin before the
+# step. A net that no change mends is left and named; the next round reads
+# its pins again.
+#
+# On the base flow's database of 6c5b205 and later (probes on its
+# extraction): a stronger driver brought clknet_leaf_16_u_check.code_clk's two
+# slow pins from 59.5 to 54.9 ps (BUFx10) and earlier, but made
+# lane_code[139] on clknet_leaf_13, the branch's latest pin, 0.4 to 1.8 ps
+# later, so the net whose slow pins arrive latest goes first. lane_code[139]
+# read 55.9 ps at best (BUFx24) behind its wire, which only the copy near it
+# shortens.
+#
+# A stronger driver is judged on the parasitics in force (the extraction),
+# which it leaves valid. A copy changes the pins of three nets, so they are
+# estimated again from their placement, and the copy is judged against the
+# same estimate of the branch just before it: that estimate read the
+# branch's pins 16 to 44 ps later than their extraction on the probe. The
+# nets of a stronger driver are estimated so too once it is kept. (Read with
+# the placement's estimator chosen (est::set_parasitics_src) for those
+# nets, the probe's figures were the same to 0.1 ps, and the resizer then
+# stopped on EST-0104, "inconsistent parasitics state".)
+
+# Register clock pins of the branch below a net: on the net and on the nets
+# of the buffers that it drives
+proc branch_clock_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
     }
-    set x [expr { $x / [llength $pins] / $units }]
-    set y [expr { $y / [llength $pins] / $units }]
-    insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -net $net -load_pins $pins \
-      -location [list $x $y] -buffer_name eco_clock_slew_$index -net_name eco_clock_slew_net_$index
-    incr index
-  }
-  puts "ECO clock-pin slew: $index buffers"
-  foreach pins [dict values $slow] {
-    foreach pin $pins {
-      foreach corner $::env(ECO_CLOCK_SLEW_CORNERS) {
-        puts [format "ECO clock pin %s: %.1f ps at %s after buffering" [get_full_name $pin] [corner_slew $pin $corner] $corner]
+    set inst [$iterm getInst]
+    if { [$inst isBlock] } {
+      continue
+    }
+    set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if { [get_property $pin is_clock] } {
+      lappend pins $pin
+      continue
+    }
+    foreach out [$inst getITerms] {
+      if { [$out isOutputSignal] && [$out getNet] ne "NULL" } {
+        lappend pins {*}[net_clock_pins [$out getNet]]
       }
     }
   }
-  return $index
+  return $pins
+}
+proc net_clock_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && ![[$iterm getInst] isBlock] } {
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if { [get_property $pin is_clock] } {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+proc earliest_register_pin { clock } {
+  set earliest {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if { [[[sta::sta_to_db_pin $pin] getInst] isBlock] } {
+      continue
+    }
+    set arrival [slow_clock_arrival_ps $pin $clock]
+    if { $earliest eq {} || $arrival < $earliest } {
+      set earliest $arrival
+    }
+  }
+  if { $earliest eq {} } {
+    error "ECO clock-pin slew: no register of $clock"
+  }
+  return $earliest
+}
+proc latest_arrival { pins clock } {
+  set latest {}
+  foreach pin $pins {
+    set arrival [slow_clock_arrival_ps $pin $clock]
+    set latest [expr { $latest eq {} ? $arrival : max($latest, $arrival) }]
+  }
+  return $latest
+}
+# Why a change does not do, or {} when it does
+proc clock_change_fault { nets branch clock latest earliest } {
+  set limit [expr { $::env(ECO_CLOCK_SLEW) - $::env(ECO_CLOCK_SLEW_MARGIN) }]
+  foreach net $nets {
+    foreach pin [net_clock_pins $net] {
+      foreach corner $::env(ECO_CLOCK_SLEW_CORNERS) {
+        set slew [corner_slew $pin $corner]
+        if { $slew > $limit } {
+          return [format "%s %.1f ps at %s" [get_full_name $pin] $slew $corner]
+        }
+      }
+    }
+  }
+  foreach pin $branch {
+    set arrival [slow_clock_arrival_ps $pin $clock]
+    if { $arrival > $latest || $arrival < $earliest } {
+      return [format "%s arrives at %.1f ps, outside %.1f to %.1f ps" [get_full_name $pin] $arrival $earliest $latest]
+    }
+  }
+  return {}
+}
+# Estimates of nets whose pins changed, and the delays again
+proc estimate_placed { nets } {
+  foreach net $nets {
+    set sta_net [sta::find_net [$net getName]]
+    if { $sta_net in {NULL {}} } {
+      error "ECO found no timing net for [$net getName]"
+    }
+    est::estimate_parasitic_net $sta_net
+  }
+  sta::delays_invalid
+}
+# Sizes of ECO_CLOCK_DRIVERS from a master's own (or the next stronger) up,
+# in its threshold flavour
+proc driver_sizes { master stronger } {
+  if { ![regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_(L|R|SL))$} $master -> stem suffix] } {
+    return {}
+  }
+  set at [lsearch -exact $::env(ECO_CLOCK_DRIVERS) $stem]
+  if { $at < 0 } {
+    return {}
+  }
+  set sizes {}
+  foreach size [lrange $::env(ECO_CLOCK_DRIVERS) [expr { $stronger ? $at + 1 : $at }] end] {
+    if { [get_lib_cells -quiet */$size$suffix] ne "" } {
+      lappend sizes $size$suffix
+    }
+  }
+  return $sizes
+}
+proc mend_slow_clock_pins { } {
+  set slow [slow_clock_pins]
+  if { [dict size $slow] > $::env(ECO_CLOCK_BUFFERS_MAX) } {
+    error "ECO would mend [dict size $slow] clock nets, more than $::env(ECO_CLOCK_BUFFERS_MAX)"
+  }
+  set block [ord::get_db_block]
+  # Each net's driver and clock, and each clock's earliest register pin,
+  # before any change
+  set earliest [dict create]
+  set plans {}
+  dict for {net_name pins} $slow {
+    set driver [[$block findNet $net_name] getFirstOutput]
+    if { $driver eq "NULL" } {
+      error "ECO clock-pin slew: $net_name has no driver"
+    }
+    set driver [$driver getInst]
+    set master [[$driver getMaster] getName]
+    set input [$driver findITerm A]
+    if { $input eq "NULL" || [$input getNet] eq "NULL" || [driver_sizes $master 0] eq {} } {
+      error "ECO clock-pin slew: the driver [$driver getName] ($master) of $net_name is not a buffer of ECO_CLOCK_DRIVERS"
+    }
+    set clocks [lsort -unique [lmap clock [get_property [lindex $pins 0] clocks] { get_name $clock }]]
+    if { [llength $clocks] != 1 } {
+      error "ECO clock-pin slew: $net_name carries [llength $clocks] clocks"
+    }
+    set clock [lindex $clocks 0]
+    if { ![dict exists $earliest $clock] } {
+      dict set earliest $clock [earliest_register_pin $clock]
+    }
+    lappend plans [list [latest_arrival $pins $clock] $net_name $pins [$driver getName] $master \
+      [[$input getNet] getName] $clock]
+  }
+  set mended 0
+  set copies 0
+  set left {}
+  foreach plan [lsort -real -decreasing -index 0 $plans] {
+    lassign $plan slowest net_name pins driver_name master parent_name clock
+    set net [$block findNet $net_name]
+    set parent [$block findNet $parent_name]
+    set branch [branch_clock_pins $parent]
+    set latest [latest_arrival $branch $clock]
+    set first [dict get $earliest $clock]
+    puts [format "ECO clock net %s: driver %s (%s), %d slow pins, branch of %d pins latest at %.1f ps, %s earliest at %.1f ps" \
+      $net_name $driver_name $master [llength $pins] [llength $branch] $latest $clock $first]
+    set change {}
+    # 1. A stronger driver
+    foreach size [driver_sizes $master 1] {
+      replace_cell $driver_name $size
+      set fault [clock_change_fault [list $net] $branch $clock $latest $first]
+      puts "ECO clock net $net_name: driver $size, [expr { $fault eq {} ? {does} : "not: $fault" }]"
+      if { $fault eq {} } {
+        set change "driver $size"
+        break
+      }
+    }
+    if { $change ne {} } {
+      estimate_placed [list $parent $net]
+    } else {
+      replace_cell $driver_name $master
+      # 2. A copy of the driver at the slow pins, against the branch as
+      # estimated from the placement just before it
+      estimate_placed [list $parent $net]
+      set latest [latest_arrival $branch $clock]
+      set x 0.0
+      set y 0.0
+      foreach pin $pins {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found px py
+        set x [expr { $x + $px }]
+        set y [expr { $y + $py }]
+      }
+      # A later round's copies take names that no earlier round's hold.
+      set serial $copies
+      while { [$block findInst eco_clock_split_$serial] ne "NULL" || [$block findNet eco_clock_split_net_$serial] ne "NULL" } {
+        incr serial
+      }
+      set copy_name eco_clock_split_$serial
+      set copy [odb::dbInst_create $block [[$block findInst $driver_name] getMaster] $copy_name]
+      set copy_net [odb::dbNet_create $block eco_clock_split_net_$serial]
+      if { $copy eq "NULL" || $copy_net eq "NULL" } {
+        error "ECO clock-pin slew: no copy $copy_name of $driver_name made"
+      }
+      $copy_net setSigType CLOCK
+      [$copy findITerm A] connect $parent
+      [$copy findITerm Y] connect $copy_net
+      foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      $copy setLocation [expr { round($x / [llength $pins]) }] [expr { round($y / [llength $pins]) }]
+      $copy setPlacementStatus PLACED
+      estimate_placed [list $parent $net $copy_net]
+      puts [format "ECO clock net %s: copy %s at (%.2f, %.2f) um, branch latest at %.1f ps before it" $net_name $copy_name \
+        [expr { $x / [llength $pins] / [$block getDbUnitsPerMicron] }] [expr { $y / [llength $pins] / [$block getDbUnitsPerMicron] }] $latest]
+      foreach size [driver_sizes $master 0] {
+        if { $size ne $master } {
+          replace_cell $copy_name $size
+          estimate_placed [list $parent $copy_net]
+        }
+        set fault [clock_change_fault [list $net $copy_net] $branch $clock $latest $first]
+        puts "ECO clock net $net_name: copy $copy_name $size, [expr { $fault eq {} ? {does} : "not: $fault" }]"
+        if { $fault eq {} } {
+          set change "copy $copy_name $size"
+          break
+        }
+      }
+      if { $change eq {} } {
+        # The copy goes, and the pins return to their net.
+        foreach pin $pins {
+          set iterm [sta::sta_to_db_pin $pin]
+          $iterm disconnect
+          $iterm connect $net
+        }
+        odb::dbInst_destroy $copy
+        odb::dbNet_destroy $copy_net
+        estimate_placed [list $parent $net]
+        lappend left $net_name
+        puts "ECO clock net $net_name: left, no change does"
+        continue
+      }
+      incr copies
+    }
+    incr mended
+    foreach pin $branch {
+      set slews [lmap corner $::env(ECO_CLOCK_SLEW_CORNERS) { format "%.1f ps at %s" [corner_slew $pin $corner] $corner }]
+      puts [format "ECO clock pin %s: %s, arrival %.1f ps at SS, after %s" [get_full_name $pin] \
+        [join $slews ", "] [slow_clock_arrival_ps $pin $clock] $change]
+    }
+  }
+  puts "ECO clock-pin slew: $mended nets mended, $copies by a copy of their driver;\
+    [llength $left] left[expr { [llength $left] > 0 ? " ([join $left])" : {} }]"
+  return $mended
 }
 
 # Nets of the cells that legalization moved, estimated again from their

@@ -87,7 +87,8 @@ export ECO_HOLD_MARGIN  = 8
 export ECO_CLOCK_SLEW   = 60
 export ECO_CLOCK_SLEW_MARGIN  = 5
 export ECO_CLOCK_SLEW_CORNERS = typical
-export ECO_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+# Buffer sizes, weakest first, for a leaf driver that mends a slow clock pin
+export ECO_CLOCK_DRIVERS = BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24
 export ECO_CLOCK_BUFFERS_MAX = 20
 export ECO_BRANCH_BUFFER = BUFx16f_ASAP7_75t_L
 export ECO_SLEW_BUFFER  = BUFx12f_ASAP7_75t_R
@@ -100,7 +101,7 @@ export ECO_PAD_SITES        = 1
 # Threads of the round's detailed route alone (see DETAILED_ROUTE_THREADS)
 export ECO_ROUTE_THREADS    = $(DETAILED_ROUTE_THREADS)
 TOP_ECO_SETTINGS = $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) \
-                   $(ECO_CLOCK_SLEW) $(ECO_CLOCK_SLEW_MARGIN) $(ECO_CLOCK_SLEW_CORNERS) $(ECO_CLOCK_BUFFER) $(ECO_CLOCK_BUFFERS_MAX) $(ECO_BRANCH_BUFFER) $(ECO_SLEW_BUFFER) \
+                   $(ECO_CLOCK_SLEW) $(ECO_CLOCK_SLEW_MARGIN) $(ECO_CLOCK_SLEW_CORNERS) $(ECO_CLOCK_DRIVERS) $(ECO_CLOCK_BUFFERS_MAX) $(ECO_BRANCH_BUFFER) $(ECO_SLEW_BUFFER) \
                    $(ECO_PORT_SKEW_SHARE) $(ECO_PORT_SKEW_MARGIN) $(ECO_PORT_SKEW_PASSES) \
                    $(ECO_PORT_SKEW_SKIP) $(ECO_ROUTE_ATTEMPTS) $(ECO_PAD_SITES)
 # Round three: sign-off read one setup endpoint under 10 ps at SS and 17 hold
@@ -136,7 +137,7 @@ export ECO_LAST_PORT_HOLD_MARGIN = 20
 TOP_LAST_HOLD_SETTINGS = $(ECO_PAD_SITES) $(ECO_ROUTE_ATTEMPTS) $(ECO_TRIM_SETUP_MARGIN) $(ECO_LAST_PORT_HOLD_MARGIN) \
                          $(ECO_MEND_MAX) $(ECO_MEND_CELLS)
 TOP_CLOCK_SETTINGS = $(TOP_TRIM_SETTINGS) $(ECO_PORT_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) \
-                     $(ECO_CLOCK_SLEW) $(ECO_CLOCK_SLEW_MARGIN) $(ECO_CLOCK_SLEW_CORNERS) $(ECO_CLOCK_BUFFER) \
+                     $(ECO_CLOCK_SLEW) $(ECO_CLOCK_SLEW_MARGIN) $(ECO_CLOCK_SLEW_CORNERS) $(ECO_CLOCK_DRIVERS) \
                      $(ECO_CLOCK_BUFFERS_MAX) $(ECO_SCHEDULE_WINDOW) $(LANE_CLOCK_INSERTION)
 
 # The content that decides a round: its source's results, its script, the
@@ -205,13 +206,16 @@ top-eco4-clocks: top-eco4 lane-clock-report
 # The ECO's route check must count the violations of a report that has two,
 # and refuse a missing report and one with a line it does not understand;
 # its slew report reader likewise lists two pins and refuses a garbled row
-# and an empty report beside a count of violations, and its clock-pin slew
-# reader refuses a garbled line and an empty report.
+# and an empty report beside a count of violations, its clock-pin slew
+# reader refuses a garbled line and an empty report, and its clock-pin mend
+# refuses a change that leaves a pin slow, later than its branch's latest pin
+# or earlier than the clock's earliest.
 .PHONY: top-eco-bad
 top-eco-bad:
 	tclsh tests/cases/route_violations_bad.tcl
 	tclsh tests/cases/slew_report_bad.tcl
 	tclsh tests/cases/clock_slew_bad.tcl
+	tclsh tests/cases/clock_mend_bad.tcl
 
 # Worst slack of each clock on the placed top, from the partitions' views
 top-timing: top-place

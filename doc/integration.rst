@@ -10,7 +10,9 @@ what chip integration needs in order to place, connect and time the block.
 Figures on this page come from the routed databases of the top (record-5
 after its sixth ECO round) and the partition (record-4's layout, which
 record-5 reuses), and from the views that ``make handoff`` wrote from them.
-Each figure names the run that made it.
+Each figure names the run that made it. The present scripts make a slightly
+different top, record-6 (runs/record.rst), whose clocks are given below
+where they differ; no hand-off views have been written from it yet.
 
 Clocks
 ------
@@ -228,8 +230,9 @@ integration:
   (doc/port_slack.rst). The block meets the ``fec_`` budgets above with
   little to spare, and the NIC should not count on more.
 - ``core_clk`` insertion through the hierarchy is 677.2 ps routed, with
-  154.8 ps of skew, against 600 ps. ``lane_clk`` is 362.0 to 363.7 ps,
-  within 5% of 350 ps. The NIC should balance its trees to the routed
+  154.8 ps of skew, against 600 ps (record-5); on record-6's round six it
+  is 677.0 ps with 133.2 ps of skew. ``lane_clk`` is 362.0 to 363.7 ps on
+  both, within 5% of 350 ps. The NIC should balance its trees to the routed
   figures, not to the targets.
 - The top's input buffer and wire take 39.7 to 42.8 ps of the SerDes input
   path at SS, against the 40 ps that the partition leaves the top. The path

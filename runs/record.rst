@@ -1,4 +1,4 @@
-Record runs of make signoff (record-1 to record-5)
+Record runs of make signoff (record-1 to record-6)
 ==================================================
 
 The release is judged on one run of ``make signoff`` from a clean checkout of
@@ -19,6 +19,141 @@ within 6 hours of its start, and ``make signoff`` at 1fc4f9b runs for about
 7 h 30 min on this machine (record-3's stage times, below), so the record
 run must also become shorter to end in one session (the section "Fitting
 the record into one session").
+
+record-6 (the clock-pin mend of 02c9447, rounds one to six again)
+------------------------------------------------------------------
+
+On 2026-12-27 a new session found the partial rebuild's build folder (the
+next section) on the same machine and resumed it from a fresh checkout of
+02c9447, with build/ linked to it. The checkout's files were dated back to
+before the build's results (``git ls-files -z | xargs -0 touch -h -d``), so
+that the flow's date rules took the partition's flow and the top's base flow
+as built: no input of either has changed in content since 412d7b0, at which
+the partial rebuild ran them (global route overflow 2, FLW-0960, and no
+detailed-route violation, as in record-4). 02c9447 changes the ECO's
+clock-pin slew step (runs/top_eco.rst, step 6) and the rounds' settings, so
+make ran all six rounds again, with the present scripts, in ``make -k -j 2
+-o top-final -o lane-final top-signoff own-checks`` from 06:38, which runs
+the top's sign-off and the own checks after them (what of that ran is at the
+end of this section). The partition was not signed off
+again; its flow's inputs are those of record-5's partition, and its own
+checks gave record-5's figures (hold buffers 4.75%, SLVT 11.79%,
+``lane_clk`` 295.3 ps with 7.7 ps of skew, ``core_clk`` skew 3.6 ps).
+
+Probes before the rounds
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Five probe sessions (scratch scripts, not kept) on the base flow's
+database and extraction, with the three
+corners loaded and the step run where round one runs it (after
+``repair_design``), read three clock pins over 55 ps at TT on two leaf nets
+of ``u_check.code_clk``, both driven by a BUFx8 from one branch net of 48
+register clock pins:
+
+- ``clknet_leaf_16``: ``lane_code[124]`` and ``[138]`` at 59.5 ps, arriving
+  at 732.4 ps at SS. BUFx10 read 54.9 ps and 724.8 ps, but made
+  ``lane_code[139]`` on the other leaf, the branch's latest pin, 0.4 ps
+  later (1.8 ps with BUFx12f), so the step takes the net whose slow pins
+  arrive latest first.
+- ``clknet_leaf_13``: ``lane_code[139]`` at 63.3 ps and 744.9 ps, 69 um west
+  of its driver. A stronger driver read 60.1 ps (BUFx10) down to 55.9 ps
+  (BUFx24). A copy of the driver at the pin, on the branch net, read 7.8 ps
+  and 661.0 ps (placement estimate): the branch net's estimate reaches
+  that spot before it reaches the leaf's driver.
+- ``repair_timing`` ran after the step. With ``est::set_parasitics_src``
+  switched to the placement's estimator for the changed nets (the figures
+  were the same to 0.1 ps), it had stopped on EST-0104.
+
+The rounds
+~~~~~~~~~~
+
+======= ====== ================================================= ================================ ============
+Round   Start  Changed                                           Route, violations a pass         Setup (flow)
+======= ====== ================================================= ================================ ============
+one     06:38  copy of clkbuf_leaf_13 for ``lane_code[139]``,    stop (DRT-1231), then 6,213 to   -0.94 ps
+               clkbuf_leaf_16 to BUFx10; 751 cells, 1,457 nets   0 in 5
+two     07:52  clkbuf_leaf_16 to BUFx12f; 69 cells, 156 nets     590, 35, 20, 0                   +9.42 ps
+three   08:35  7 delay cells                                     18 nets, 49 to 0 in 6            +10.68 ps
+four    09:17  1 delay cell (``scan_out[63]``, -1.0 ps)          2 nets, 0 after 1 pass           +10.68 ps
+five    09:55  8 delay cells out, 11 gates swapped, no clock pin    355 nets, 420 to 0 in 6          +10.58 ps
+               over 55 ps; 149 cells in hold repair, 3 delay
+               cells at chain outputs
+six     10:43  11 delay cells at chain outputs (``scan_out[30]``  22 nets, 21 to 0 in 2            +10.58 ps
+               at 1.6 ps after its HB4xp67)
+======= ====== ================================================= ================================ ============
+
+Round two read ``lane_code[124]`` and ``[138]`` at 56.4 and 56.3 ps on round
+one's extraction (BUFx10 had read 54.9 ps before the route) and
+``lane_code[139]`` behind its copy at 8.3 ps, arriving at 667.7 ps. BUFx12
+would have made the two pins later (732.8 ps against the branch's 730.8),
+and BUFx12f did. Round five read no clock pin over 55 ps at TT and changed
+no clock driver. Its other steps did what record-5's round five did: one
+delay cell out of each partition's lane-clock chain (insertion 384.9 to
+386.5 ps before, 362.5 to 364.2 ps after, by the session), and ten SRAM
+clock gates from L to R and one to SL; the read-address groups of lanes 16
+and 17 were left (three drivers each).
+
+Clock reports
+~~~~~~~~~~~~~
+
+``make top-clock-report`` with ``TOP_MEASURE_ODB`` and ``TOP_MEASURE_SPEF``
+set to a round's database and extraction (``TOP_MEASURE_STAGE`` naming the
+round; round four's from ``make top-eco4-clocks``; round six's is the
+chain's own ``make top-clock-report``). After round one's and round five's,
+doc/skew_schedule.rst, which the target writes, was written again by the
+next; round six's is the one in the tree. record-5's latest sinks are from runs/top_eco.rst,
+and its earliest are the latest less the skew:
+
+================================ ================ ================ ================ ================ ================ ================
+Figure                           record-5 round 4 record-5 round 6 record-6 round 1 record-6 round 4 record-6 round 5 record-6 round 6
+================================ ================ ================ ================ ================ ================ ================
+``core_clk`` mean (hierarchy)    677.1 ps         677.2 ps         676.9 ps         676.9 ps         677.0 ps         677.0 ps
+``core_clk`` skew (hierarchy)    133.5 ps         154.8 ps         133.1 ps         133.2 ps         133.2 ps         133.2 ps
+``core_clk`` latest sink         759.5 ps         780.8 ps         759.2 ps         759.3 ps         759.3 ps         759.3 ps
+``core_clk`` earliest sink       626.0 ps         626.0 ps         626.1 ps         626.1 ps         626.1 ps         626.1 ps
+``lane_clk`` insertion           384.9 to 386.5   362.0 to 363.7   384.9 to 386.5   384.9 to 386.5   362.0 to 363.7   362.0 to 363.7
+scheduled offsets within 15 ps   84 of 96         94 of 96         92 of 96         83 of 96         94 of 96         94 of 96
+verdict                          (before 412d7b0) (before 412d7b0) FAIL, 8 in no    not judged       OPEN, 4 items    OPEN, 4 items
+                                                                   row
+================================ ================ ================ ================ ================ ================ ================
+
+Round one's verdict failed the eight lane clocks' means, which no row lists
+and round five mends, as at any stage before it. On record-6's rounds five
+and six the verdict was ``top-clock-report: OPEN, 4 missed
+items, each listed in signoff/pending``: the ``core_clk`` mean and skew
+(``top_core_clk_insertion``) and the read-address groups of lanes 16 and 17
+(+16.6 and +21.6 ps, ``top_skew_schedule_routed``). The ``core_clk`` skew
+is 133.2 ps, no more than the 133.5 ps of record-5's round four, and the
+three ``u_check.lane_code`` pins are no longer the latest sinks:
+``lane_code[124]`` and ``[138]`` hang on a BUFx12f leaf and
+``lane_code[139]`` on its copy of the leaf driver.
+
+The other own checks that ran on record-6's round six, in the chain at
+11:25 to 11:29:
+
+================================ ============================== ==============================
+Check                            record-5 round six             record-6 round six
+================================ ============================== ==============================
+hold-buffer share, top           7.80% (10,023 cells)           7.84% (10,085 cells)
+SLVT share, top                  8.71%                          8.69%
+utilization, top                 30.75% routed                  30.76% routed
+SerDes input share               39.7 to 42.8 ps                39.7 to 42.8 ps, OPEN
+================================ ============================== ==============================
+
+The hold-buffer share is 62 cells more than record-5's, within its 10%
+limit but worse than the figure that it replaces; where the rounds added
+them was not read. The SerDes share's worst pin is
+``u_lane_4/serdes_data[37]`` on both.
+
+Not run on record-6: the top's sign-off (its ``signoff run`` started at
+11:26 and was stopped a minute later, since it could not end before this
+session had to land), flat timing and scan shift (running at the landing,
+and stopped with it), ``make handoff`` and the layout picture. So the
+clock-pin slew at TT, setup and hold, IR drop and power of record-6 are
+not known; the ECO sessions read no clock pin over 55 ps at TT in round
+five. signoff/pending, the README and doc/skew_schedule.rst give record-6's
+round six where they give its figures; doc/integration.rst and
+doc/port_slack.rst are record-5's.
 
 Own-check verdicts on a partial rebuild (412d7b0, dc097d7)
 ----------------------------------------------------------

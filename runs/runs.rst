@@ -819,6 +819,16 @@ names the commit it ran.
      - 0 router violations: round five 371 to 0 in 6 passes, round six 18 to 0 in 2
      - top 12,796.4 um2 (sign-off)
      - runs/record.rst, runs/top_eco.rst
+   * - record-6
+     - pcs_rx, ECO rounds one to six at 02c9447 (the clock-pin step by a stronger leaf driver or a copy of it) on the base flow of the partial rebuild at 412d7b0, whose inputs are record-4's
+     - top rounds one to six to GDS; clock report (core_clk skew 133.2 ps through the hierarchy, 94 of 96 offsets), shares (hold buffers 7.84%) and SerDes share on round six; sign-off, flat timing, scan shift and make handoff not run
+     - top -0.94 (round one), +9.42 (round two), +10.68 (rounds three and four), +10.58 (rounds five and six) by the flow's report
+     - top -0.94 (round one), 0 after it
+     - top -7.88 (round one), -2.75 (round two), +2.20 (rounds three to six) by the flow's report
+     - top 2 (FLW-960, the partial rebuild's base flow)
+     - 0 router violations: round one 6,213 to 0 in 5 passes in a new session after DRT-1231, round two 590 to 0, round three 49 to 0, round four 0, round five 420 to 0 in 6, round six 21 to 0 in 2
+     - top 12,802.5 um2 (own shares check)
+     - runs/record.rst
    * - sdc-cache-1
      - pcs_rx func SDC of 1fc4f9b and d82c5e1, each read on record-3's routed base database with its extraction, on its database after the tree (placement parasitics) and after placement (ideal clocks), then write_sdc
      - constraints only

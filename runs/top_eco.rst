@@ -54,10 +54,26 @@ What the stage does
    left no pin over its limit, so the step added nothing.
 6. Register clock pins whose slew at a corner at which sign-off judges it
    (the typical corner alone) is over sign-off's 60 ps less a 5 ps margin
-   get a BUFx4 at the centroid of their pins on that net. SRAM clock pins
-   are left alone. Up to round four (record-5) the step read the worst
-   slew over the flow's SS and FF corners against 75 ps, and so missed
-   ``u_check.lane_code[139]``, at 74.2 ps at SS and 63.5 ps at TT.
+   are mended on their leaf net, the net whose slow pins arrive latest
+   first. The leaf driver takes the next stronger buffer size that does;
+   else a copy of the driver, fed from the driver's own input net and
+   placed at the slow pins' centroid, takes those pins, in the first size
+   from the driver's own up that does. A change does when every clock pin
+   on the mended nets is within the limit less the margin and every
+   register clock pin of the branch (the driver's input net and the leaf
+   nets on it) arrives at SS no later than the branch's latest pin just
+   before the change and no earlier than the clock's earliest register pin
+   (flow/pcs_rx/eco_lib.tcl, ``mend_slow_clock_pins``; its test of a change
+   is seen to refuse a slow, a late and an early pin in ``make
+   top-eco-bad``). A stronger driver is judged on the extraction; the nets
+   of a copy are estimated from their placement and judged against the
+   same estimate of the branch just before it. SRAM clock pins are left
+   alone. Up to 97829aa the step gave the slow pins a BUFx4 of their own
+   between the leaf net and them, which made them later than any other
+   sink of their clock (round five of record-5, below). Up to round four
+   (record-5) the step read the worst slew over the flow's SS and FF
+   corners against 75 ps, and so missed ``u_check.lane_code[139]``, at
+   74.2 ps at SS and 63.5 ps at TT.
 7. ``repair_timing -setup`` with a 10 ps margin.
 8. Shift-mode hold at the chain outputs in this functional session: each
    chain output that a partition launches on its lane clock gets a second
@@ -701,10 +717,13 @@ Where the stage stands
 The stage runs in six rounds: two structural rounds, the trim round, the
 chain-output mend, the clock round and the mend again with a wider margin.
 Round six is the top's final database (``TOP_FINAL``), which sign-off, the
-own checks and the hand-off read, and record-5 is its record. The top's
-sign-off leaves only the die-area goal open.
+own checks and the hand-off read.
 
-The final database's rounds one to four ran with the scripts of 85792d9 to
-e075974. At 6d22429 every round's session loads the typical corner too, and
-the clock-pin slew step reads it, so a rebuild from an empty build folder
-runs all six rounds with that code. That rebuild has not been run.
+record-5's round six is the layout that the scripts up to 97829aa made (its
+rounds one to four with those of 85792d9 to e075974), and the one that was
+signed off (SIGNOFF OPEN, only the die-area goal open). At 02c9447 the
+clock-pin step mends a slow pin by a stronger leaf driver or a copy of it
+(step 6), so every round runs again: record-6 (runs/record.rst) ran the six
+rounds with the present scripts on the base flow of 412d7b0, whose inputs
+are record-4's. Its figures, and what of it has not been run yet, are in
+runs/record.rst.

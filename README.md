@@ -3,18 +3,22 @@
 Daventry-PCS is the 800GBASE-R receive PCS of an 800G NIC, in ASAP7 at a core
 clock of 1.0625 GHz: eight hardened lane partitions (`pcs_lane`) under a top
 (`pcs_rx`) with 32 deskew SRAMs. Both levels are laid out from the present
-RTL (record-5 with ECO rounds five and six, runs/record.rst). The partition
-is signed off: **SIGNOFF PASS, 27 checks**. The top's `signoff run` gives
-**SIGNOFF OPEN, 28 checks pass**: it is not signed off, and the only check
-that it leaves open is the die-area goal (92,364 um2 against at most
-85,200). The other items in
-`signoff/pending`, each with its figure and cause, are the project's own
-targets: the outline ratio (2.86:1 against about 4.5:1), the top's
-utilization, a global-route overflow of 2 before detailed routing, the
-SerDes input share in the top (39.7 to 42.8 ps against 40 ps), `core_clk`
-insertion and skew through the hierarchy (677.2 ps against 600 ps, skew
-154.8 ps against 100 ps), and the routed skew schedule (94 of 96
-offsets within 15 ps).
+RTL. The partition is signed off: **SIGNOFF PASS, 27 checks** (record-5).
+The top's signed-off layout is record-5's round six, whose `signoff run`
+gives **SIGNOFF OPEN, 28 checks pass**: it is not signed off, and the only
+check that it leaves open is the die-area goal (92,364 um2 against at most
+85,200). The present scripts mend a slow clock pin in the ECO by a stronger
+leaf driver or a copy of it, not by a buffer in front of the pin, and
+record-6 is the layout that they make (runs/record.rst): its clock report
+after round six reads `core_clk` skew through the hierarchy at 133.2 ps,
+against 154.8 ps on record-5. Its sign-off, hand-off, flat timing and scan
+shift have not been run. The other items in `signoff/pending`, each with its figure and
+cause, are the project's own targets: the outline ratio (2.86:1 against
+about 4.5:1), the top's utilization, a global-route overflow of 2 before
+detailed routing, the SerDes input share in the top (39.7 to 42.8 ps against
+40 ps, record-5), `core_clk` insertion and skew through the hierarchy
+(677.0 ps against 600 ps, skew 133.2 ps against 100 ps, record-6 round
+six), and the routed skew schedule (94 of 96 offsets within 15 ps).
 
 <img src="runs/pcs_rx_routed.png" alt="pcs_rx routed after ECO round six" width="720">
 
@@ -32,11 +36,16 @@ test, given in its commit message.
 ## Targets and results
 
 Figures name the run that made them; `runs/runs.rst` has the table of runs
-and a record of each run that decided something. The final layout is
+and a record of each run that decided something. The signed-off layout is
 record-5's: the partition's flow and the top's base flow of record-4
 (a28a947), the top's ECO rounds one to four (85792d9 to e075974), then
 rounds five (6d22429) and six (46e5958) on round four's database, the
-sign-off of both levels and the own checks (runs/record.rst).
+sign-off of both levels and the own checks (runs/record.rst). record-6 is
+the present scripts' layout: the same partition and base flow (built again
+at 412d7b0 from the same inputs) and all six rounds at 02c9447. Where a row
+gives a record-6 figure, it comes from `make top-clock-report`, `top-shares`
+or `top-serdes-share` on its round six; every other top figure is
+record-5's.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -50,14 +59,14 @@ sign-off of both levels and the own checks (runs/record.rst).
 | hold, partition | no negative slack at SS and FF, both modes | +13.5 ps (worst mode and corner) | record-5 |
 | setup, top | no negative slack at SS | +9.6 ps in func at SS (`fec_data[972]`) | record-5 round six |
 | hold, top | no negative slack at SS and FF | +2.2 ps at FF in both modes (a write pin of the SRAM of deskew lane 31), +11.8 ps at SS; chain outputs +21.0 ps at FF | record-5 round six |
-| insertion, `core_clk` | 600 ps within 5% through the hierarchy | 677.2 ps routed (pending) | record-5 round six (`make top-clock-report`) |
-| insertion, `lane_clk` | 350 ps within 5% | partition 295.3 ps; 362.0 to 363.7 ps through the hierarchy, routed | record-5 round six (`make lane-clock-report top-clock-report`) |
-| skew | 100 ps `core_clk`, 80 ps `lane_clk` | partition 3.6 and 7.7 ps; top `core_clk` 154.8 ps through the hierarchy (pending), `lane_clk` 7.7 ps | record-5 round six |
+| insertion, `core_clk` | 600 ps within 5% through the hierarchy | 677.2 ps routed; 677.0 ps on record-6 (pending) | record-5 round six, record-6 round six (`make top-clock-report`) |
+| insertion, `lane_clk` | 350 ps within 5% | partition 295.3 ps; 362.0 to 363.7 ps through the hierarchy, routed, on both | record-5 round six, record-6 round six (`make lane-clock-report top-clock-report`) |
+| skew | 100 ps `core_clk`, 80 ps `lane_clk` | partition 3.6 and 7.7 ps; top `core_clk` 154.8 ps through the hierarchy, 133.2 ps on record-6 (pending), `lane_clk` 7.7 ps | record-5 round six, record-6 round six |
 | clock-pin slew | at most 60 ps at TT (sign-off) | 52.5 ps at most, 0 of 15,079 pins over | record-5 round six sign-off |
-| scheduled offsets | at most 150 ps, within 15 ps of target after routing | 94 of 96 within 15 ps routed (doc/skew_schedule.rst, pending) | record-5 round six |
-| SerDes input share | the top's input buffer and wire within 40 ps at SS | 39.7 to 42.8 ps (pending) | record-5 round six (`make top-serdes-share`) |
-| hold-buffer share | under 8% partition, 10% top | partition 4.75% (1,293 buffers); top 7.80% routed (10,023 cells) | record-5 round six (`make lane-shares top-shares`) |
-| SLVT share | at most 32% of cells | partition 11.79%; top 8.71% | record-5 round six |
+| scheduled offsets | at most 150 ps, within 15 ps of target after routing | 94 of 96 within 15 ps routed on both (doc/skew_schedule.rst, from record-6; pending) | record-5 round six, record-6 round six |
+| SerDes input share | the top's input buffer and wire within 40 ps at SS | 39.7 to 42.8 ps on both (pending) | record-5 round six, record-6 round six (`make top-serdes-share`) |
+| hold-buffer share | under 8% partition, 10% top | partition 4.75% (1,293 buffers); top 7.80% routed (10,023 cells), 7.84% (10,085) on record-6 | record-5 round six, record-6 round six (`make lane-shares top-shares`) |
+| SLVT share | at most 32% of cells | partition 11.79%; top 8.71%, 8.69% on record-6 | record-5 round six, record-6 round six |
 | static IR drop | 1.0% partition, 2.0% top, per rail | partition 0.23% VDD, 0.19% VSS; top 1.19% VDD (7.52 mV), 1.34% VSS (8.41 mV) | record-5 round six sign-off |
 | power | reported | partition 6.94 mW; top 213.9 mW at SS, the eight partitions counted at their own 6.94 mW | record-5 round six sign-off |
 | scan chains | at most 600 flops, one root each | partition 8 chains; top 26 chains of at most 587; all 90 shifted through on the final netlists (787 cycles) | record-5 round six (`make scan-shift-lane scan-shift-top`) |
@@ -147,14 +156,19 @@ times.
 | two | `top-eco2`, `eco2` | flow/pcs_rx/eco.tcl | the same, on round one's extraction |
 | three | `top-eco3`, `eco3` | flow/pcs_rx/eco_trim.tcl | setup and hold only, in passes: hold repair keeps the setup margin, an input that it leaves short gets a delay cell, and the slack is read again after legalization |
 | four | `top-eco4`, `eco4` | flow/pcs_rx/eco_port_hold.tcl | a delay cell ahead of the port buffer of each chain output under 8 ps of shift-mode hold |
-| five | `top-eco5`, `eco5` | flow/pcs_rx/eco_clock.tcl | lane-clock delay cells taken out toward the insertion target, SRAM clock gates given the threshold flavour nearest their scheduled offset, clock pins over 55 ps at TT buffered, then round three's passes and round four's mend |
+| five | `top-eco5`, `eco5` | flow/pcs_rx/eco_clock.tcl | lane-clock delay cells taken out toward the insertion target, SRAM clock gates given the threshold flavour nearest their scheduled offset, clock pins over 55 ps at TT mended by a stronger leaf driver or a copy of it (as in rounds one and two), then round three's passes and round four's mend |
 | six | `top-eco`, `eco6` | flow/pcs_rx/eco_port_hold.tcl | round four's mend with a 20 ps margin |
 
-The final layout's rounds one to four ran with the scripts of 85792d9 to
-e075974, before every session loaded the typical corner and before the
-clock-pin slew step read it. At the present commit `make signoff` runs all
-six rounds with the present scripts; runs/ holds no record of that rebuild,
-so the figures above are those of the final layout, not of a rebuild.
+The signed-off layout's rounds one to four ran with the scripts of 85792d9
+to e075974, before every session loaded the typical corner and before the
+clock-pin slew step read it, and its round five gave three slow clock pins a
+buffer of their own, which made them the latest `core_clk` sinks. At the
+present commit `make signoff` runs all six rounds with the present scripts;
+record-6 (runs/record.rst) is that rebuild from the base flow on. Its six
+rounds ran on 2026-12-27, and its clock report, shares and SerDes share on
+round six; its sign-off, flat timing, scan shift and hand-off have not run. The step that put a
+buffer in front of a slow clock pin (`buffer_slow_clock_pins` in
+flow/pcs_rx/eco_lib.tcl) is in the tree at 97829aa.
 
 Some scripts and patches are kept outside the build and CI, for the trials
 that they served:
@@ -184,7 +198,7 @@ NumPy when they are missing, and stops when Verilator, Yosys, OpenROAD or
 
 ## Closed and open
 
-Closed by `signoff run` on the final layout: the partition (SIGNOFF PASS, 27
+Closed by `signoff run` on the signed-off layout (record-5): the partition (SIGNOFF PASS, 27
 checks), and on the top every check but the die-area goal, among them clocks (clock-pin slew 52.5 ps at most at TT), slack in both modes at every corner, electrical, routing, drc, lvs, ir, power, mutants and levels.
 Closed by the project's own checks on the same layout: the hold-buffer and
 SLVT shares of both levels, the partition's clock insertion and skew, the
@@ -308,6 +322,19 @@ overflow of 43 (gap0_d50).
   sessions time the kit's clock gate from a copy of its Liberty without the
   arc condition that turns it off while `scan_en` is high. A renamed
   procedure or a changed library text stops the session rather than passing.
+- The ECO's clock-pin step judges a copy of a leaf driver on placement
+  estimates of the three nets that it changes, which read the branch 16 to
+  44 ps later than its extraction; the judgement is relative to the same
+  estimate just before the copy. A stronger driver is judged on the
+  extraction, but the route changes it: BUFx10 read 54.9 ps before record-6's
+  round one and 56.4 ps on its extraction, and round two mended the net
+  again (BUFx12f). The step's arrival test covers the branch under the
+  driver's input net, not the rest of the tree. The copy made
+  `u_check.lane_code[139]` an early sink (667.7 ps at SS against about
+  730 ps for its old leaf), inside the clock's range.
+- record-6's hold-buffer share is 7.84% (10,085 cells) against record-5's
+  7.80% (10,023), within its 10% limit but worse; where its rounds added the
+  62 cells was not read.
 - The own-check verdict (scripts/own_verdict.py) asks only that each missed
   item have its row in `signoff/pending`; it does not compare the figure
   that a row quotes with the figure of the run, so a listed item stays OPEN
